@@ -1,4 +1,5 @@
 source [file dirname [info script]]/top_corners.tcl
+source [file dirname [info script]]/detour.tcl
 open_corners $::env(DESIGN_DIR)/scan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,6 +40,159 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# LONG CLOCK NETS
+# In run T1 the free registers' routed trunk nets ran 260 to 280 um at 19 to 27 ohm/um, and
+# each of those stages took 150 ps at SS against 35 to 45 ps estimated here, so the latest
+# registers came about 170 ps later than estimated. Clock nets are cut to 60 um, where the
+# estimate holds.
+repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
+
+# WIDE CLOCK NETS
+# Below each lane buffer entry's clock gate, one buffer drives sixteen leaf buffers spread along
+# the north band, at 170 ps of slew. Such nets are split into groups of four along their longer
+# side, each with a buffer at the group's centre.
+set split_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set loads {}
+      break
+    }
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+    lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  if {$worst <= 75 || [llength $loads] < 8} continue
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set groups [expr {int(ceil([llength $loads] / 4.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {$members eq {}} continue
+    set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+    set buffer [odb::dbInst_create $block $split_master clock_split_${split}_$group]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block clock_split_${split}_${group}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach member $members {
+      [lindex $member 0] disconnect
+      [lindex $member 0] connect $output
+    }
+  }
+  incr split
+}
+estimate_parasitics -placement
+puts "cts: $split clock nets over 75 ps of slew split"
+
+# EARLY LEAVES
+# The builder leaves a tail of leaf buffers whose registers come 40 ps or more before the
+# mean, which at the fast corner became 100 ps hold misses (run T1). Each leaf whose registers
+# come on average 15 ps or more before the mean of all core_clk registers gets a buffer ahead
+# of it, in up to six rounds.
+set trim_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+for {set round 0} {$round < 6} {incr round} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [get_pins [$inst getName]/CLK]
+    if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { dict lappend leaves [[$iterm getInst] getName] [get_property $pin arrival_max_rise] }
+    }
+  }
+  set arrivals [concat {*}[dict values $leaves]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set delayed 0
+  dict for {leaf leaf_arrivals} $leaves {
+    if {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals] > $mean - 15} continue
+    set inst [$block findInst $leaf]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set buffer [odb::dbInst_create $block $trim_master clock_trim_${round}_$delayed]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$input getNet]
+    set output [odb::dbNet_create $block clock_trim_${round}_${delayed}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $input disconnect
+    $input connect $output
+    incr delayed
+  }
+  estimate_parasitics -placement
+  puts [format "cts: trim round %d, core_clk registers' mean %.1f ps, %d early leaves delayed" $round $mean $delayed]
+  if {$delayed == 0} break
+}
+
+# LATE BRANCHES
+# A clock gate whose registers come on average 30 ps or more after the mean, or else a leaf
+# buffer whose registers do, is moved up one level, onto the net that drives its own driver,
+# when that driver is a plain buffer.
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+for {set round 0} {$round < 3} {incr round} {
+  set groups {}
+  set all {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [get_pins [$inst getName]/CLK]
+    if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    lappend all [list $arrival [$inst getName]]
+    set leaf [clock_driver [$inst findITerm CLK]]
+    set owner $leaf
+    for {set node $leaf} {$node ne ""} {set node [clock_driver [clock_input $node]]} {
+      if {[string match ICG* [[$node getMaster] getName]]} {
+        set owner $node
+        break
+      }
+      if {![string match BUF* [[$node getMaster] getName]]} break
+    }
+    if {$owner ne ""} { dict lappend groups [$owner getName] $arrival }
+  }
+  set all [lsort -real -index 0 $all]
+  set count [llength $all]
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $all {lindex $item 0}]] / $count}]
+  set moved 0
+  dict for {owner arrivals} $groups {
+    if {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] < $mean + 30} continue
+    set input [clock_input [$block findInst $owner]]
+    set parent [clock_driver $input]
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
+    set upper [[$parent findITerm A] getNet]
+    if {[$upper getSigType] ne "CLOCK" || [llength [$upper getBTerms]] > 0} continue
+    $input disconnect
+    $input connect $upper
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts [format "cts: late round %d, core_clk registers %.1f to %.1f ps (5%% %.1f, 95%% %.1f), %d late branches moved up" \
+    $round [lindex $all 0 0] [lindex $all end 0] [lindex $all [expr {$count / 20}] 0] \
+    [lindex $all [expr {$count * 19 / 20}] 0] $moved]
+  foreach item [lrange $all end-2 end] { puts "cts:   late [lindex $item 1] at [format %.1f [lindex $item 0]] ps" }
+  if {$moved == 0} break
+}
 
 foreach clock {core_clk ring_clk} {
   set arrivals {}
@@ -164,7 +318,10 @@ foreach iterm $slice_pins {
   dict set branches $name [list $iterm $branch_x $branch_y]
 }
 
+# The branch nets run up to 170 um, so they are cut to 60 um as well before the pins are levelled.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
 proc pin_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
@@ -251,11 +408,17 @@ report_clock_latency -include_internal_latency
 report_corners cts_before_repair
 
 # TIMING REPAIR
+# Nets left across a slice by placement's repair get their detour first, so that repair sees
+# their real length, and those that the repair makes get theirs before the last legalization.
+detour_slice_crossings detour_cts
+legalize
+estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -skip_pin_swap
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 15 -max_buffer_percent 50
+detour_slice_crossings detour_repair
 legalize
 check_placement -verbose
 global_connect

@@ -1,20 +1,9 @@
 source [file dirname [info script]]/top_corners.tcl
+source [file dirname [info script]]/top_nets.tcl
 set ::clock_tree_built 1
-open_corners $::env(DESIGN_DIR)/route.odb
+open_corners $::env(DESIGN_DIR)/eco.odb
 set block [ord::get_db_block]
-
-# NET NAMES
-# The floorplan named each repeater's own net after the repeater. Verilog gives nets and
-# instances one name space, so sign-off read those nets without their parasitics. They are
-# renamed here.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "final: $renamed nets renamed apart from instances"
+rename_repeater_nets
 
 # FILL
 # Every row is filled, decap first, each gap with the Vt of the cells beside it, and the new

@@ -34,6 +34,12 @@ set site 0.054
 set margin 1.08
 set channel 11.988
 set north_band [expr {round(25.0 / $row) * $row}]
+
+# The vertical channel is 222 sites. The horizontal one is 44 rows (11.88 um), since 11.988 um
+# is no whole number of rows and the north slices then snapped up to a 12.066 um channel. The
+# north band takes the difference, so the die stays as frozen.
+set channel_rows [expr {int($channel / $row)}]
+set channel_y [expr {$channel_rows * $row}]
 set south_band [expr {round(20.0 / $row) * $row}]
 set east_band [expr {round(45.0 / $site) * $site}]
 set west_band [expr {round(15.0 / $site) * $site}]
@@ -58,7 +64,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set west_x [expr {$margin + $west_band}]
 set east_x [expr {$west_x + $slice_width + $channel}]
 set south_y [expr {$margin + $south_band}]
-set north_y [expr {$south_y + $slice_height + $channel}]
+set north_y [expr {$south_y + $slice_height + $channel_y}]
 foreach inst $slices location [list \
     [list $west_x $north_y] [list $east_x $north_y] [list $west_x $south_y] [list $east_x $south_y]] {
   place_macro -macro_name [$inst getName] -location $location -orientation R0
@@ -67,15 +73,17 @@ foreach inst $slices location [list \
 
 # STAGING SRAMS
 # Stacked at the middle of the east band, pins west towards the tile engine, with a strip
-# for the L2 registers between them and the east pins.
+# for the L2 registers between them and the east pins. The lower macro's M4 obstruction
+# covers its outline and the upper one's lowest pin lies 48 nm above its edge, so a row
+# separates the two (an M4 spacing marker in run T1).
 set ram_width [expr {[[[lindex $staging 0] getMaster] getWidth] / double($dbu)}]
 set ram_height [expr {[[[lindex $staging 0] getMaster] getHeight] / double($dbu)}]
 set ram_x [expr {$margin + $core_width - 8.64 - $ram_width}]
-set ram_y [expr {$margin + $south_band + $array_height / 2 - $ram_height}]
+set ram_y [expr {$margin + $south_band + $array_height / 2 - $ram_height - $row / 2}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $staging] {
   place_macro -macro_name [$inst getName] -location [list $ram_x $ram_y] -orientation R0
   $inst setPlacementStatus FIRM
-  set ram_y [expr {$ram_y + $ram_height}]
+  set ram_y [expr {$ram_y + $ram_height + $row}]
 }
 
 # TAPS AND KEEP-OUTS

@@ -13,7 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 and M6 in the bands and channels, as in the slice. M7
-# straps cross the slices and land on their M6 supply pins. M8 and M9 carry no signals and
+# straps cross the slices every 5.4 um and land on their M6 supply pins. Sign-off draws each
+# slice's whole current at one point near its middle, which read 25.6 mV in run T1 with M7
+# straps every 10.8 um, against 2.5 mV on average. M8 and M9 carry no signals and
 # form the mesh under the bumps. The deck caps their width at 2 um, so the mesh takes its
 # conductance from pairs of 1.6 um straps every 10 um, which keeps the path from a bump to the
 # nearest M8 crossing short on the thin M9.
@@ -22,7 +24,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -32,7 +32,7 @@ SLICE_GDS      := $(wildcard $(SLICE)/final.gds)
 TOP_GDS_FILES  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
 TOP_GDS_EMPTY  := fake.*$(if $(SLICE_GDS),,|mulberry_slice)
 
-.PHONY: top-scan top-cts top-route top-final top-gds top-signoff
+.PHONY: top-scan top-cts top-route top-eco top-final top-gds top-signoff
 
 top-scan: $(TOP)/scan.odb
 $(TOP)/scan.odb: $(TOP)/place.odb flow/scripts/top_scan_stitch.tcl
@@ -46,8 +46,15 @@ top-route: $(TOP)/route.odb
 $(TOP)/route.odb: $(TOP)/cts.odb flow/scripts/top_route.tcl
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_route.tcl |& tee $(TOP)/logs/route.log
 
+# ECO
+# Setup, slew and hold are repaired again on the extracted wires of the routed database.
+top-eco: $(TOP)/eco.odb
+$(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_nets.tcl
+	$(TOP_ENV) $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract.log
+	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco.tcl |& tee $(TOP)/logs/eco.log
+
 top-final: $(TOP)/final.odb
-$(TOP)/final.odb: $(TOP)/route.odb flow/scripts/top_final.tcl
+$(TOP)/final.odb: $(TOP)/eco.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_final.tcl |& tee $(TOP)/logs/final.log
 
 # KLayout streams the final DEF with the technology file that ORFS generates for this design,

@@ -1,0 +1,95 @@
+# SLICE CROSSINGS
+# No horizontal layer crosses a slice. A net whose driver and sink sit on opposite sides of a
+# slice, both within its height, has no path inside its bounding box, so the global router
+# overflows there or leads it over the slice (run T1, net19483). Repair buffers placed along the
+# straight line and legalized to either side of a slice make such nets. Each one gets a buffer
+# at the corner of its detour: beside the slice on the driver's side, in the channel or band
+# above or below it, whichever is shorter. Both halves then have an L-shaped path inside their
+# bounding boxes.
+proc detour_slice_crossings {prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set offset [expr {round(3.0 * $dbu)}]
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mulberry_slice"} { lappend slices [$inst getBBox] }
+  }
+
+  set detours 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+
+    # Driver and sinks
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [list $x $y]
+      } else {
+        lappend sinks [list $bterm $x $y]
+      }
+    }
+    if {$driver eq "" || $sinks eq {}} continue
+    lassign $driver driver_x driver_y
+
+    # Sinks across a slice
+    foreach box $slices {
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      if {$driver_y <= $y0 || $driver_y >= $y1} continue
+      if {$driver_x <= $x0} {
+        set corner_x [expr {$x0 - $offset}]
+      } elseif {$driver_x >= $x1} {
+        set corner_x [expr {$x1 + $offset}]
+      } else {
+        continue
+      }
+      set crossing {}
+      set above 0
+      set below 0
+      foreach sink $sinks {
+        lassign $sink term x y
+        if {$y <= $y0 || $y >= $y1} continue
+        if {($driver_x <= $x0 && $x >= $x1) || ($driver_x >= $x1 && $x <= $x0)} {
+          lappend crossing $term
+          incr above [expr {2 * $y1 - $driver_y - $y}]
+          incr below [expr {$driver_y + $y - 2 * $y0}]
+        }
+      }
+      if {$crossing eq {}} continue
+      set corner_y [expr {$above < $below ? $y1 + $offset : $y0 - $offset}]
+
+      # Corner buffer
+      set name ${prefix}_$detours
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $corner_x $corner_y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_out]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach term $crossing {
+        $term disconnect
+        $term connect $output
+      }
+      incr detours
+      break
+    }
+  }
+  puts "detour: $detours nets across a slice buffered at a corner"
+  return $detours
+}
