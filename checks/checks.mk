@@ -65,8 +65,11 @@ FLAT_ENV = FLAT_TOP=mulberry_ez FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_TOP_SPEF='$
            FLAT_CORNERS='SS TT FF' STA_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME) \
            INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)
 
+# The tree is judged in func mode only. Its cells and wires are the same in shift mode, but
+# there OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so the
+# gated registers would have no arrival.
 check-clock-tree:
-	$(FLAT_ENV) $(CHECKS_RUN) checks/flat_sta.sh checks/clock_tree.tcl check-clock-tree $(CHECKS_BUILD)/clock_tree
+	$(FLAT_ENV) FLAT_MODES=func $(CHECKS_RUN) checks/flat_sta.sh checks/clock_tree.tcl check-clock-tree $(CHECKS_BUILD)/clock_tree
 
 check-flat-timing:
 	$(FLAT_ENV) $(CHECKS_RUN) checks/flat_sta.sh checks/flat_timing.tcl check-flat-timing $(CHECKS_BUILD)/flat_timing

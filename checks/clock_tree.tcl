@@ -15,8 +15,15 @@ proc is_clock_gate {instance} {
 }
 
 # CLOCK TREE
-# Walk forward from each clock port through buffers, inverters, gates and muxes, and stop at
-# register and SRAM clock pins.
+# Walk forward from each clock port through buffers, inverters and clock gates, and stop at
+# register and SRAM clock pins. Any other cell on a clock net ends the walk there, so that the
+# walk never leaks into data logic and from there through a clock gate's enable into another
+# clock's registers.
+proc lib_cell_is {instance property} {
+  set cell [get_lib_cells -quiet -of_objects $instance]
+  return [expr {$cell ne "" && [get_property $cell $property]}]
+}
+
 proc clock_tree {port} {
   set tree_pins {}
   set sinks {}
@@ -35,8 +42,16 @@ proc clock_tree {port} {
         set seen($name) 1
         lappend tree_pins $load
         set instance [get_cells -of_objects $load]
-        if {[get_property $load is_register_clock] && ![is_clock_gate $instance]} {
+        if {[get_property $load is_register_clock]} {
+          if {![is_clock_gate $instance]} {
+            lappend sinks $load
+            continue
+          }
+        } elseif {[lib_cell_is $instance is_memory]} {
           lappend sinks $load
+          continue
+        } elseif {![lib_cell_is $instance is_buffer] && ![lib_cell_is $instance is_inverter]} {
+          puts "check:   clock net ends at [get_full_name $load]"
           continue
         }
         foreach output [get_pins -quiet -of_objects $instance -filter "direction==output"] {

@@ -491,15 +491,19 @@ over 6,989.3 um2 of rows).
 Die
 ~~~
 
-Band edges fall on the row and site grid, and the slices are placed 11.99 um apart.
+Band edges fall on the row and site grid. The vertical channel is 222 sites (11.988 um). The horizontal channel is
+44 rows (11.88 um), because 11.988 um is no whole number of 0.27 um rows and the north slices then snapped up to a
+12.066 um channel in run T1. The north band takes the difference, so the die is unchanged.
 
 - Width: 15.01 (west band) + 83.808 + 11.988 + 83.808 + 44.98 (east band) = 239.598 um of core.
-- Height: 19.98 (south band) + 162.27 + 11.988 + 162.27 + 25.11 (north band) = 381.618 um of core.
-- Die: the core plus 1.08 um on every side, 241.758 x 383.778 um (92,781 um2), as placed in run T1.
+- Height: 19.98 (south band) + 162.27 + 11.88 + 162.27 + 25.218 (north band) = 381.618 um of core.
+- Die: the core plus 1.08 um on every side, 241.758 x 383.778 um (92,781 um2).
 - The east band holds the two 16.72 x 84 um staging macros one above the other (168 um plus halos), the engine
-  logic and the 549 L2 pins.
+  logic and the 549 L2 pins. One row (0.27 um) separates them, because the lower macro's M4 obstruction covers its
+  outline and the upper one's lowest pin lies 48 nm above its edge (an M4 spacing marker in run T1).
 
-The die follows the slice outline. The project's channel check reads 11.988 um against the 12 um limit.
+The die follows the slice outline. On the placed slices the project's channel check reads 11.952 um (vertical) and
+11.874 um (horizontal) against the 12 um limit.
 
 Channel repeaters
 ~~~~~~~~~~~~~~~~~
@@ -524,6 +528,14 @@ of such a net a bend inside its own box.
    * - slices 1 and 3, west edge except ``core_clk``
      - 238
      - junction of the channels, west side
+
+Placement and timing repair make more such nets, because they space buffers along the straight line between a net's
+ends and the legalizer then moves a buffer that lands on a slice to one side of it. The clock tree stage finds every
+net whose driver and a sink lie on opposite sides of a slice within its height, and gives it a buffer at the corner
+of its detour: beside the slice on the driver's side, in the channel or band above or below it, whichever is
+shorter. It does so before timing repair, so that repair sees the real length, and again after it. In run T1 such
+nets had been cut back to their ends instead, which left them unbuffered (setup -320.8 ps) and one of them routed
+across slice 3 (an LVS short).
 
 Measured sizes
 ~~~~~~~~~~~~~~
@@ -613,11 +625,24 @@ number of levels on gated and free branches. The staging SRAMs and the slices le
 SRAM then gets a buffer of its own beside its pin, fed from the net that drives the nearest ungated leaf buffer, so it
 sits at the level of the registers beside it.
 
+The builder's tree needs four corrections, which the clock tree stage makes in this order.
+
+- Long nets. In run T1 the free registers' routed trunk nets ran 260 to 280 um, and each such stage took 150 ps at SS
+  against 35 to 45 ps in the placement estimate, so the latest registers came about 170 ps later than estimated.
+  Every clock net is cut to 60 um, where the estimate holds.
+- Wide nets. Below each lane buffer entry's clock gate one buffer drives sixteen leaf buffers along the north band,
+  at 170 ps of slew. A net over 75 ps is split into groups of four along its longer side, each with its own buffer.
+- Early leaves. A leaf buffer whose registers come on average 15 ps or more before the mean of all ``core_clk``
+  registers gets a buffer ahead of it, in up to six rounds.
+- Late branches. A clock gate, or else a leaf buffer, whose registers come on average 30 ps or more after the mean
+  is moved up one level, when its driver is a plain buffer.
+
 The slices get a branch of their own. A buffer at the ``core_clk`` pin feeds one buffer per slice in the west band.
 Slices 0 and 2 face the west band, and their last buffer stands beside their pin. Slices 1 and 3 are fed along the
 north and south bands from the array's west corners, and their last buffer stands in the band at the end of the
-vertical channel, 81 um from the pin. Delay stages level the four pins, and stages at the root then bring the slices'
-registers, through the insertion given in their timing view, to the mean arrival of the top's registers.
+vertical channel, 81 um from the pin. These nets are cut to 60 um too. Delay stages level the four pins, and stages at
+the root then bring the slices' registers, through the insertion given in their timing view, to the mean arrival of
+the top's registers.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~

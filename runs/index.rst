@@ -137,6 +137,16 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean
      - 34,764 placed cells with fill, 4,382 um2, die 83.808 x 162.27 um
      - ``r07_slice_third_run.rst``
+   * - S4
+     - slice, window 12
+     - ECO on run S3's route, GDS, full sign-off, recorded, SIGNOFF PASS
+     - +28.3
+     - 0
+     - +15.7 (FF)
+     - 0
+     - 0 router markers; deck clean
+     - 34,804 placed cells with fill, 4,387 um2, die 83.808 x 162.27 um
+     - ``r09_slice_eco.rst``
    * - T1
      - top
      - routed, GDS, full sign-off, recorded

@@ -6,11 +6,11 @@
 # at the corner of its detour: beside the slice on the driver's side, in the channel or band
 # above or below it, whichever is shorter. Both halves then have an L-shaped path inside their
 # bounding boxes.
-proc detour_slice_crossings {prefix} {
+proc detour_slice_crossings {prefix {type SIGNAL} {buffer_master BUFx6f_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set offset [expr {round(3.0 * $dbu)}]
-  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster $buffer_master]
   set slices {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "mulberry_slice"} { lappend slices [$inst getBBox] }
@@ -18,7 +18,7 @@ proc detour_slice_crossings {prefix} {
 
   set detours 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    if {[$net getSigType] ne $type || [$net isSpecial]} continue
 
     # Driver and sinks
     set driver ""
@@ -80,6 +80,7 @@ proc detour_slice_crossings {prefix} {
       $buffer setLocation $corner_x $corner_y
       $buffer setPlacementStatus PLACED
       set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType $type
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $output
       foreach term $crossing {
@@ -90,6 +91,6 @@ proc detour_slice_crossings {prefix} {
       break
     }
   }
-  puts "detour: $detours nets across a slice buffered at a corner"
+  puts "detour: $detours [string tolower $type] nets across a slice buffered at a corner"
   return $detours
 }

@@ -4,6 +4,15 @@ open_corners $::env(DESIGN_DIR)/route.odb
 set block [ord::get_db_block]
 set reports $::env(DESIGN_DIR)/reports
 
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # EXTRACTED PARASITICS
 # Extraction drops the router's patches from the database, so the wires are extracted in a
 # session of their own (slice_extract.tcl) and read here.
@@ -14,16 +23,50 @@ report_corners eco_before
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.rpt
 
 # REPAIR
-# Only new and resized cells may move, so every other cell is locked while they are legalized.
+# Nets that the repairs change get placement estimates, and every other net keeps its extracted
+# parasitics. Without this, a net split by a slew buffer kept its whole old wire, and a hold path
+# through it ended 3 ps short after the route.
+est::set_parasitics_src placement
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 15
+
+# OUTPUT PORTS
+# The ring outputs' buffers stand by their registers at the south edge, up to 90 um below their
+# ports on the west edge, and the routed wire reaches the port over the slew limit. repair_design
+# judges such a wire by its own estimate, which passes, so each output port over the limit less
+# the repair margin gets a buffer halfway along its net. 200 ps is the constraints' limit.
+set slew_margin 15
+set port_slew_limit [expr {200 * (1 - $slew_margin / 100.0)}]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set port [get_ports [$bterm getName]]
+  set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+  if {$slew <= $port_slew_limit} continue
+
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+    }
+  }
+  set box [$bterm getBBox]
+  set x [expr {($driver_x + [$box xCenter]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + [$box yCenter]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+  puts [format "eco: %s at %.1f ps, buffer at (%.1f, %.1f) um" [$bterm getName] $slew $x $y]
+}
+
+repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin 15
 
+# LEGALIZE NEW CELLS
+# Only new and resized cells may move, so every other cell is locked while they are legalized.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -35,51 +78,24 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# Two free sites either side of each new or resized cell keep its neighbours' pins reachable.
-# Without them, an inserted buffer left a flop's SE pin with no access point (DRT-1231).
-set_placement_padding -instances [lmap inst $changed {get_cells [$inst getName]}] -left 2 -right 2
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The wires of every net on a new or resized cell are routed again, and so are those of the
-# cells beside it, whose pins the new cell can leave without an access point (DRT-1231).
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set nets {}
+# CHANGED NETS
+set changed_nets [dict create]
 foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-    if {[[$other getMaster] isBlock]} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
-      dict set nets [$net getName] $net
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set changed_nets [$net getName] $net
     }
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+destroy_wires [dict values $changed_nets]
 global_route -end_incremental
-puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
-
-# ROUTE
-# Fill goes in after the route. Refilled ahead of it, the rows left a flop's SE pin without an
-# access point (DRT-1231).
-set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
-detailed_route \
-  -output_drc $reports/eco_route_drc.rpt \
-  -droute_end_iter 40 \
-  -verbose 1
-check_antennas -report_file $reports/eco_antennas.rpt
+puts "eco: [llength $changed] new or resized cells, [dict size $changed_nets] nets routed again"
 
 # FILL
 set fill_cells {}
@@ -92,5 +108,61 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# WIRES ENDING INSIDE A PIN
+# The router writes a wire in pieces cut at gcell edges. Where such a cut falls inside a pin of
+# the same net, the first pass of an incremental route, which visits every worker, finds the
+# pin from the cut end but no access point of it inside the worker, and stops with DRT-1231.
+# Those nets are routed again from their guides.
+set grid [$block getGCellGrid]
+foreach x [$grid getGridX] { set gcell_x($x) 1 }
+foreach y [$grid getGridY] { set gcell_y($y) 1 }
+set cut_nets [dict create]
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint_ext] x y extension
+    if {$extension != 0 || !([info exists gcell_x($x)] || [info exists gcell_y($y)])} continue
+    foreach box $pins {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        dict set cut_nets [$net getName] $net
+      }
+    }
+  }
+}
+destroy_wires [dict values $cut_nets]
+puts "eco: [dict size $cut_nets] nets with a wire cut inside their own pin routed again"
+
+# ROUTE
+# A pin that still has no access point in a worker stops the route with DRT-1231. Its net is
+# routed again from its guides, and the route is repeated, at most twice.
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports/eco_route_drc.rpt \
+      -droute_end_iter 40 \
+      -verbose 1
+  } failure]
+  set messages [utl::teeStringEnd]
+  if {!$failed} break
+
+  if {$failure ne "DRT-1231" || $attempt == 3} {
+    error $failure
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+  set failed_nets {}
+  foreach {line pin} $pins {
+    lappend failed_nets [[$block findITerm $pin] getNet]
+    puts "eco: attempt $attempt stopped on $pin, its net is routed again"
+  }
+  destroy_wires $failed_nets
+}
+check_antennas -report_file $reports/eco_antennas.rpt
 
 save_design eco

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/top_corners.tcl
 source [file dirname [info script]]/top_nets.tcl
+source [file dirname [info script]]/detour.tcl
 set ::clock_tree_built 1
 open_corners $::env(DESIGN_DIR)/route.odb
 set block [ord::get_db_block]
@@ -25,8 +26,9 @@ report_corners eco_before
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.rpt
 
 # REPAIR
-# The global route's parasitics misjudged the routed clock, so setup, slew and hold are
-# repaired once more on the extracted wires.
+# Clock nets that the tree stage left across a slice get their corner buffer here. In run T2
+# four did, and one of them put 135 ps at FF into the branch of a lane buffer's clock gates.
+# Setup, slew and hold are then repaired once more on the extracted wires.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -34,6 +36,8 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
 set_macro_extension 0
 global_route -start_incremental
+detour_slice_crossings detour_eco_clock CLOCK BUFx12_ASAP7_75t_L
+detour_slice_crossings detour_eco
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30

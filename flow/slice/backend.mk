@@ -23,16 +23,17 @@ slice-route: $(SLICE)/route.odb
 $(SLICE)/route.odb: $(SLICE)/grt.odb flow/scripts/slice_route.tcl
 	$(SLICE_CORNERS_ENV) $(OPENROAD) flow/scripts/slice_route.tcl |& tee $(SLICE)/logs/route.log
 
-# The last slew and hold misses on extracted wires are repaired on the routed database. The
-# stage is not yet part of the chain: its detailed route stops with DRT-1231 on a flop's SE pin
-# that no new cell touches (run S3's record).
+# ECO
+# The last slew and hold misses on extracted wires are repaired on the routed database. Nets
+# whose old wire is cut at a gcell edge inside their own pin are routed again with the changed
+# ones, since the incremental route otherwise stops there with DRT-1231.
 slice-eco: $(SLICE)/eco.odb
-$(SLICE)/eco.odb: $(SLICE)/route.odb flow/scripts/slice_extract.tcl flow/scripts/slice_eco.tcl
+$(SLICE)/eco.odb: $(SLICE)/route.odb flow/scripts/slice_extract.tcl flow/scripts/slice_eco.tcl flow/scripts/slice_corners.tcl
 	$(SLICE_ENV) $(OPENROAD) flow/scripts/slice_extract.tcl |& tee $(SLICE)/logs/extract.log
 	$(SLICE_CORNERS_ENV) $(OPENROAD) flow/scripts/slice_eco.tcl |& tee $(SLICE)/logs/eco.log
 
 slice-final: $(SLICE)/final.odb
-$(SLICE)/final.odb: $(SLICE)/route.odb flow/scripts/slice_finish.tcl
+$(SLICE)/final.odb: $(SLICE)/eco.odb flow/scripts/slice_finish.tcl
 	$(SLICE_CORNERS_ENV) $(OPENROAD) flow/scripts/slice_finish.tcl |& tee $(SLICE)/logs/final.log
 
 # GDS

@@ -39,17 +39,17 @@ $(TOP)/scan.odb: $(TOP)/place.odb flow/scripts/top_scan_stitch.tcl
 	$(TOP_ENV) $(OPENROAD) flow/scripts/top_scan_stitch.tcl |& tee $(TOP)/logs/scan.log
 
 top-cts: $(TOP)/cts.odb
-$(TOP)/cts.odb: $(TOP)/scan.odb flow/scripts/top_cts.tcl flow/scripts/top_corners.tcl $(SLICE_SLOW_LIB)
+$(TOP)/cts.odb: $(TOP)/scan.odb flow/scripts/top_cts.tcl flow/scripts/top_corners.tcl flow/scripts/detour.tcl $(SLICE_SLOW_LIB)
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_cts.tcl |& tee $(TOP)/logs/cts.log
 
 top-route: $(TOP)/route.odb
-$(TOP)/route.odb: $(TOP)/cts.odb flow/scripts/top_route.tcl
+$(TOP)/route.odb: $(TOP)/cts.odb flow/scripts/top_route.tcl flow/scripts/detour.tcl
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_route.tcl |& tee $(TOP)/logs/route.log
 
 # ECO
 # Setup, slew and hold are repaired again on the extracted wires of the routed database.
 top-eco: $(TOP)/eco.odb
-$(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_nets.tcl
+$(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_nets.tcl flow/scripts/detour.tcl
 	$(TOP_ENV) $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract.log
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco.tcl |& tee $(TOP)/logs/eco.log
 

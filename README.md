@@ -13,24 +13,24 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 ## Status
 
 Nothing is signed off yet. The RTL of both levels is frozen at commit `bc8b0da`. The base revision (D24) of the slice
-is routed and signed off in full (run S3, recorded in `runs/signoff.csv`, verdict OPEN): every check passes except
-slew on ten pins, mostly the `ring_out_data` ports, for which an ECO stage was written but does not yet route. The
-top is routed and streamed to GDS for the first time and signed off in full (run T1, verdict OPEN). DRC, equivalence, gate-level
-simulation, bench, coverage and mutants pass there, and setup, hold, clock skew and slew, IR drop, one net routed
-across slice 3 and the channel width are open. The final revision (D24S8 stencil) is not started. Every open item
-stands in `signoff/pending`.
+passes its own sign-off run: run S4 takes the routed database of run S3 through the ECO stage, which repairs the last
+slew and hold misses, and gives SIGNOFF PASS (recorded in `runs/signoff.csv`). The project's own checks were not run
+on it. The top is routed and streamed to GDS for the first time and signed off in full (run T1, verdict OPEN). DRC,
+equivalence, gate-level simulation, bench, coverage and mutants pass there, and setup, hold, clock skew and slew, IR
+drop, one net routed across slice 3 and the channel width are open. The final revision (D24S8 stencil) is not started.
+Every open item stands in `signoff/pending`.
 
-The figures below come from the runs named in each row (`runs/index.rst`). Runs S3 and T1 and the bench runs were
-made on the RTL of commit `bc8b0da`, and the back-end scripts of this commit.
+The figures below come from the runs named in each row (`runs/index.rst`). Runs S3, S4 and T1 and the bench runs
+were made on the RTL of commit `bc8b0da`. Run T1 used the slice views of run S3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | bench workload, B2, B4 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | bench latency, B4 |
-| Core clock | 1.176 ns at SS | slice: setup +28.1 ps at SS, hold +7.6 ps at FF; top: routed and extracted, setup -320.8 ps at SS, hold -138.5 ps (open) | S3, T1 |
+| Core clock | 1.176 ns at SS | slice: setup +28.3 ps at SS, hold +15.7 ps at FF; top: routed and extracted, setup -320.8 ps at SS, hold -138.5 ps (open) | S4, T1 |
 | Insertion delay, block pin to any flop or SRAM | at most 595 ps | slice alone 261 ps mean at SS; flat block 696.7 ps at SS (open) | S3, T1 |
-| Clock skew | at most 100 ps | slice alone 57.3 ps; flat block 443.8 ps at SS (open) | S3, T1 |
-| Clock slew | 60 ps at TT | slice 39.9 ps; top 140.9 ps on 184 of 12,693 pins (open) | S3, T1 |
+| Clock skew | at most 100 ps | slice alone 57.5 ps; flat block 443.8 ps at SS (open) | S4, T1 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 140.9 ps on 184 of 12,693 pins (open) | S4, T1 |
 | SLVT share | at most 32% of cells | 6.5% over the 200,352 cells of the whole block | S3, T1 |
 | Slice utilization, base netlist | 50% | 49.97% at the floorplan | S3 |
 | Channels between slices | at most 12 um, plain | planned 11.988 um; built 12.066 um horizontal (open) and 11.952 um vertical; no logic cell in either | T1 |
@@ -71,7 +71,7 @@ sign-off.
 | `make ci` | the test command: bench, coverage and mutants at both levels, the slice through placement with its checks, and the early sign-off of both levels (about 10 minutes on 4 cores) |
 | `make place` | both levels through placement |
 | `make signoff` | both levels to GDS and hand-off views, `signoff run --record` on each, then the own checks and their bad-input runs (hours) |
-| `make slice-eco` | the slice's ECO stage on its routed database; not in the chain yet (run S3) |
+| `make slice-eco` | the slice's ECO stage on its routed database, ahead of its final database (run S4) |
 | `make checks` | the own checks |
 | `make checks-bad-inputs` | each own check shown failing on its bad input |
 
@@ -89,7 +89,6 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   have.
 - Top IR drop 3.65% against 2.25%, and the horizontal channel 12.066 um against 12 um (the 11.988 um channel is not a
   whole number of rows with the 162.27 um slice).
-- Slice: slew on ten pins (run S3); the ECO stage for them stops with DRT-1231.
 - Throughput with all four lanes in phase is 14.8 to 16 samples per clock, not 16 (run B4). Runs of up to 4 quads
   per slice reach 15.9 or more, runs of 8 reach 15.5 to 15.8, and runs of 16 are bound by the eight-entry lane
   buffers to 15.75 at best.
