@@ -40,7 +40,9 @@ detour_slice_crossings detour_eco_clock CLOCK BUFx12_ASAP7_75t_L
 detour_slice_crossings detour_eco
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+if {$::env(TOP_ECO_HOLD)} {
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+}
 
 # LEGALIZE NEW CELLS
 # Only new and resized cells may move, so every other cell is locked while they are legalized.

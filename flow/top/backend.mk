@@ -47,11 +47,15 @@ $(TOP)/route.odb: $(TOP)/cts.odb flow/scripts/top_route.tcl flow/scripts/detour.
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_route.tcl |& tee $(TOP)/logs/route.log
 
 # ECO
-# Setup, slew and hold are repaired again on the extracted wires of the routed database.
+# Setup and slew are repaired again on the extracted wires of the routed database, and clock
+# nets left across a slice get their corner buffer. Hold repair stays off (TOP_ECO_HOLD=0): in
+# run T2 it wanted about 16,000 buffers, and the incremental route of them had not converged
+# after four passes (83,577, 26,773, 20,716 and 17,453 markers).
+TOP_ECO_HOLD ?= 0
 top-eco: $(TOP)/eco.odb
 $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_nets.tcl flow/scripts/detour.tcl
 	$(TOP_ENV) $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract.log
-	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco.tcl |& tee $(TOP)/logs/eco.log
+	$(TOP_CORNERS_ENV) TOP_ECO_HOLD=$(TOP_ECO_HOLD) $(OPENROAD) flow/scripts/top_eco.tcl |& tee $(TOP)/logs/eco.log
 
 top-final: $(TOP)/final.odb
 $(TOP)/final.odb: $(TOP)/eco.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
