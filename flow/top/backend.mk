@@ -48,9 +48,10 @@ $(TOP)/route.odb: $(TOP)/cts.odb flow/scripts/top_route.tcl flow/scripts/detour.
 
 # ECO
 # Setup and slew are repaired again on the extracted wires of the routed database, and clock
-# nets left across a slice get their corner buffer. Hold repair stays off (TOP_ECO_HOLD=0): in
-# run T2 it wanted about 16,000 buffers, and the incremental route of them had not converged
-# after four passes (83,577, 26,773, 20,716 and 17,453 markers).
+# nets left across a slice get their corner buffer. The stage is not part of the chain. In run
+# T2 its hold repair wanted about 16,000 buffers, whose incremental route had not converged
+# after four passes, and without hold repair it left 12 markers (4 LVS shorts) and put 248 ps
+# at FF into the clock net that it had detoured. The final database is made from the route.
 TOP_ECO_HOLD ?= 0
 top-eco: $(TOP)/eco.odb
 $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_nets.tcl flow/scripts/detour.tcl
@@ -58,7 +59,7 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/top_extract.tcl flow/scripts/top_e
 	$(TOP_CORNERS_ENV) TOP_ECO_HOLD=$(TOP_ECO_HOLD) $(OPENROAD) flow/scripts/top_eco.tcl |& tee $(TOP)/logs/eco.log
 
 top-final: $(TOP)/final.odb
-$(TOP)/final.odb: $(TOP)/eco.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
+$(TOP)/final.odb: $(TOP)/route.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_final.tcl |& tee $(TOP)/logs/final.log
 
 # KLayout streams the final DEF with the technology file that ORFS generates for this design,
