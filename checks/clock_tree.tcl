@@ -42,12 +42,12 @@ proc clock_tree {port} {
         set seen($name) 1
         lappend tree_pins $load
         set instance [get_cells -of_objects $load]
-        if {[get_property $load is_register_clock]} {
-          if {![is_clock_gate $instance]} {
-            lappend sinks $load
+        if {[is_clock_gate $instance]} {
+          if {![get_property $load is_clock]} {
+            puts "check:   clock net ends at [get_full_name $load]"
             continue
           }
-        } elseif {[lib_cell_is $instance is_memory]} {
+        } elseif {[get_property $load is_register_clock] || [lib_cell_is $instance is_memory]} {
           lappend sinks $load
           continue
         } elseif {![lib_cell_is $instance is_buffer] && ![lib_cell_is $instance is_inverter]} {

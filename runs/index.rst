@@ -157,3 +157,23 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 21 router and rule markers; deck clean
      - 61,296 placed cells, die 241.758 x 383.778 um
      - ``r08_top_first_route.rst``
+   * - T2
+     - top
+     - routed clean, ECO on the extracted route, GDS, full sign-off
+     - -415.8
+     - -7,840 (sign-off, 154 endpoints)
+     - -375.1 (SS)
+     - 297 (global route, local, none over a slice)
+     - route 0 markers; after the ECO 12 markers, 4 LVS shorts, 6 M4 bends at DRC
+     - die 241.758 x 383.778 um, cell area 9,756 um2 with the slices
+     - ``r10_top_second_route.rst``
+   * - T3
+     - top
+     - T2's route without the ECO, GDS, full sign-off, recorded
+     - -176.6
+     - -4,728 (sign-off, 159 endpoints)
+     - -212.2 (SS)
+     - 297 (as T2)
+     - 0 router markers; deck clean; LVS clean
+     - die 241.758 x 383.778 um, cell area 9,714 um2 with the slices
+     - ``r10_top_second_route.rst``

@@ -8,39 +8,41 @@ distributor, the visible-quad merge, the tile load/store engine with two staging
 places the hardened slice `mulberry_slice` four times. Each slice holds two ping-pong tiles in 16 SRAMs. The target
 is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
-![Routed top level (run T1): four slices in a 2x2 array, staging SRAMs in the east band, M8 and M9 supply mesh](runs/layout_top.png)
+![Routed top level (run T3): four slices in a 2x2 array, staging SRAMs in the east band, M7 to M9 supply mesh](runs/layout_top.png)
 
 ## Status
 
 Nothing is signed off yet. The RTL of both levels is frozen at commit `bc8b0da`. The base revision (D24) of the slice
 passes its own sign-off run: run S4 takes the routed database of run S3 through the ECO stage, which repairs the last
-slew and hold misses, and gives SIGNOFF PASS (recorded in `runs/signoff.csv`). The project's own checks were not run
-on it. The top is routed and streamed to GDS for the first time and signed off in full (run T1, verdict OPEN). DRC,
-equivalence, gate-level simulation, bench, coverage and mutants pass there, and setup, hold, clock skew and slew, IR
-drop, one net routed across slice 3 and the channel width are open. The final revision (D24S8 stencil) is not started.
-Every open item stands in `signoff/pending`.
+slew and hold misses, and gives SIGNOFF PASS (recorded in `runs/signoff.csv`). The top was routed a second time
+(runs T2 and T3). Run T3 routes clean, passes DRC, LVS, routing, the slice level, equivalence, gate-level simulation,
+bench, coverage and mutants, and leaves setup at SS, hold, slew, clock slew and port skew and IR drop open. Its
+recorded verdict is FAIL only because the pending rows for routing and LVS, which T3 no longer misses, were still in
+place; with them removed, both checks pass. The final revision (D24S8 stencil) is not started. Every open item stands
+in `signoff/pending`.
 
-The figures below come from the runs named in each row (`runs/index.rst`). Runs S3, S4 and T1 and the bench runs
-were made on the RTL of commit `bc8b0da`. Run T1 used the slice views of run S3.
+The figures below come from the runs named in each row (`runs/index.rst`). Runs S3, S4, T1, T2 and T3 and the bench
+runs were made on the RTL of commit `bc8b0da`. The flow of T3 is the flow of this commit. T3's layout was built on
+the slice views of run S3 and signed off with those of S4.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | bench workload, B2, B4 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | bench latency, B4 |
-| Core clock | 1.176 ns at SS | slice: setup +28.3 ps at SS, hold +15.7 ps at FF; top: routed and extracted, setup -320.8 ps at SS, hold -138.5 ps (open) | S4, T1 |
-| Insertion delay, block pin to any flop or SRAM | at most 595 ps | slice alone 261 ps mean at SS; flat block 696.7 ps at SS (open) | S3, T1 |
-| Clock skew | at most 100 ps | slice alone 57.5 ps; flat block 443.8 ps at SS (open) | S4, T1 |
-| Clock slew | 60 ps at TT | slice 40.0 ps; top 140.9 ps on 184 of 12,693 pins (open) | S4, T1 |
-| SLVT share | at most 32% of cells | 6.5% over the 200,352 cells of the whole block | S3, T1 |
+| Core clock | 1.176 ns at SS | slice: setup +28.3 ps at SS, hold +15.7 ps at FF; top: setup -176.6 ps at SS and met at TT and FF, hold -212.2 ps at SS and -179.1 ps at FF (open) | S4, T3 |
+| Insertion delay, block pin to any flop or SRAM | at most 595 ps | slice alone 261 ps mean at SS; flat block 810.9 ps at SS (open) | S3, T3 |
+| Clock skew | at most 100 ps | slice alone 57.5 ps; flat block 314.1 ps at SS, 245.4 ps at FF (open) | S4, T3 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 76.4 ps on 13 of 12,693 pins (open) | S4, T3 |
+| SLVT share | at most 32% of cells | 6.6% over the 200,811 cells of the whole block | S4, T3 |
 | Slice utilization, base netlist | 50% | 49.97% at the floorplan | S3 |
-| Channels between slices | at most 12 um, plain | planned 11.988 um; built 12.066 um horizontal (open) and 11.952 um vertical; no logic cell in either | T1 |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 3.65% VDD, 3.06% VSS at slice 3, including the slice's own (open) | S3, T1 |
+| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal; four registers in the vertical channel (open) | T3 |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 3.78% VDD, 3.20% VSS, worst at a buffer in the horizontal channel (open) | S4, T3 |
 | Slice size | 25,000 cells (estimate) | 23,922 synthesized, 21,850 logic cells routed at a window of 12 | S3 |
-| Top size | 15,000 cells (estimate) | 36,967 synthesized, 34,425 logic cells routed, with 15,432 hold buffers from the clock tree stage among 61,296 placed | T1 |
+| Top size | 15,000 cells (estimate) | 36,967 synthesized; the clock tree stage adds 14,783 hold buffers | T3 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 |
 | Bench | every run passes | 12 of 12 | B4, S3 |
-| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 30,933 scan flops (check-scan-top on T1) | S3, T1 |
-| Power at TT from the workload | | slice 95.7 mW (SRAMs at 2 mW each); block 402.6 mW (four slices at 95.7 mW each, 18 SRAMs at 2 mW) | S3, T1 |
+| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 30,933 scan flops (check-scan-top on T1; on T3 it had not finished when these figures were written) | S3, T1 |
+| Power at TT from the workload | | slice 95.7 mW (SRAMs at 2 mW each); block 403.8 mW (four slices at 95.7 mW each, 18 SRAMs at 2 mW) | S4, T3 |
 | Mutants | sign-off bars | met at both levels (90%, control 95%) | CI, S3 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches at both levels | CI, S3 |
 
@@ -72,6 +74,7 @@ sign-off.
 | `make place` | both levels through placement |
 | `make signoff` | both levels to GDS and hand-off views, `signoff run --record` on each, then the own checks and their bad-input runs (hours) |
 | `make slice-eco` | the slice's ECO stage on its routed database, ahead of its final database (run S4) |
+| `make top-eco` | the top's ECO stage on its routed database; not in the chain (run T2) |
 | `make checks` | the own checks |
 | `make checks-bad-inputs` | each own check shown failing on its bad input |
 
@@ -79,24 +82,23 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
 
 ## Open items
 
-- Top timing: setup -320.8 ps at SS and hold about -137 ps at every corner, clock skew 443.8 ps and insertion
-  696.7 ps over the flat block, clock slew and port skew (run T1). The tree builder balances the clock gates' subtrees
-  with delay chains and the free branches with long wires, and the two drift apart between corners. Repair on the
-  global route's parasitics did not finish and was left out, so nets whose repeaters were removed before routing
-  miss slew.
-- Top routing: one net crosses slice 3 on M6 and shorts to its supply (LVS short and 20 router markers), and one M4
-  spacing marker lies between the stacked staging SRAMs, which need a row between them as the slice's macros now
-  have.
-- Top IR drop 3.65% against 2.25%, and the horizontal channel 12.066 um against 12 um (the 11.988 um channel is not a
-  whole number of rows with the 162.27 um slice).
+- Top timing (run T3): setup -176.6 ps at SS on the distributor's paths to the south slices, hold -212.2 ps at SS
+  and -179.1 ps at FF, 420 pins over the slew limit, clock slew 76.4 ps at TT and port skew 190.2 ps. Over the flat
+  block, insertion reaches 810.9 ps and skew 314.1 ps at SS. The worst hold
+  and port skew lie behind one clock net that the clock tree stage left across slice 0 (135 ps at FF). Clock nets
+  must get their corner buffer in the tree stage; the ECO that gave it to them (run T2) made that branch worse and
+  is out of the chain.
+- Top IR drop 3.78% against 2.25%, worst in the horizontal channel.
+- Four `slice_quad_data` registers stand in the vertical channel (check-channels on T3), which must hold only
+  buffers and inverters.
 - Throughput with all four lanes in phase is 14.8 to 16 samples per clock, not 16 (run B4). Runs of up to 4 quads
   per slice reach 15.9 or more, runs of 8 reach 15.5 to 15.8, and runs of 16 are bound by the eight-entry lane
   buffers to 15.75 at best.
 - Mutant survivors that no port sequence can show: the lost resets of s2_valid and s3_valid and of a synchronizer's
   second stage (redundant with the reset length), extra writes to an empty store FIFO entry (proved unreachable), and
   one that shrinks the in-flight window to 4 (changes only the rate under output stalls, which no test measures).
-- The own clock-tree check cannot judge the sinks behind clock gates in shift mode: OpenSTA passes no rising edge
-  through an ICG whose SE is held at 1.
+- The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
+  is held at 1, and the tree's cells and wires are the same in both modes.
 - The final revision with stencil.
 
 The test command is `make ci`. The locked limits give 50,000 and 30,000 cells as the planned sizes, twice the
