@@ -121,8 +121,9 @@ distributor's paths to the south slices' ``slice_quad_data`` registers::
 The worst hold endpoints and the late port registers are the lane 0 entry 7 registers. Their clock branch runs
 through the net from ``wire20235`` in the west band to ``wire20234`` in the vertical channel, which crosses slice 0
 and took 135 ps at FF on the extracted route. The tree stage buffered signal nets across a slice, but not clock
-nets. LVS and routing have no miss left, and their pending rows were removed.
-With the rows removed, the two checks were run again on the same layout
+nets.
+
+LVS and routing have no miss left, and their pending rows were removed. The two checks were run again on the same layout
 (``signoff run signoff/mulberry_ez.toml --only lvs,routing``, in a folder of its own)::
 
     PASS  lvs          7 of 7 items passed, 360 s
@@ -182,6 +183,8 @@ Not checked or not closed
   in an ECO.
 - Hold needs a tree whose branches have the same cells and wire at every corner. Delay buffers at the root of the
   free registers' tree against wire on the gated branches still drift apart between corners.
-- The project's own checks ran on T3 only, with the figures in `signoff/pending` and the README. Those on T2 were
+- The project's own checks ran on T3 only: scan shift through all 20 chains and the SLVT share pass, and flat timing,
+  clock tree and channels fail with their figures in `signoff/pending`. Those on T2 were
   not completed.
-- The ECO stages ran on 14 threads and the rest of T2 on eight, so a rebuild at the default thread count can differ.
+- The ECO stages and T3's final stage ran on 14 threads and the other stages on eight, so a rebuild at the default
+  thread count can differ.

@@ -41,7 +41,7 @@ the slice views of run S3 and signed off with those of S4.
 | Top size | 15,000 cells (estimate) | 36,967 synthesized; the clock tree stage adds 14,783 hold buffers | T3 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 |
 | Bench | every run passes | 12 of 12 | B4, S3 |
-| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 30,933 scan flops (check-scan-top on T1; on T3 it had not finished when these figures were written) | S3, T1 |
+| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 30,933 scan flops, longest 3,967 (check-scan-top) | S4, T3 |
 | Power at TT from the workload | | slice 95.7 mW (SRAMs at 2 mW each); block 403.8 mW (four slices at 95.7 mW each, 18 SRAMs at 2 mW) | S4, T3 |
 | Mutants | sign-off bars | met at both levels (90%, control 95%) | CI, S3 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches at both levels | CI, S3 |
