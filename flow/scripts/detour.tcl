@@ -94,3 +94,22 @@ proc detour_slice_crossings {prefix {type SIGNAL} {buffer_master BUFx6f_ASAP7_75
   puts "detour: $detours [string tolower $type] nets across a slice buffered at a corner"
   return $detours
 }
+
+# Repair and timing buffers are placed on the straight line of their net's Steiner tree, which
+# may lie over a slice, and only the legalizer moves them to one side of it. So the check runs
+# on a legal placement, the new legs are buffered again, and the round repeats until no net is
+# left across a slice.
+proc legalize_and_detour {prefix {type SIGNAL}} {
+  for {set round 0} {$round < 4} {incr round} {
+    legalize
+    set master [expr {$type eq "CLOCK" ? "BUFx12_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+    if {[detour_slice_crossings ${prefix}_$round $type $master] == 0} break
+    estimate_parasitics -placement
+    if {$type eq "CLOCK"} {
+      repair_clock_nets -max_wire_length 60
+    } else {
+      repair_design -slew_margin 20 -cap_margin 20
+    }
+  }
+  estimate_parasitics -placement
+}

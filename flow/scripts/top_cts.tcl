@@ -49,19 +49,33 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
 
+# CLOCK NETS ACROSS A SLICE
+# Buffers that cut clock nets to length stand on the straight line between a net's ends, and
+# the legalizer moves those that land on a slice to one side of it. In run T3 one such net
+# (wire20235 to wire20234) crossed slice 0 on M7 and took 135 ps at FF, and the lane 0 entry 7
+# registers behind it missed hold by 212 ps. Each such net gets a clock buffer at the corner of
+# its detour before the tree is levelled.
+legalize_and_detour detour_clock CLOCK
+
 # WIDE CLOCK NETS
 # Below each lane buffer entry's clock gate, one buffer drives sixteen leaf buffers spread along
 # the north band, at 170 ps of slew. Such nets are split into groups of four along their longer
-# side, each with a buffer at the group's centre.
+# side, each with a buffer at the group's centre. Leaf nets of the lane buffers in the crowded
+# north band routed at up to 1.5 times their estimated slew (run T3: 76.4 ps at TT against 50.5
+# estimated at SS), so leaf nets over 45 ps are split as well, into groups of eight registers.
 set split_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
   set loads {}
   set worst 0.0
+  set registers 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDFH* $master]} {
+      incr registers
+    } elseif {![regexp {^(BUF|ICG)} $master]} {
       set loads {}
       break
     }
@@ -69,13 +83,16 @@ foreach net [$block getNets] {
     set worst [expr {max($worst, $slew)}]
     lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
   }
-  if {$worst <= 75 || [llength $loads] < 8} continue
+  if {$registers > 0 && $registers < [llength $loads]} continue
+  set limit [expr {$registers > 0 ? 45 : 75}]
+  set group_size [expr {$registers > 0 ? 8.0 : 4.0}]
+  if {$worst <= $limit || [llength $loads] < 8} continue
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set groups [expr {int(ceil([llength $loads] / 4.0))}]
+  set groups [expr {int(ceil([llength $loads] / $group_size))}]
   set size [expr {int(ceil([llength $loads] / double($groups)))}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
@@ -97,7 +114,89 @@ foreach net [$block getNets] {
   incr split
 }
 estimate_parasitics -placement
-puts "cts: $split clock nets over 75 ps of slew split"
+puts "cts: $split wide clock nets split"
+
+# FAR CLOCK GATES
+# The builder clusters clock gates with sinks on the far side of a slice, and such a gate is
+# fed around it. In run T4's first tree the lane 0 entry 2 gate came 350 ps after the mean
+# gate, behind two detours. A core_clk gate 50 ps or more after the median gate gets a buffer
+# of its own, fed from the net that drives the nearest leaf buffer of the ungated register
+# tree, within 60 um and at least 50 ps earlier than the gate.
+proc ungated_core_leaf {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "core_clk"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc clock_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+set feeds {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $feeds [$net getName]]} continue
+  dict set feeds [$net getName] {}
+  if {![ungated_core_leaf $net]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+      dict set feeds [$net getName] [list [[$leaf findITerm A] getNet] {*}[$leaf getLocation] [clock_arrival $leaf A]]
+    }
+  }
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [get_pins [$inst getName]/CLK]
+  if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+  lappend gates [list $inst [get_property $pin arrival_max_rise]]
+}
+set median [lindex [lsort -real -index 1 $gates] [expr {[llength $gates] / 2}] 1]
+set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set moved 0
+foreach gate $gates {
+  lassign $gate inst arrival
+  if {$arrival < $median + 50} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance [expr {60 * $dbu}]
+  dict for {name feed} $feeds {
+    if {$feed eq ""} continue
+    lassign $feed net feed_x feed_y feed_arrival
+    if {$feed_arrival > $arrival - 50} continue
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} continue
+  set buffer [odb::dbInst_create $block $feed_master clock_gate_feed_$moved]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  set output [odb::dbNet_create $block clock_gate_feed_${moved}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  set input [$inst findITerm CLK]
+  $input disconnect
+  $input connect $output
+  incr moved
+}
+estimate_parasitics -placement
+puts [format "cts: %d late clock gates fed from a nearer net, median gate at %.1f ps" $moved $median]
 
 # EARLY LEAVES
 # The builder leaves a tail of leaf buffers whose registers come 40 ps or more before the
@@ -194,6 +293,9 @@ for {set round 0} {$round < 3} {incr round} {
   if {$moved == 0} break
 }
 
+# Moving a branch up can lead its net across a slice again.
+legalize_and_detour detour_clock_late CLOCK
+
 foreach clock {core_clk ring_clk} {
   set arrivals {}
   foreach inst [$block getInsts] {
@@ -211,21 +313,6 @@ foreach clock {core_clk ring_clk} {
 # Each SRAM clock pin gets a buffer of its own, fed from the net that drives the nearest leaf
 # buffer of the core_clk register tree that no clock gate drives. On a leaf net itself, the
 # SRAM's pin and wire raise that leaf's slew, as in the slice.
-proc ungated_core_leaf {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq "core_clk"}]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -390,9 +477,7 @@ while {[slice_arrival $slice_pins] < $target - 10 && $stage < 40} {
 }
 puts [format "cts: slice pins at %.1f ps with %d delay stages, target %.1f ps (registers' mean less %.1f ps)" \
   [slice_arrival $slice_pins] $stage $target $insertion]
-
-legalize
-estimate_parasitics -placement
+legalize_and_detour detour_clock_branch CLOCK
 
 # PORT BUDGETS ON THE BUILT TREE
 # The constraints are read again so that port delays count from the registers' mean arrival.
@@ -410,16 +495,25 @@ report_corners cts_before_repair
 # TIMING REPAIR
 # Nets left across a slice by placement's repair get their detour first, so that repair sees
 # their real length, and those that the repair makes get theirs before the last legalization.
-detour_slice_crossings detour_cts
-legalize
-estimate_parasitics -placement
-repair_design
+# Routed nets came out slower than this estimate (run T3: 420 pins over the 200 ps slew limit,
+# most of them between 200 and 290 ps), so slew and capacitance are repaired with 20% margin.
+# The detours of the last round get their legs buffered too: in T3 the route stage detoured 16
+# nets without repair, and one of them took 257 ps on the worst setup path.
+legalize_and_detour detour_cts
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -skip_pin_swap
 estimate_parasitics -placement
+
+# The platform bars the HB delay cells with every other *xp* cell. Hold repair with buffers
+# alone put in 12,714 and left 1,812 endpoints short at FF in run T4 (scan paths between
+# registers of the lane buffers and tile engine), so the delay cells are freed for it alone.
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15 -max_buffer_percent 50
-detour_slice_crossings detour_repair
-legalize
+set_dont_use $delay_cells
+legalize_and_detour detour_repair
+legalize_and_detour detour_clock_repair CLOCK
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

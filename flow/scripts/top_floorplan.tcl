@@ -96,14 +96,22 @@ tapcell -distance 25 \
 # CHANNELS
 # Channels carry only wires, clock buffers and repeaters. Soft blockages keep global placement
 # out of them, and every legalization moves any other cell that lands there out to a band.
+# Each blockage runs between the placed slices' edges and out to whole rows, so that a row
+# that straddles a slice's edge is kept clear inside the channel too.
 proc soft_blockage {block x0 y0 x1 y1} {
-  set dbu [$block getDbUnitsPerMicron]
-  set blockage [odb::dbBlockage_create $block \
-    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  set row [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+  set origin [[lindex [$block getRows] 0] getOrigin]
+  set row_y [lindex $origin 1]
+  set y0 [expr {$row_y + (($y0 - $row_y) / $row) * $row}]
+  set y1 [expr {$row_y + (($y1 - $row_y + $row - 1) / $row) * $row}]
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   $blockage setSoft
 }
-soft_blockage $block [expr {$west_x + $slice_width}] $south_y $east_x [expr {$north_y + $slice_height}]
-soft_blockage $block $west_x [expr {$south_y + $slice_height}] [expr {$east_x + $slice_width}] $north_y
+foreach inst $slices {
+  set slice_box([lindex [split [$inst getName] _] end]) [$inst getBBox]
+}
+soft_blockage $block [$slice_box(0) xMax] [$slice_box(2) yMin] [$slice_box(1) xMin] [$slice_box(0) yMax]
+soft_blockage $block [$slice_box(0) xMin] [$slice_box(2) yMax] [$slice_box(1) xMax] [$slice_box(0) yMin]
 
 # PINS
 # Quad lanes north and visible-quad lanes south on M5 and M7, L2 east on M4 and M6, ring,

@@ -5,11 +5,9 @@ open_corners $::env(DESIGN_DIR)/cts.odb
 set block [ord::get_db_block]
 
 # SLICE CROSSINGS
-# The clock tree stage leaves none. This catches any that its last legalization made.
-if {[detour_slice_crossings detour_route] > 0} {
-  legalize
-  global_connect
-}
+# The clock tree stage leaves none, and this confirms it on the saved placement.
+legalize_and_detour detour_route
+global_connect
 
 # GLOBAL ROUTE
 # Over the slices only M7 is free, so every horizontal wire takes a channel or a band. The
