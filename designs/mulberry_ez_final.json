@@ -1,0 +1,91 @@
+{
+  "top": "mulberry_ez",
+  "files": [
+    "build/eco/final/src/rtl/mulberry_pkg.sv",
+    "build/eco/final/src/rtl/common/*.sv",
+    "build/eco/final/src/rtl/slice/*.sv",
+    "build/eco/final/src/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mulberry_tb",
+    "files": [
+      "build/eco/final/src/model/mulberry_model.sv",
+      "build/eco/final/src/tb/mulberry_tb_pkg.sv",
+      "build/eco/final/src/tb/mulberry_tb_l2.sv",
+      "build/eco/final/src/tb/mulberry_tb_quad_source.sv",
+      "build/eco/final/src/tb/mulberry_tb_shader.sv",
+      "build/eco/final/src/tb/mulberry_tb_ring.sv",
+      "build/eco/final/src/tb/mulberry_tb_port_rules.sv",
+      "build/eco/final/src/tb/mulberry_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "defines": [
+      "MULBERRY_FINAL"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=fast_clear",
+      "+test=hazard",
+      "+test=tiles",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=stencil",
+      "+test=stencil_pass2",
+      "+test=stencil_ops",
+      "+test=stencil_shadow",
+      "+test=stencil_random +seed=7"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/final/src/model/mulberry_model.sv",
+  "macros": [
+    "mulberry_slice",
+    "fakeregfile_128x64",
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/mulberry_ez.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
