@@ -849,6 +849,12 @@ IR drop and bumps
   12.5 mA, and the die needs about 37 bumps per rail.
 - The farthest cell lies about 35 um from its nearest bump. The strap width and pitch on M8 and M9 are chosen from the
   15.75 mV budget, and the measured drop is given in the run record.
+- Sign-off draws each slice's 95.7 mW at one point near its middle, about 137 mA on VDD. With 1.6 um straps every
+  10 um on M8 and M9 that point read 23.4 mV (run T3). The mesh is therefore 1.9 um straps every 5 um on both
+  layers, which brought it to about 14 mV in our drop analysis of T3's placement (run T5's record). Each pad feeds
+  every M9 strap of its rail that it covers.
+- The slice grid's halo is 0.9 um above and below a slice, so the M5 straps of the channels and bands reach the rail
+  of the outermost row.
 
 The drop grows by about 23% at SS, which the limit does not judge.
 

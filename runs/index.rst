@@ -177,3 +177,23 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean; LVS clean
      - die 241.758 x 383.778 um, cell area 9,714 um2 with the slices
      - ``r10_top_second_route.rst``
+   * - T4
+     - top
+     - clock tree, global route; stopped in detailed routing
+     - -127.1 (tree stage, placement parasitics)
+     - -23,557 (tree stage)
+     - -236.6 (SS, tree stage)
+     - 431
+     - not routed
+     - die 241.758 x 383.778 um
+     - ``r11_top_third_route.rst``
+   * - T5
+     - top
+     - routed (21 passes), GDS, full sign-off, recorded
+     - -125.6
+     - -17,340 (sign-off, 329 endpoints)
+     - -81.6 (SS), -86.1 (FF)
+     - 250
+     - 9 router markers; LVS clean
+     - die 241.758 x 383.778 um
+     - ``r11_top_third_route.rst``

@@ -34,8 +34,12 @@ report_corners grt_before_repair
 save_design grt
 
 # DETAILED ROUTE
+# In run T5 eight markers were left from the twentieth pass on, and the passes after the
+# fortieth took up to 17 minutes each, so the pass count can be capped for a trial.
+set end_iteration 64
+if {[info exists ::env(TOP_DROUTE_END_ITER)]} { set end_iteration $::env(TOP_DROUTE_END_ITER) }
 detailed_route \
   -output_drc $::env(DESIGN_DIR)/reports/route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $end_iteration \
   -verbose 1
 save_design route

@@ -8,37 +8,37 @@ distributor, the visible-quad merge, the tile load/store engine with two staging
 places the hardened slice `mulberry_slice` four times. Each slice holds two ping-pong tiles in 16 SRAMs. The target
 is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
-![Routed top level (run T3): four slices in a 2x2 array, staging SRAMs in the east band, M7 to M9 supply mesh](runs/layout_top.png)
+![Routed top level (run T5): four slices in a 2x2 array, staging SRAMs in the east band, M8 and M9 supply mesh over all](runs/layout_top.png)
 
 ## Status
 
 Nothing is signed off yet. The RTL of both levels is frozen at commit `bc8b0da`. The base revision (D24) of the slice
 passes its own sign-off run: run S4 takes the routed database of run S3 through the ECO stage, which repairs the last
 slew and hold misses, and gives SIGNOFF PASS (recorded in `runs/signoff.csv`). The top was routed a second time
-(runs T2 and T3). Run T3 routes clean, passes DRC, LVS, routing, the slice level, equivalence, gate-level simulation,
-bench, coverage and mutants, and leaves setup at SS, hold, slew, clock slew and port skew and IR drop open. Its
-recorded verdict is FAIL only because the pending rows for routing and LVS, which T3 no longer misses, were still in
-place; with them removed, both checks pass. The final revision (D24S8 stencil) is not started. Every open item stands
-in `signoff/pending`.
+(runs T2 and T3) and then with a reworked grid, channel keep-outs and clock tree (runs T4 and T5). Run T5 meets the
+IR drop limit (2.00% on VDD), keeps the channels clear and passes LVS, equivalence, gate-level simulation, bench,
+coverage and mutants; setup at SS, hold, slew, clock slew, port skew and 9 router markers are open (runs/r11). The
+final revision (D24S8 stencil) exists as patches in `eco/final`, and its bench passes at the block level; its layout
+is not built. Every open item stands in `signoff/pending`.
 
-The figures below come from the runs named in each row (`runs/index.rst`). Runs S3, S4, T1, T2 and T3 and the bench
-runs were made on the RTL of commit `bc8b0da`. The flow of T3 is the flow of this commit. T3's layout was built on
-the slice views of run S3 and signed off with those of S4.
+The figures below come from the runs named in each row (`runs/index.rst`). Runs S3, S4 and T1 to T5 and the bench
+runs were made on the RTL of commit `bc8b0da`. The flow of T5 is the flow of this commit, with the detailed route
+capped at 21 passes (`TOP_DROUTE_END_ITER=20`). T5 was built and signed off on the slice views of run S4.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | bench workload, B2, B4 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | bench latency, B4 |
-| Core clock | 1.176 ns at SS | slice: setup +28.3 ps at SS, hold +15.7 ps at FF; top: setup -176.6 ps at SS and met at TT and FF, hold -212.2 ps at SS and -179.1 ps at FF (open) | S4, T3 |
+| Core clock | 1.176 ns at SS | slice: setup +28.3 ps at SS, hold +15.7 ps at FF; top: setup -125.6 ps at SS, hold -81.6 ps at SS and -86.1 ps at FF (open) | S4, T5 |
 | Insertion delay, block pin to any flop or SRAM | at most 595 ps | slice alone 261 ps mean at SS; flat block 810.9 ps at SS (open) | S3, T3 |
 | Clock skew | at most 100 ps | slice alone 57.5 ps; flat block 314.1 ps at SS, 245.4 ps at FF (open) | S4, T3 |
-| Clock slew | 60 ps at TT | slice 40.0 ps; top 76.4 ps on 13 of 12,693 pins (open) | S4, T3 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 69.9 ps on 8 of 12,693 pins (open) | S4, T5 |
 | SLVT share | at most 32% of cells | 6.6% over the 200,811 cells of the whole block | S4, T3 |
 | Slice utilization, base netlist | 50% | 49.97% at the floorplan | S3 |
-| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal; four registers in the vertical channel (open) | T3 |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 3.78% VDD, 3.20% VSS, worst at a buffer in the horizontal channel (open) | S4, T3 |
+| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T5 |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.00% VDD, 1.34% VSS | S4, T5 |
 | Slice size | 25,000 cells (estimate) | 23,922 synthesized, 21,850 logic cells routed at a window of 12 | S3 |
-| Top size | 15,000 cells (estimate) | 36,967 synthesized; the clock tree stage adds 14,783 hold buffers | T3 |
+| Top size | 15,000 cells (estimate) | 36,967 synthesized; the clock tree stage adds 10,181 hold buffers | T5 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 |
 | Bench | every run passes | 12 of 12 | B4, S3 |
 | Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 30,933 scan flops, longest 3,967 (check-scan-top) | S4, T3 |
@@ -82,15 +82,13 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
 
 ## Open items
 
-- Top timing (run T3): setup -176.6 ps at SS on the distributor's paths to the south slices, hold -212.2 ps at SS
-  and -179.1 ps at FF, 420 pins over the slew limit, clock slew 76.4 ps at TT and port skew 190.2 ps. Over the flat
-  block, insertion reaches 810.9 ps and skew 314.1 ps at SS. The worst hold
-  and port skew lie behind one clock net that the clock tree stage left across slice 0 (135 ps at FF). Clock nets
-  must get their corner buffer in the tree stage; the ECO that gave it to them (run T2) made that branch worse and
-  is out of the chain.
-- Top IR drop 3.78% against 2.25%, worst in the horizontal channel.
-- Four `slice_quad_data` registers stand in the vertical channel (check-channels on T3), which must hold only
-  buffers and inverters.
+- Top timing (run T5): setup -125.6 ps at SS on the distributor's paths to the south slices, which lost about 150 ps
+  from the tree stage's estimate to the route, output setup -99.6 ps on the feed-through `scan_out[5]`, hold -81.6 ps
+  at SS and -86.1 ps at FF (845 endpoints), 199 pins over the slew limit, clock slew 69.9 ps at TT and port skew
+  83.8 ps. The routed database needs an ECO stage for setup, slew and hold on extracted wires.
+- The detailed route of T5 was capped at 21 passes and leaves 9 spacing markers at slice 3's north-east corner.
+- Over the flat block, insertion reached 810.9 ps and skew 314.1 ps at SS on T3; flat timing, the flat clock tree
+  and the block's scan shift were not run on T5.
 - Throughput with all four lanes in phase is 14.8 to 16 samples per clock, not 16 (run B4). Runs of up to 4 quads
   per slice reach 15.9 or more, runs of 8 reach 15.5 to 15.8, and runs of 16 are bound by the eight-entry lane
   buffers to 15.75 at best.
@@ -99,7 +97,8 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   one that shrinks the in-flight window to 4 (changes only the rate under output stalls, which no test measures).
 - The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
   is held at 1, and the tree's cells and wires are the same in both modes.
-- The final revision with stencil.
+- The final revision with stencil: RTL, model and bench patches are in `eco/final`; its slice and top layouts are
+  not built.
 
 The test command is `make ci`. The locked limits give 50,000 and 30,000 cells as the planned sizes, twice the
 specification's estimates of 25,000 and 15,000. The project reports against the specification's figures and lists
