@@ -194,6 +194,6 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - -17,340 (sign-off, 329 endpoints)
      - -81.6 (SS), -86.1 (FF)
      - 250
-     - 9 router markers; LVS clean
+     - 9 router markers; 2 DRC markers (M4.S.1); LVS clean
      - die 241.758 x 383.778 um
      - ``r11_top_third_route.rst``

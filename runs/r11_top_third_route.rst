@@ -132,9 +132,9 @@ channel meets the east band. The final database, GDS and a full sign-off (record
    * - IR drop VDD / VSS
      - 3.78% / 3.20%
      - 2.00% / 1.34% (met)
-   * - router markers, LVS
-     - 0, clean
-     - 9, clean
+   * - router markers, LVS, DRC
+     - 0, clean, clean
+     - 9, clean, 2 markers (M4.S.1)
    * - channels (check-channels)
      - four registers in the vertical channel
      - only buffers and inverters (pass)
@@ -154,6 +154,16 @@ Sign-off of T5::
 
 The IR check failed only on its pending row: both drops are within 2.25% (VDD 2.00%, 14.0 mV; VSS 1.34%, in
 ``ir/VDD.log`` and ``ir/VSS.log``), and the row was removed afterwards.
+
+The recorded verdict::
+
+    FAIL  drc          3 of 4 items passed
+            fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (195.78, 184.70) in mulberry_ez,
+            (195.78, 184.69) in mulberry_ez; stock blocks have none
+    SIGNOFF FAIL mulberry_ez (not signed off): 22 passed; failed: routing, ir, drc; open: slack, clocks,
+    electrical, goals
+
+The two DRC markers lie on two of the router's markers. Power at TT from the workload is 404.6 mW (T3 403.8 mW).
 
 The worst setup path now runs from ``send_entry[3]`` through five fanout buffers of one to three times drive (about
 400 ps at SS) to the south slices' registers. At the tree stage these paths met; routed, they lost about 150 ps. The

@@ -42,7 +42,7 @@ capped at 21 passes (`TOP_DROUTE_END_ITER=20`). T5 was built and signed off on t
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 |
 | Bench | every run passes | 12 of 12 | B4, S3 |
 | Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 30,933 scan flops, longest 3,967 (check-scan-top) | S4, T3 |
-| Power at TT from the workload | | slice 95.7 mW (SRAMs at 2 mW each); block 403.8 mW (four slices at 95.7 mW each, 18 SRAMs at 2 mW) | S4, T3 |
+| Power at TT from the workload | | slice 95.7 mW (SRAMs at 2 mW each); block 404.6 mW (four slices at 95.7 mW each, 18 SRAMs at 2 mW) | S4, T5 |
 | Mutants | sign-off bars | met at both levels (90%, control 95%) | CI, S3 |
 | Coverage | 90% lines and branches | 100% lines, 100% branches at both levels | CI, S3 |
 
@@ -86,7 +86,9 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   from the tree stage's estimate to the route, output setup -99.6 ps on the feed-through `scan_out[5]`, hold -81.6 ps
   at SS and -86.1 ps at FF (845 endpoints), 199 pins over the slew limit, clock slew 69.9 ps at TT and port skew
   83.8 ps. The routed database needs an ECO stage for setup, slew and hold on extracted wires.
-- The detailed route of T5 was capped at 21 passes and leaves 9 spacing markers at slice 3's north-east corner.
+- The detailed route of T5 was capped at 21 passes and leaves 9 spacing markers at slice 3's north-east corner, two
+  of which the DRC deck also reads (M4.S.1). T5's recorded verdict is FAIL on routing, DRC and the IR check's
+  stale pending row.
 - Over the flat block, insertion reached 810.9 ps and skew 314.1 ps at SS on T3; flat timing, the flat clock tree
   and the block's scan shift were not run on T5.
 - Throughput with all four lanes in phase is 14.8 to 16 samples per clock, not 16 (run B4). Runs of up to 4 quads
