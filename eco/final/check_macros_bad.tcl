@@ -8,6 +8,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} break
 }
 lassign [$inst getLocation] x y
+$inst setPlacementStatus PLACED
 $inst setLocation [expr {$x + $site}] $y
 puts "check_macros_bad: [$inst getName] moved from ($x, $y) to ([expr {$x + $site}], $y)"
 

@@ -14,9 +14,9 @@ $(FINAL_PATCHED): $(wildcard rtl/*.sv rtl/*/*.sv model/* tb/* models/*) eco/fina
 	touch $@
 
 # FINAL REVISION OF THE SLICE
-# The ECO starts from the base slice's floorplan database and runs the base stage scripts
-# with the base settings on its own netlist and directory. Nothing under the base slice's
-# directory or synthesis variant is written.
+# The floorplan is taken from the base slice's database, and the ECO stage buffers every long
+# net, not only the output ports. Every other stage is the base's script with the base settings,
+# run on the final netlist in a directory of its own, so nothing of the base slice is written.
 FINAL_SLICE := $(BUILD)/final/slice
 FINAL_SYNTH := $(BUILD)/results/asap7/slice/final/1_synth.odb
 FINAL_ENV    = SDC_MODE=flow TOP_ROUTING_LAYER=M6 PLACE_DENSITY=0.62 DESIGN_DIR=$(FINAL_SLICE) SYNTH_DB=$(FINAL_SYNTH) \
@@ -61,10 +61,10 @@ $(FINAL_SLICE)/route.odb: $(FINAL_SLICE)/grt.odb flow/scripts/slice_route.tcl
 	$(FINAL_CORNERS_ENV) $(OPENROAD) flow/scripts/slice_route.tcl |& tee $(FINAL_SLICE)/logs/route.log
 
 final-slice-eco: $(FINAL_SLICE)/eco.odb
-$(FINAL_SLICE)/eco.odb: $(FINAL_SLICE)/route.odb flow/scripts/slice_extract.tcl flow/scripts/slice_eco.tcl \
+$(FINAL_SLICE)/eco.odb: $(FINAL_SLICE)/route.odb flow/scripts/slice_extract.tcl eco/final/slice_eco.tcl \
                         flow/scripts/slice_corners.tcl
 	$(FINAL_ENV) $(OPENROAD) flow/scripts/slice_extract.tcl |& tee $(FINAL_SLICE)/logs/extract.log
-	$(FINAL_CORNERS_ENV) $(OPENROAD) flow/scripts/slice_eco.tcl |& tee $(FINAL_SLICE)/logs/eco.log
+	$(FINAL_CORNERS_ENV) $(OPENROAD) eco/final/slice_eco.tcl |& tee $(FINAL_SLICE)/logs/eco.log
 
 final-slice-final: $(FINAL_SLICE)/final.odb
 $(FINAL_SLICE)/final.odb: $(FINAL_SLICE)/eco.odb flow/scripts/slice_finish.tcl
@@ -108,5 +108,5 @@ final-slice-check-macros-bad: $(FINAL_SLICE)/final.odb $(SLICE)/final.odb eco/fi
 
 # SIGN-OFF
 final-slice-signoff: $(FINAL_SLICE)/final.gds $(FINAL_SLICE)/views/mulberry_slice_fast.lib final-slice-check-macros
-	$(RUN) signoff run signoff/mulberry_slice_final.toml --out build/signoff/mulberry_slice_final \
+	$(RUN) signoff run signoff/mulberry_slice_final.toml --record --out build/signoff/mulberry_slice_final \
 	  |& tee $(FINAL_SLICE)/logs/signoff.log

@@ -100,9 +100,11 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
 - The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
   is held at 1, and the tree's cells and wires are the same in both modes.
 - The final revision with stencil: RTL, model and bench patches are in `eco/final`, and the block's bench passes on
-  them (16 of 16 items). The slice's ECO flow (`eco/final/final.mk`: synthesis of the patched RTL, the base outline,
-  pins and SRAM places taken from the base database, then the slice stages) has reached detailed routing once; it is
-  not yet in `make signoff`, and neither level of the final revision has a layout or a sign-off run.
+  them (16 of 16 items). The slice's ECO flow (`eco/final/final.mk`) takes the base outline, pins, SRAM places and
+  taps from the base database. Its first run (seven threads, not recorded) reached 54.93% utilization in the base
+  outline and a sign-off run without `--record` that failed only on the missing record row: setup +14.1 ps at SS,
+  hold +12.8 ps at FF, frozen 4 of 4, DRC on 36 of 153 windows. The flow is not yet in `make signoff`, the own checks
+  were not run on it, and the top of the final revision is not built.
 
 The test command is `make ci`. The locked limits give 50,000 and 30,000 cells as the planned sizes, twice the
 specification's estimates of 25,000 and 15,000. The project reports against the specification's figures and lists
