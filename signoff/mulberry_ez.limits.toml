@@ -61,3 +61,9 @@ min = 16.0
 [[goal]]
 figure = "bench_quad_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 241.758 x 383.778 um (four slices in 2x2, 12 um channels, bands).
+# The final revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 92782.0

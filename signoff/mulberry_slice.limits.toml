@@ -23,3 +23,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze: 83.808 x 162.27 um (base netlist at 50% utilization).
+# The final revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 13600.0
