@@ -13,18 +13,14 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Scan chains: the ring chain shifts on ring_clk, the others on core_clk with 45% of the period outside.
+# Scan chains: the ring chain shifts on ring_clk, the others on core_clk with 45% of the period
+# outside. scan_out is defined only while scan_en is high, so in func the SDC gives the scan ports
+# no outside delay and no budget binds them.
 [[timing.port]]
 name = ["scan_in[19]", "scan_out[19]"]
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.529]
-output_ns = [0.0, 0.529]
 
 [[timing.port]]
 name = ["scan_*"]
