@@ -177,7 +177,7 @@ if args.view == "route":
                     continue
                 name = shape.getTechLayer().getName()
                 top.shapes(wire_layer[name]).insert(kdb.Box(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-                length[name] += max(shape.getDX(), shape.getDY())
+                length[name] += abs(shape.getDX() - shape.getDY())
     if not length:
         sys.exit(f"error: no signal wires on {args.layers} in {args.database}")
     legend = [(wire_layer[n], f"{n}  {length[n] / micron / 1000:,.1f} mm") for n in wanted if length[n]]
