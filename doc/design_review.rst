@@ -1,10 +1,9 @@
 Mulberry-EZ design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked
-concrete cases through it, recomputed its budgets, and reported every fault that they could show with a failing case.
-Each fault is listed below with its fix. Every fix is in the plan or in "Mulberry-EZ interface", and no requirement was
-eased. The last column names the test or run that covers the case.
+The plan's faults found before design work are listed below, each with a concrete case that shows it, its
+severity and its fix. Every fix is in the plan or in "Mulberry-EZ interface", and no requirement was eased. The last
+column names the test or run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +163,8 @@ eased. The last column names the test or run that covers the case.
        notes state the rule.
      - Core reset with reads outstanding for longer than the minimum reset, with the L2 model obeying the rule.
 
-Changes made during implementation were reviewed the same way: the quad lanes without a separate skid buffer, the
-distributor's command path and match order, the band reset copies and the store rate. The findings follow.
+The faults in the next table lie in changes made during implementation: the quad lanes without a separate skid
+buffer, the distributor's command path and match order, the band reset copies and the store rate.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +244,109 @@ distributor's command path and match order, the band reset copies and the store 
 
 One finding is not a fault. The static IR drop is judged at TT and grows by about 23% at SS, so the top's power mesh
 is designed with that in view.
+
+First full pass
+---------------
+
+The first pass of both levels through routing and sign-off (slice runs S1 to S4, top runs T1 to T5) showed the
+faults below. Most fixes need a new layout, which runs S5 and T6 will carry. Those runs are not made yet, so their
+rows stay open until the figures are in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-31
+     - The top's clock is repaired, not designed. The tree builder already spreads the top's registers from 390 to
+       590 ps at placement (run T1's record). Slices 1 and 3 are fed around the array over about 370 um of branch,
+       although their pins sit 87 um from the crossing of the channels. Over the flat block run T3 reads 810.9 ps of
+       insertion and 314.1 ps of skew at SS against 595 and 100 ps. The 10,181 hold buffers of T5's tree stage and
+       its port skew follow from it.
+     - high
+     - A designed distribution. A trunk runs along the horizontal channel to the junction of the channels. Slices 0
+       and 2 are fed from the west band beside their pins, and slices 1 and 3 from the junction up and down the
+       vertical channel. Taps in the bands, matched to the slices' arrival, feed local trees for the top's registers.
+       The budget at SS with the 5% late derate is:
+
+       - block ``core_clk`` pin to each slice clock pin at most 260 ps, the four within 15 ps;
+       - slice clock pin to its sinks 230 to 290 ps, with a spread of at most 60 ps;
+       - top flops and staging SRAMs within 30 ps of the mean over the slices' sinks;
+       - flat block insertion at most 560 ps and skew at most 90 ps, at every corner.
+     - Run T6 (open).
+   * - DR-32
+     - The slice spends most of the skew budget. Its late insertion spans 214 to 325 ps in run S1, and the timing
+       views of run S4 give 228.6 to 289.8 ps at SS, a spread of 61.2 ps.
+     - high
+     - The slice's spread is held to 60 ps at SS, and every corner is reported. The outline, the pins and the SRAM
+       places are kept.
+     - Run S5 (open).
+   * - DR-33
+     - The scan chains are stitched by location before the clock tree, so neighbours on a chain hang on different
+       branches. After hold repair at the tree stage on T4's placement, 1,812 endpoints were short at FF, 609 of them
+       between lane buffer entries and 229 in the pack registers, nearly all on scan paths.
+     - high
+     - The top's chains are stitched again after the tree and ahead of hold repair, so that consecutive flops share
+       a leaf or hang on neighbouring leaves. Each run record gives the hold buffers inserted.
+     - Run T6 (open).
+   * - DR-34
+     - The worst setup path of T5 (-125.6 ps) runs from the distributor's ``send_entry[3]`` through five fanout
+       buffers (about 400 ps at SS) to the south slices' ``slice_quad_data`` registers, and it lost about 150 ps
+       between the tree stage and the route. The RTL holds eight copies of the read select (``READ_COPIES``) under
+       a keep attribute, but T5's netlist has 32 ``send_entry`` flops, which is a single copy, because synthesis
+       merged them.
+     - high
+     - The read select register is replicated in the RTL, one copy for each group of data bits of each lane, and the
+       copies are kept apart through synthesis. Setup is repaired after the tree on global-route parasitics.
+     - Run T6 (open).
+   * - DR-35
+     - The scan ports carried the functional budget of 45% of the period outside, at the slice and at the block. The
+       feed-through ``scan_out[5]`` from slice 1 was then left 10% of the period for its top wire and missed by
+       99.6 ps in T5.
+     - medium
+     - ``scan_out`` is defined only while ``scan_en`` is high (interface, "Top-level ports"), so the scan ports take
+       no outside delay outside shift. ``constraints/mulberry_ez.sdc`` gives them none in func and flow, and
+       ``constraints/mulberry_slice.sdc`` none in func. The slice's layout flow keeps the 45% on them.
+     - Runs S5 and T6 (open).
+   * - DR-36
+     - T5's global route ended with 250 overflows, and detailed routing started anyway. Capped at 21 passes, it left
+       9 markers at slice 3's north-east corner (VSS and ``tile_out_data[13]`` on M4), 2 of which the DRC deck
+       reads.
+     - high
+     - The cause at that corner is removed in the floorplan. Detailed routing starts only from a global route
+       without overflow and runs to zero markers without a pass cap. A scripted ECO stage takes whatever remains.
+     - Run T6 (open).
+   * - DR-37
+     - The layout pictures showed only the M8 and M9 mesh, which hides the placement, the macros and the slices.
+     - low
+     - Placement pictures with the mesh hidden, macros and slice outlines drawn and cells coloured by unit, and a
+       routed view without M8 and M9.
+     - ``runs/layout_top_place.png``, ``runs/layout_top_route.png``, ``runs/layout_slice_place.png`` and
+       ``runs/layout_slice_route.png`` (T5, S4). Closed.
+   * - DR-38
+     - Two rows of ``signoff/pending`` (``lock_cells_mulberry_slice`` and ``lock_cells_mulberry_ez``) stated that
+       the locked ``cells`` settings misstate the specification.
+     - low
+     - No requirement is misstated. The locked ``cells`` is the planned synthesized size that the sign-off's size
+       check reads, twice each level's estimate, and the specification's estimates stay the figures that we report
+       against. Both rows are removed, and the plan states the setting's role ("Measured sizes"). The top
+       synthesizes above its 30,000 (DR-39).
+     - The plan and ``signoff/pending``. Closed.
+   * - DR-39
+     - The top synthesizes to 36,967 cells against its estimate of 15,000 (run T5). The distributor with its lane
+       buffers alone gave 18,582 in run B4.
+     - medium
+     - A corrected estimate by unit, from a synthesis of the frozen RTL with its modules kept (plan, "Top by
+       unit").
+     - Synthesis of the RTL of commit ``bc8b0da``. Closed.
+   * - DR-40
+     - The targets reported no cells as placed, while the specification gives about 115,000 cells and 66 SRAMs for
+       the block.
+     - medium
+     - Logic cells as placed by level and in total, without fill, tap and decap cells, and the SRAM count, read from
+       the routed databases (plan, "Routed sizes"). The block holds 198,885 logic cells and 66 SRAMs.
+     - Runs S4 and T5. Closed for the count, and the size itself stays above the specification's figure.

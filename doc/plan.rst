@@ -22,14 +22,15 @@ Levels and names
    * - top
      - ``mulberry_ez``
      - 1
-     - 15,000 cells planned, about 36,000 estimated (29,000 placed with four-entry lane buffers), 2 SRAMs
+     - 15,000 cells in the specification, 37,000 synthesized at RTL freeze ("Top by unit"), 2 SRAMs
    * - slice (hardened)
      - ``mulberry_slice``
      - 4, ``u_slice_0`` to ``u_slice_3``
      - 25,000 cells (27,000 in the final revision), 16 SRAMs
 
-The plan counted about 115,000 cells and 66 SRAMs for the whole block. The first placements give about 129,000
-standard cells, because the top's own storage was left out of its estimate ("Measured sizes" below). Slice 0 is
+The specification gives about 115,000 cells and 66 SRAMs for the whole block as placed. The routed block of runs S4
+and T5 holds 198,885 logic cells and 66 SRAMs ("Routed sizes" below), because the top's own storage was left out of
+its estimate and the layout flows add about 66,000 cells of buffers and repair. Slice 0 is
 placed north-west, 1 north-east, 2 south-west and 3 south-east, so tiles that are neighbours on screen go to
 neighbouring slices. Each level has its own sign-off configuration (``signoff/mulberry_ez.toml`` and
 ``signoff/mulberry_slice.toml``).
@@ -540,8 +541,8 @@ across slice 3 (an LVS short).
 Measured sizes
 ~~~~~~~~~~~~~~
 
-All figures are from placement at SS with ideal clocks (runs R1 and R3), so they are estimates before routing. Cell
-counts leave out taps and macros.
+The first placements (runs R1 and R3) gave the figures below, at SS with ideal clocks. Cell counts leave out taps
+and macros.
 
 .. list-table::
    :header-rows: 1
@@ -574,9 +575,16 @@ counts leave out taps and macros.
      - +150 ps
      - +2.2 ps
 
-The top's own logic was about 29,000 cells against the 15,000 estimate when placed (run R3). The eight-entry lane
-buffers and the permutation match add about 7,100 cells to the distributor (run B4), which brings it to about
-36,000. Its flops are storage that the function needs, so we correct the estimate, not the function. Counted from the RTL:
+The locked ``cells`` setting is 50,000 for the slice and 30,000 for the top. It is the planned synthesized size that
+the sign-off's size check reads, and that check passes a netlist of up to 1.5 times the setting. The setting is twice
+each level's estimate, because synthesis settings alone move the count widely (the same RTL of the top gives 36,967
+to 45,762 cells in "Top by unit"). The specification's estimates stay the figures that we report against: 25,000
+cells per slice (27,000 with stencil), 15,000 for the top, and about 115,000 cells and 66 SRAMs for the block.
+
+The top synthesizes to 36,967 cells at RTL freeze (run T5), which is above its setting of 30,000 and within the
+45,000 that the size check passes. It was about 29,000 when placed in run R3, before the eight-entry lane buffers and
+the permutation match (run B4). Its flops are storage that the function needs, so we correct the estimate, not the
+function. Counted from the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +604,135 @@ buffers and the permutation match add about 7,100 cells to the distributor (run 
    * - L2 data registers and tile addresses
      - about 960
 
-These come to about 11,600 flops. The rest are counters, pointers and control.
+These come to about 11,600 flops, and synthesis gives 12,693. The rest are counters, pointers and control.
+
+Top by unit
+~~~~~~~~~~~
+
+The top's flow synthesizes it flat, so the units' shares come from two more syntheses of the RTL of commit
+``bc8b0da`` with the flow's own settings (``flow/top/config.mk``: ORFS synthesis, ASAP7 LVT, RVT and SLVT at SS,
+the ABC speed script at 1,176 ps and the flow's dont-use list). One keeps every module (``SYNTH_HIERARCHICAL=1``,
+``SYNTH_MINIMUM_KEEP_SIZE=0``). The other keeps only the units below the top (``SYNTH_KEEP_MODULES``) and flattens
+everything inside them. A flat run with the same settings gives 36,967 cells, as in T5. The results of these runs
+are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells, every module kept
+     - Cells, units kept
+   * - lane buffers, 4 x 8 entries
+     - 5,560
+     - 21,078
+     - in the distributor
+   * - distributor: match, credits, command barrier, slice quad port registers
+     - 832
+     - 4,967
+     - 18,461 with the lane buffers
+   * - merge buffers and output skids
+     - 1,490
+     - 4,887
+     - 4,833
+   * - tile engine with pack and unpack registers, without the staging SRAMs
+     - 3,310
+     - 10,449
+     - 10,863
+   * - ring bridge: crossing FIFOs and copy buffer
+     - 1,232
+     - 2,761
+     - 2,789
+   * - top registers
+     - 262
+     - 1,412
+     - 1,422
+   * - clock and reset: 89 clock gates, two reset synchronizers, reset registers
+     - 7
+     - 208
+     - 30, with the clock gates in their units
+   * - total
+     - 12,693
+     - 45,762
+     - 38,398
+   * - flat, as the flow synthesizes it
+     - 12,693
+     - 36,967
+     - 36,967
+
+Scan adds no cells here, because the flow swaps each flop for its scan flop after synthesis. The flops are the same
+12,693 in all three syntheses, so the differences are logic that the flat run removes or shares across module
+boundaries. Most of it lies between the lane buffers and the distributor, which take 26,109 cells kept apart (with
+the lane buffers' clock gates) and 18,461 together. Run B4 gave 18,582 for the two alone. Kept at the unit level,
+the top is 3.9% above the flat run, so the units-kept column is the estimate by unit. The top's corrected estimate is
+37,000 cells.
+
+Routed sizes
+~~~~~~~~~~~~
+
+The counts below are read by cell master from the routed databases of runs S4 (slice) and T5 (top), with OpenROAD
+and read-only. Logic cells are all standard cells except fill, tap and decap cells. The block is the top and four
+slices. The logic cell area of each database equals the cell area recorded for its run (4,387.14 and 10,073.7 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice (S4)
+     - Top (T5)
+     - Block
+   * - cells after synthesis
+     - 23,922
+     - 36,967
+     - 132,655
+   * - logic cells as routed
+     - 34,804
+     - 59,669
+     - 198,885
+   * - of which flops
+     - 4,560
+     - 12,693
+     - 30,933
+   * - clock gates
+     - 23
+     - 89
+     - 181
+   * - buffers
+     - 12,769
+     - 12,954
+     - 64,030
+   * - hold buffers (HB cells)
+     - 0
+     - 11,545
+     - 11,545
+   * - inverters
+     - 3,350
+     - 4,919
+     - 18,319
+   * - other logic
+     - 14,102
+     - 17,469
+     - 73,877
+   * - SRAMs
+     - 16
+     - 2
+     - 66
+   * - taps, not counted
+     - 2,366
+     - 10,160
+     - 19,624
+   * - fill, not counted
+     - 17,314
+     - 36,442
+     - 105,698
+   * - decap, not counted
+     - 14,181
+     - 81,565
+     - 138,289
+
+The SRAM count meets the specification's 66. The block's 198,885 logic cells are 73% above its about 115,000.
+Synthesis gives 132,655 of them, and the layout flows add 66,230. Buffers, hold buffers and inverters make up 93,894
+of the routed count.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
