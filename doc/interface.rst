@@ -143,7 +143,9 @@ edge.
      - scan chain outputs
 
 Scan chains ``[4*k+3:4*k]`` belong to slice ``k``, ``[18:16]`` are the top's ``core_clk`` chains and ``[19]`` is the
-top's ``ring_clk`` chain. In functional mode ``scan_en`` and ``test_mode`` are 0.
+top's ``ring_clk`` chain. In functional mode ``scan_en`` and ``test_mode`` are 0. ``scan_out`` is defined only while
+``scan_en`` is high and is not sampled in functional operation. The scan ports therefore carry no functional timing
+budget, and the constraints give them no outside delay outside shift.
 
 Slice ports
 -----------
@@ -290,6 +292,9 @@ Ring. Packets pass through the segments in the order slice 0, 2, 1, 3, one regis
 one packet a cycle, with no back-pressure. A slice serves every packet whose ``done`` is 0 and whose segment is its
 own or the broadcast segment, and leaves ``done`` clear on a broadcast write. The top therefore hides packets for
 other nodes and packets already served from the slices, and sets ``done`` on a broadcast write after slice 3.
+
+Scan. As at the top, ``scan_out`` is defined only while ``scan_en`` is high, so the slice's scan ports carry no
+functional timing budget and take no outside delay in functional mode.
 
 Quad format
 -----------
