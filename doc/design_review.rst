@@ -296,12 +296,12 @@ rows stay open until the figures are in.
    * - DR-34
      - The worst setup path of T5 (-125.6 ps) runs from the distributor's ``send_entry[3]`` through five fanout
        buffers (about 400 ps at SS) to the south slices' ``slice_quad_data`` registers, and it lost about 150 ps
-       between the tree stage and the route. The RTL holds eight copies of the read select (``READ_COPIES``) under
-       a keep attribute, but T5's netlist has 32 ``send_entry`` flops, which is a single copy, because synthesis
-       merged them.
+       between the tree stage and the route. One ``send_entry`` register of each lane drives the read multiplexer
+       of all 161 data bits.
      - high
-     - The read select register is replicated in the RTL, one copy for each group of data bits of each lane, and the
-       copies are kept apart through synthesis. Setup is repaired after the tree on global-route parasitics.
+     - The read select and the steering registers are replicated in the RTL, eight copies (``READ_COPIES``), one for
+       each group of about 20 data bits of each lane. A keep attribute on their process keeps them apart through
+       synthesis (256 ``send_entry`` flops in the netlist of run T6). Setup is repaired after the tree on global-route parasitics.
      - Run T6 (open).
    * - DR-35
      - The scan ports carried the functional budget of 45% of the period outside, at the slice and at the block. The
