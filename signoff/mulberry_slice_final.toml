@@ -13,14 +13,19 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the final revision is an ECO on the signed-off base slice, which the top places four times, so its ports, pin shapes, pin order and outline stay the base's"
 
 # Port budgets across the slice boundary: the top takes 45% of the period from its register to
-# the slice pin, so each slice port sees 0.45 of the period outside.
+# the slice pin, so each slice port sees 0.45 of the period outside. scan_out is defined only
+# while scan_en is high, so in func the scan ports take no outside delay and no budget.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.529]
-output_ns = [0.0, 0.529]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[timing.port]]
+name = ["quad_*", "vis_*", "tile_*", "ring_*", "core_rst_n", "slice_index*"]
+modes = ["func"]
+input_ns = [0.0, 0.529]
+output_ns = [0.0, 0.529]
 
 [[timing.port]]
 name = ["*"]
