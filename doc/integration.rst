@@ -1,145 +1,118 @@
 Mulberry-EZ integration notes
 =============================
 
-Mulberry-EZ (``mulberry_ez``) is handed to chip integration as a hard block with four slices inside. Its outline was
-238.30 x 383.24 um at the first placement, derived in "Mulberry-EZ plan" ("Die"). It follows the slice width until
-base sign-off fixes it, and both revisions then keep the same outline, pins and macro placement. The quad lanes enter
-on the north edge, the visible-quad lanes leave on the south edge, L2 is on the east edge, and the register ring,
-clocks, resets and scan are on the west edge. Ports, formats, registers and reset behaviour are specified in
-"Mulberry-EZ interface". The rules below are what the chip around the block must provide.
+Mulberry-EZ (``mulberry_ez``) is handed to chip integration as a hard block of 241.758 x 383.778 um with the hardened
+slice ``mulberry_slice`` placed four times inside. The quad lanes from the rasterizer enter on the north edge, the
+visible-quad lanes to shader launch leave on the south edge, L2 is on the east edge, and the register ring, clocks,
+resets and scan are on the west edge. Ports, formats, registers and reset behaviour are specified in "Mulberry-EZ
+interface". These notes give what the chip around the block must provide and what it can expect at the pins.
 
-Clocks
-------
+Every figure names the run that made it (the run table is ``runs/index.rst``). The slice figures of the base revision
+come from run S4, which is signed off. The top's figures come from run T5, which is not signed off and will be
+replaced by a later run. The final revision's slice figures come from its first layout run (commit ``5776d19``), which
+has no row in the run table yet, and the final revision's top is not built. Figures that pass through an SRAM rest on
+the SRAMs' typical-only Liberty views and are marked as estimates.
 
-.. list-table::
-   :header-rows: 1
+Revisions
+---------
 
-   * - Clock
-     - Functional
-     - Scan shift
-     - Relation
-   * - ``core_clk``
-     - 850 MHz
-     - 100 MHz
-     - asynchronous to ``ring_clk``
-   * - ``ring_clk``
-     - 100 MHz
-     - 100 MHz
-     - asynchronous to ``core_clk``
-
-- The insertion delay from the block's ``core_clk`` pin to any flop or SRAM inside is at most 595 ps, and the skew
-  over all of them at most 100 ps. The rasterizer's and shader launch's port flops must be balanced to the block's
-  registers, using the per-pin insertion delay report in the hand-off.
-- The constraints use 35 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks. Clock jitter and any
-  skew left between the block and its neighbours' port flops must fit in them.
-- Both clocks must run whenever a reset is applied.
-
-Resets
-------
-
-``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and released at any time, with no relation to the
-clocks, because each is synchronized inside. They may be applied alone or together. Each must be held low for at least
-8 ``ring_clk`` cycles (80 ns) with both clocks running. While a domain is in reset, no port that it serves offers or
-accepts a transfer.
-
-L2 link reset rule
-~~~~~~~~~~~~~~~~~~
-
-The L2 side of the link must follow ``core_rst_n``. While it is asserted, the L2 side must:
-
-- hold its request credit count and its response credit count at their reset values (16 and 16);
-- send no response;
-- discard every read that is outstanding.
-
-No response to a read issued before the reset may arrive after it is released. L2 must also serve the block's
-requests in issue order. The full link protocol is in the interface ("L2 link").
-
-Port budgets
-------------
-
-The budgets are the part of the 1,176 ps period used outside the block, measured against the mean clock arrival at the
-block's registers. They are the specification's. Minimum delays are 0 in every case.
+The final revision adds D24S8 stencil inside the slices and changes no port, no ring address and no top-level logic.
+Its slice takes its outline, pins and SRAM places from the base slice's database, and its pin report is the same as
+the base slice's line for line. The final top is to be made from the base top's database in the same way and is not
+built yet. What the chip sees differently is listed below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Ports
-     - Budget outside the block
-     - Clock, modes
-   * - quad lanes
-     - ``quad_valid``, ``quad_data`` in, ``quad_ready`` out
-     - 530 ps
-     - ``core_clk``, func
-   * - visible-quad lanes
-     - ``vis_valid``, ``vis_data`` out, ``vis_ready`` in
-     - 590 ps
-     - ``core_clk``, func
-   * - L2
-     - ``l2_req_*`` out, ``l2_req_credit`` in, ``l2_rsp_*`` in, ``l2_rsp_credit`` out
-     - 650 ps
-     - ``core_clk``, func
-   * - register ring
-     - ``ring_in_*`` in, ``ring_out_*`` out
-     - 4 ns
-     - ``ring_clk``, func and shift
+   * - Item
+     - Base (D24)
+     - Final (D24S8)
+   * - ``quad_data`` bit 157 of each lane (``facing``)
+     - registered at the top and ignored by the slices
+     - selects the front or back stencil state of a pass-1 quad
+   * - depth words stored to L2, bits ``[31:24]``
+     - written as zero by every quad write and clear
+     - the stencil byte; a clear writes ``CLEAR_VALUE[31:24]``, and with stencil off a quad write keeps the stored byte
+   * - slice registers ``STENCIL_CTRL`` (``0x01``) and ``STENCIL_REF`` (``0x02``)
+     - read as zero, writes ignored
+     - read and write; a write sets the slice's ``STATUS[0]``
+   * - timing views, netlist, SPEF
+     - from runs S4 and T5
+     - from the final slice run; the top not yet built
+   * - port budgets and clock targets
+     - as below
+     - the same
 
-Quad lane sender rules
-----------------------
-
-The rasterizer must keep two rules that the block relies on, besides the tile sequence in the interface ("Quad
-lanes"):
-
-- every lane carries every tile command, and all four lanes carry the commands in one common order;
-- within one pass of one tile, every quad at one position (``quad_x``, ``quad_y``) is sent on the same lane.
-
-A sender that breaks the first rule can deadlock the lanes. One that breaks the second gets an arbitrary depth order
-at that position. The testbench asserts both at the ports.
-
-Ring node strap
----------------
-
-``ring_node`` is the block's 6-bit node number on the register ring. It must be tied to a constant, and every node on
-one ring needs its own number. Packets addressed to other nodes pass through unchanged.
-
-Scan
+Pins
 ----
 
+Pins are counted from the final databases by the hand-off target (``pins.rpt``). Both layers of a pair carry the same
+kind of signal, split by bit.
+
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Clock
-     - Contents
-   * - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
-     - ``core_clk``
-     - slice ``k`` (k = 0 to 3), four chains each
-   * - ``scan_in[18:16]``, ``scan_out[18:16]``
-     - ``core_clk``
-     - the top's core-domain registers
-   * - ``scan_in[19]``, ``scan_out[19]``
-     - ``ring_clk``
-     - the top's ring-domain registers
+   * - Level
+     - Edge
+     - Ports
+     - Layers
+     - Pins
+   * - top (T5)
+     - north
+     - ``quad_valid``, ``quad_data``, ``quad_ready``
+     - M5, M7
+     - 326 + 326
+   * - top (T5)
+     - south
+     - ``vis_valid``, ``vis_data``, ``vis_ready``
+     - M5, M7
+     - 124 + 124
+   * - top (T5)
+     - east
+     - ``l2_req_*``, ``l2_rsp_*``
+     - M4, M6
+     - 275 + 274
+   * - top (T5)
+     - west
+     - clocks, resets, ring, ``ring_node``, scan, test controls
+     - M4, M6
+     - 79 + 79
+   * - top (T5)
+     - over the whole block
+     - ``VDD``, ``VSS``
+     - M9
+     - 47 straps each
+   * - slice (S4)
+     - north
+     - quad port
+     - M5
+     - 163
+   * - slice (S4)
+     - south
+     - visible-quad port
+     - M5
+     - 62
+   * - slice (S4)
+     - east, southern 72 um
+     - tile port
+     - M4, M6
+     - 100 + 99
+   * - slice (S4)
+     - west
+     - ring segment, ``core_clk``, ``core_rst_n``, ``slice_index``, scan, test controls
+     - M4, M6
+     - 60 + 60
+   * - slice (S4)
+     - over the whole slice
+     - ``VDD``, ``VSS``
+     - M6
+     - 30 straps each
 
-- ``scan_en`` and ``test_mode`` are 0 in functional operation, and both are 1 for scan shift.
-- Shift runs at 100 MHz on both clocks.
-- The constraints treat ``scan_en`` and ``test_mode`` as constants in each mode, so the tester changes them only
-  while the clocks are stopped.
-- Clock gates open on ``scan_en``, so every register shifts.
-
-Power
------
-
-- The block is fed through a flip-chip bump array on M9 with a 50 um pitch per rail (VDD and VSS). The chip's bump
-  plan must place both arrays over the whole outline.
-- The block's static IR budget is 3% per rail at TT, measured from those bumps (2.25% in the top, 0.75% in the
-  slices). The drop in the package and the bumps is outside it.
-- The slices take their supply through M7 straps onto their M6 pins inside the block. No chip connection is needed.
-- Power figures count every SRAM at 2 mW on top of its Liberty power. The plan estimates the block at about 3.5 W/mm2,
-  or 0.32 W. The measured figure is in the sign-off report.
+The slice's ``core_clk`` pin is on M6 at the middle of its west edge (0, 80.464 um), the same point on all four
+copies. The top's ``core_clk`` is on M4 and ``ring_clk`` on M6, both on the west edge.
 
 Routing layers
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -149,42 +122,331 @@ Routing layers
    * - M1 to M6
      - slice signals and power, top signals outside the slices
    * - M7
-     - top signals over the slices, power straps onto the slices
+     - top signals over the slices, power straps onto the slices' M6 pins
    * - M8, M9
-     - power mesh, bumps on M9
+     - power mesh, supply pins on M9
 
-The outline is closed to chip signal routing on every layer. Pins on the north and south edges are on M5 and M7, and
-pins on the east and west edges on M4 and M6.
+The LEF abstract of each level blocks every layer that the level uses over the whole outline (M1 to M9 for the top,
+M1 to M6 for the slice). The chip routes no signal over the block. Its supply connects to the M9 pin straps.
 
-Hand-off views
---------------
-
-``make views`` builds every view below for both revisions from the final routed databases.
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Levels
-     - Per
-   * - GDS
-     - top, slice
-     - revision
-   * - LEF abstract
-     - top, slice
-     - revision
-   * - Liberty timing model
-     - top, slice
-     - corner (SS, TT, FF)
-   * - gate-level netlist
-     - top, slice
-     - revision
-   * - SPEF
-     - top, slice
-     - corner
-   * - SDC
-     - top, slice
-     - mode (func, shift)
-   * - insertion delay report, clock pin to every port register
-     - top, slice
-     - corner
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Relation
+   * - core
+     - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - asynchronous to ``ring_clk``
+   * - ring
+     - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - asynchronous to ``core_clk``
+
+- Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in both modes. Clock jitter must fit in them.
+- Both clocks must run whenever a reset is applied.
+- Timing uses 5% OCV on cells and nets and 10% on the SRAMs.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The specification caps the insertion delay from the block's ``core_clk`` pin to any flop or SRAM at 595 ps, with
+skew at most 100 ps, because the rasterizer's and shader launch's port flops are balanced to it. Those neighbours'
+port flops are balanced to the arrival at the block's own port registers, which the hand-off gives port by port and
+corner by corner. The port budgets count from the mean arrival at the block's registers, so whatever skew is left
+between a neighbour's flop and that mean must fit in the uncertainty.
+
+The hand-off reports give the arrival at every clock pin, measured from the block pin with an ideal edge, early and
+late with the derates, in one session per corner. The summary below is read from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks (run)
+     - SS late, ps
+     - TT late, ps
+     - FF late, ps
+   * - slice, 4,560 flops and 24 SRAM clock pins (S4)
+     - 228.6 to 289.8, mean 246.3
+     - 169.4 to 224.6, mean 185.6
+     - 136.3 to 187.6, mean 151.4
+   * - slice, final revision, 4,960 flops and 24 SRAM clock pins (final slice run)
+     - 219.8 to 264.9, mean 235.2
+     - 165.4 to 197.3, mean 177.7
+     - 134.3 to 163.0, mean 145.3
+   * - top's own ``core_clk`` sinks, 11,901 flops and 2 SRAMs (T5)
+     - 560.8 to 790.3, mean 607.4
+     - 428.2 to 604.6, mean 463.4
+     - 352.1 to 502.6, mean 384.6
+   * - slice clock pins ``u_slice_0`` to ``u_slice_3`` (T5)
+     - 272.6 to 298.8
+     - 205.3 to 234.7
+     - 167.7 to 200.1
+   * - top's ``ring_clk`` sinks, 792 flops (T5)
+     - 191.8 to 263.6
+     - 147.5 to 198.7
+     - 123.7 to 163.1
+
+A slice register's insertion in the block is its slice's pin arrival plus its own insertion inside the slice. With
+T5 on the S4 slices this comes to at most 298.8 + 289.8 = 588.6 ps at SS. The top's own registers are later. On T5,
+7,310 of the top's 11,903 ``core_clk`` sinks are over 595 ps at SS and one at TT. The latest are a register of the
+tile engine's pack stage (``u_tile_engine.g_pack[1].value[135]``, 790.3 ps) and the lane 0 entry 2 registers of the
+distributor (697.4 ps). The clock tree check's row in ``signoff/pending`` (810.9 ps on T3) covers this miss, which
+must be closed before the neighbours are balanced to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers on T5, late arrival
+     - SS, ps
+     - TT, ps
+     - FF, ps
+   * - quad lanes (``quad_*``)
+     - 580.8 to 697.4
+     - 442.6 to 532.8
+     - 366.5 to 442.0
+   * - visible-quad lanes (``vis_*``)
+     - 560.8 to 600.2
+     - 431.5 to 459.0
+     - 358.5 to 381.4
+   * - L2 (``l2_*``)
+     - 566.3 to 655.2
+     - 430.4 to 495.1
+     - 353.5 to 406.3
+   * - register ring (``ring_in_*``, ``ring_out_*``, ``ring_clk``)
+     - 191.8 to 217.0
+     - 147.5 to 172.1
+     - 123.7 to 148.1
+
+Early arrival goes down to 338.6 ps at SS on ``quad_valid``, which also meets the enables of the lane buffers' clock
+gates.
+
+Port budgets
+------------
+
+Every budget is the part of the period used outside the block, counted from the mean clock arrival at the block's own
+registers, as the specification states it. Minimum delays are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+outputs carry 4 fF in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - quad lanes
+     - ``quad_valid``, ``quad_data`` in, ``quad_ready`` out
+     - ``core_clk``
+     - 530 ps
+     - 530 ps
+   * - visible-quad lanes
+     - ``vis_valid``, ``vis_data`` out, ``vis_ready`` in
+     - ``core_clk``
+     - 590 ps
+     - 590 ps
+   * - L2
+     - ``l2_req_*``, ``l2_rsp_credit`` out, ``l2_req_credit``, ``l2_rsp_valid``, ``l2_rsp_data`` in
+     - ``core_clk``
+     - 650 ps
+     - 650 ps
+   * - register ring
+     - ``ring_in_*`` in, ``ring_out_*`` out
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - scan, chains 0 to 18
+     - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``core_clk``
+     - none
+     - 4.5 ns
+   * - scan, chain 19
+     - ``scan_in[19]``, ``scan_out[19]``
+     - ``ring_clk``
+     - none
+     - 4.5 ns
+   * - resets and strap
+     - ``core_rst_n``, ``ring_node`` (``core_clk``), ``ring_rst_n`` (``ring_clk``)
+     - own domain
+     - 1,176 ps from the pin
+     - 1,176 ps from the pin
+   * - test controls
+     - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+
+- ``scan_out`` is defined only while ``scan_en`` is high, so outside ``shift`` the scan ports take no outside delay.
+  The slices' chains pass through the block, and their last register and wire then have the whole period.
+- The reset pins and ``ring_node`` enter through synchronizers or a strap register, so they are bounded by 1,176 ps
+  from the pin, with no hold check and no clock latency counted.
+- The written SDC of each mode gives every input and output delay against the clock pin of one named register, the
+  one nearest the mean arrival at every corner (``-reference_pin``). Its last lines give that register's arrival
+  and the mean at SS, TT and FF. On T5 in ``func`` the mean ``core_clk`` arrival is 578.0 ps at SS, 440.0 ps at TT
+  and 364.8 ps at FF, with the port driver counted.
+
+The slice is handed off as well. Its own constraints give 45% of the period outside on every port except
+``core_clk`` (529 ps in ``func``, 4.5 ns in ``shift``), and its scan ports take no outside delay in ``func``.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and released at any time, alone or together,
+with no relation to the clocks, because each is synchronized inside. Each must be held low for at least 8 ``ring_clk``
+cycles (80 ns) while both clocks run.
+
+- A domain is in reset from the fourth rising edge of its clock after its pin falls until the fourth after it rises.
+  No port that the domain serves offers or accepts a transfer meanwhile.
+- After ``core_rst_n`` is released, ``quad_ready`` rises within 16 ``core_clk`` cycles.
+- The slices take a registered synchronous ``core_rst_n`` from the top, so a slice used elsewhere needs the same.
+
+L2 link
+-------
+
+The L2 side must follow ``core_rst_n``. While it is asserted, the L2 side must:
+
+- hold its request credit count and its response credit count at their reset values (16 and 16);
+- send no response;
+- discard every read that is outstanding.
+
+No response to a read issued before the reset may arrive after it is released. L2 must serve the block's requests in
+issue order, so responses return in the order of their reads and a read after a write to the same beat returns the
+written data. The link protocol is in the interface ("L2 link").
+
+Register ring
+-------------
+
+- ``ring_node`` is the block's 6-bit node number. It must be tied to a constant, and every node on one ring needs its
+  own number. Packets for other nodes pass through unchanged.
+- Packets enter with no back-pressure, at most one per ``ring_clk`` cycle, and leave in order within 12 ``ring_clk``
+  cycles.
+- While the core domain is in reset, packets pass from ``ring_in`` to ``ring_out`` unchanged and unserved, and none
+  is lost. A ring reset loses the packets inside the block.
+
+Quad lane sender rules
+----------------------
+
+The rasterizer must keep two rules besides the tile sequence of the interface ("Quad lanes"):
+
+- every lane carries every tile command, and all four lanes carry the commands in one common order;
+- within one pass of one tile, every quad at one position (``quad_x``, ``quad_y``) is sent on the same lane.
+
+A sender that breaks the first rule can deadlock the lanes. One that breaks the second gets an arbitrary depth order
+at that position. The testbench asserts both at the ports.
+
+Scan and test controls
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Contents
+     - Length
+   * - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
+     - ``core_clk``
+     - slice ``k`` (k = 0 to 3), four chains each
+     - 1,140 each (S4), 1,240 each in the final revision
+   * - ``scan_in[18:16]``, ``scan_out[18:16]``
+     - ``core_clk``
+     - the top's core-domain registers
+     - 3,967 each (T5)
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``ring_clk``
+     - the top's ring-domain registers
+     - 792 (T5)
+
+- ``scan_en`` and ``test_mode`` are 0 in functional operation and both 1 for scan shift, which runs at 100 MHz on
+  both clocks. The constraints hold them constant in each mode, so the tester changes them only while the clocks are
+  stopped.
+- Clock gates open on ``scan_en``, so every register shifts.
+- The project's scan shift check passed through all 20 chains and 30,933 scan flops of the block on run T3. It was
+  not run on T5 or on the final revision.
+
+Power
+-----
+
+- The top's supply pins are its M9 straps, 1.9 um wide every 5 um, 47 for each of ``VDD`` and ``VSS``. The M8 straps
+  below them have the same width and pitch, and M7 straps land on the slices' M6 pins, so the slices need no chip
+  connection.
+- The block is fed through a flip-chip bump array on M9 with 16 um pads at a 50 um pitch per rail, in a checkerboard
+  whose first ``VDD`` pad is centred at (23.08, 16.6) um and first ``VSS`` pad at (51.08, 41.6) um. The chip's bump
+  plan must place both arrays over the whole outline, because the IR figures below count from these pads.
+- Static IR drop is at most 3% per rail at TT, 2.25% in the top and 0.75% in the slices, because the drops of the two
+  levels add. The drop in the package and the bumps is outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at TT from the bench workload
+     - Value
+     - Run
+   * - slice IR drop, ``VDD``
+     - 0.366% (2.56 mV), estimate
+     - S4
+   * - top IR drop, ``VDD`` / ``VSS``
+     - 2.00% (14.0 mV) / 1.34%, estimate
+     - T5
+   * - slice power
+     - 95.7 mW, estimate
+     - S4
+   * - block power (four slices at 95.7 mW each)
+     - 404.6 mW, estimate
+     - T5
+
+Power and IR drop count every SRAM at 2 mW on top of its typical-only Liberty power, so they are estimates. The final
+revision's power and IR drop have not been measured.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both revisions and both levels from their final routed databases into
+``build/handoff/REVISION/LEVEL`` (``make handoff-base-top`` and the like for one of them). It follows the flow's own
+dependencies, so a stale database is rebuilt first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - the level's final GDS; the top's merges the slice's, and the SRAMs are their abstracts' pins
+   * - ``NAME.lef``
+     - abstract with signal pins, ``VDD`` and ``VSS`` pins and every used layer blocked by layer
+   * - ``NAME.v``
+     - gate netlist without taps, fill and decaps
+   * - ``NAME_ss.lib``, ``_tt``, ``_ff``
+     - timing model, each written in a session with only that corner's libraries, from the ``func`` constraints
+       without a port driver; the top reads the slice by its own views of that corner
+   * - ``NAME_ss.spef``, ``_tt``, ``_ff``
+     - the same file at every corner, extracted once from the final database, since the kit has one set of
+       extraction rules
+   * - ``NAME_func.sdc``, ``_shift``
+     - the constraints of each mode read on the final database with its parasitics and written out with every figure
+       resolved; the target fails if the file sources a file or names a path of the machine
+   * - ``pins.rpt``
+     - every pin with its edge, layer and centre, and the counts by edge and layer
+   * - ``insertion_ports_ss.rpt``, ``_tt``, ``_ff``
+     - for every data port, the clock pins that capture or launch it and their earliest early and latest late arrival
+   * - ``insertion_clock_pins_*.rpt``
+     - every SRAM clock pin and, at the top, every slice clock pin
+   * - ``insertion_sinks_*.rpt``, ``insertion_histogram.rpt``
+     - every sink, and its late arrival in 10 ps bins by clock at SS, TT and FF
+
+A port that goes straight to a slice (the slices' scan chains) is listed against the slice's clock pin, and the
+slice's own report adds its insertion inside. Ports held constant in a mode, and the final revision's unread bit in
+the base slice, are listed as having no register. The arrivals depend on the clocks alone, so the reports are written
+in ``func``.
+
+We built the views of the base slice (S4), the base top (T5) and the final slice, and excerpts are kept in
+``runs/handoff``. The final top's views come from the same rules once its database exists.
