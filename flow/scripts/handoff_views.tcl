@@ -80,15 +80,18 @@ foreach name [lsort -dictionary [dict keys $clock_pins]] {
   }
   if {$kind ne "block"} {
     puts $sinks $line
-    lappend lates [dict get $arrival max]
+    dict lappend lates [dict get $arrival clock] [dict get $arrival max]
   }
 }
-set lates [lsort -real $lates]
-set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
-set summary [format "%s %s: %d sinks, late arrival %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" $design $corner \
-  [llength $lates] [lindex $lates 0] [lindex $lates end] $mean [expr {[lindex $lates end] - [lindex $lates 0]}]]
-puts $sinks $summary
-puts $summary
+dict for {clock values} $lates {
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set summary [format "%s %s %s: %d sinks, late arrival %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" $design \
+    $corner $clock [llength $values] [lindex $values 0] [lindex $values end] $mean \
+    [expr {[lindex $values end] - [lindex $values 0]}]]
+  puts $sinks $summary
+  puts $summary
+}
 close $sinks
 close $branches
 
