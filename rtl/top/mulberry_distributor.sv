@@ -23,6 +23,11 @@ module mulberry_distributor
 
   localparam logic [3:0] SLICE_CREDITS = 4'd8;
 
+  // Each select and steering register drives a group of about 20 data bits instead of all 161.
+  // One copy for all bits needed five fanout buffers, about 400 ps at SS.
+  localparam int READ_COPIES     = 8;
+  localparam int READ_GROUP_BITS = (QUAD_BITS + READ_COPIES - 1) / READ_COPIES;
+
   // Slice of each lane in the 24 permutations, lane 0 in the low bits
   localparam logic [23:0][7:0] PERMUTATION = '{
     8'b11_10_01_00, 8'b10_11_01_00, 8'b11_01_10_00, 8'b01_11_10_00, 8'b10_01_11_00, 8'b01_10_11_00,
@@ -52,15 +57,18 @@ module mulberry_distributor
   logic [3:0]                 hold_count;
   logic [3:0]                 slice_send;
 
-  logic [3:0][LANE_ENTRIES-1:0] send_entry;         // [lane], one-hot entry
+  logic [3:0][READ_COPIES-1:0][LANE_ENTRIES-1:0] send_entry;  // [lane][copy], one-hot entry
   logic [3:0]                 send_valid;           // [slice]
-  logic [3:0][3:0]            send_lane;            // [slice], one-hot lane
-  logic [3:0]                 send_command;
+  logic [3:0][READ_COPIES-1:0][3:0] send_lane;      // [slice][copy], one-hot lane
+  logic [3:0][READ_COPIES-1:0] send_command;        // [slice][copy]
+  logic [3:0]                 send_begin;           // [slice], a command leaves
   logic [3:0][18:0]           send_header;          // [slice], a command's header
 
   // LANE BUFFERS
   for (genvar l = 0; l < 4; l++) begin : g_lane
-    mulberry_lane_buffer u_buffer (
+    mulberry_lane_buffer #(
+      .READ_COPIES       (READ_COPIES)
+    ) u_buffer (
       .clk               (clk),
       .reset             (reset),
       .test_enable       (test_enable),
@@ -227,17 +235,27 @@ module mulberry_distributor
   end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      send_entry[l] <= '0;
-      for (int s = 0; s < 4; s++) begin
-        if (quad_grant[l][s]) send_entry[l] <= LANE_ENTRIES'(1) << candidate_entry[l][s];
-      end
-    end
     for (int s = 0; s < 4; s++) begin
-      send_command[s] <= command_grant[s];
+      send_begin[s] <= command_grant[s];
       send_header[s] <= candidate_header[0][s];
+    end
+  end
+
+  // Synthesis would merge the equal copies, so each group is kept.
+  for (genvar c = 0; c < READ_COPIES; c++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
       for (int l = 0; l < 4; l++) begin
-        send_lane[s][l] <= quad_grant[l][s];
+        send_entry[l][c] <= '0;
+        for (int s = 0; s < 4; s++) begin
+          if (quad_grant[l][s]) send_entry[l][c] <= LANE_ENTRIES'(1) << candidate_entry[l][s];
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        send_command[s][c] <= command_grant[s];
+        for (int l = 0; l < 4; l++) begin
+          send_lane[s][c][l] <= quad_grant[l][s];
+        end
       end
     end
   end
@@ -256,13 +274,23 @@ module mulberry_distributor
     for (int s = 0; s < 4; s++) begin
       logic [QUAD_BITS-1:0] data;
 
-      data = '0;
-      for (int l = 0; l < 4; l++) begin
-        data = data | ({QUAD_BITS{send_lane[s][l]}} & lane_data[l]);
+      logic [QUAD_BITS-1:0] command_data;
+      logic [QUAD_BITS-1:0] command_mask;
+
+      command_data = '0;
+      command_data[160:158] = send_header[s][18:16];
+      command_data[147:132] = send_header[s][15:0];
+      command_data[127:0] = {28'd0, pitch_log2, id_base, depth_base, clear_value};
+      command_mask = '0;
+      command_mask[160:158] = '1;
+      command_mask[147:132] = '1;
+      command_mask[127:0] = '1;
+      for (int b = 0; b < QUAD_BITS; b++) begin
+        data[b] = command_mask[b] & send_command[s][b / READ_GROUP_BITS] & command_data[b];
+        for (int l = 0; l < 4; l++) begin
+          data[b] = data[b] | (send_lane[s][b / READ_GROUP_BITS][l] & lane_data[l][b]);
+        end
       end
-      data[160:158] = data[160:158] | ({3{send_command[s]}} & send_header[s][18:16]);
-      data[147:132] = data[147:132] | ({16{send_command[s]}} & send_header[s][15:0]);
-      data[127:0] = data[127:0] | ({128{send_command[s]}} & {28'd0, pitch_log2, id_base, depth_base, clear_value});
       slice_quad_data[s] <= data;
     end
   end
@@ -271,7 +299,7 @@ module mulberry_distributor
   always_comb begin
     begin_sent = 1'b0;
     for (int s = 0; s < 4; s++) begin
-      begin_sent = begin_sent | (send_command[s] & ((send_header[s][18:16] == CMD_BEGIN_CLEAR) | (send_header[s][18:16] == CMD_BEGIN_LOAD)));
+      begin_sent = begin_sent | (send_begin[s] & ((send_header[s][18:16] == CMD_BEGIN_CLEAR) | (send_header[s][18:16] == CMD_BEGIN_LOAD)));
     end
   end
 

@@ -1,7 +1,9 @@
 // Quad lane buffer that offers its oldest item for each slice.
 module mulberry_lane_buffer
   import mulberry_pkg::*;
-(
+#(
+  parameter int READ_COPIES = 1                       // copies of the read select, each for one group of bits
+) (
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 test_enable,
@@ -16,7 +18,7 @@ module mulberry_lane_buffer
   output logic [3:0][18:0]     candidate_header,    // {command, tile_y, tile_x}
   input  logic [3:0]           pop,                 // the candidate of this slice leaves
 
-  input  logic [LANE_ENTRIES-1:0] read_select,      // one-hot entry
+  input  logic [READ_COPIES-1:0][LANE_ENTRIES-1:0] read_select,  // one-hot entry, a copy per bit group
   output logic [QUAD_BITS-1:0] read_data
 );
 
@@ -160,10 +162,14 @@ module mulberry_lane_buffer
   end
 
   // ENTRY READ
+  localparam int READ_GROUP_BITS = (QUAD_BITS + READ_COPIES - 1) / READ_COPIES;
+
   always_comb begin
-    read_data = '0;
-    for (int i = 0; i < LANE_ENTRIES; i++) begin
-      read_data = read_data | ({QUAD_BITS{read_select[i]}} & entry_data[i]);
+    for (int b = 0; b < QUAD_BITS; b++) begin
+      read_data[b] = 1'b0;
+      for (int i = 0; i < LANE_ENTRIES; i++) begin
+        read_data[b] = read_data[b] | (read_select[b / READ_GROUP_BITS][i] & entry_data[i][b]);
+      end
     end
   end
 
