@@ -100,6 +100,8 @@ slice-check-bad: $(SLICE)/place.odb
 -include flow/slice/backend.mk
 -include flow/top/backend.mk
 -include checks/checks.mk
+-include flow/pictures.mk
+-include flow/handoff.mk
 
 # SIGN-OFF
 # The slice is finished and its views written in a make of its own, so that the top's make

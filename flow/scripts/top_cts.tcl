@@ -1,483 +1,575 @@
 source [file dirname [info script]]/top_corners.tcl
 source [file dirname [info script]]/detour.tcl
+source [file dirname [info script]]/top_clock.tcl
 open_corners $::env(DESIGN_DIR)/scan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
 
-# MACRO CLOCK PINS
-# The slices and the staging SRAMs leave core_clk before the tree is built. The builder puts
-# macros and clock gates on one tree and then delays the ungated registers to meet it, which
-# spread the top's registers from 216 to 636 ps. The SRAMs join the register tree afterwards
-# and the slices get a branch of their own.
+# FLOORPLAN BY QUERY
+set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "mulberry_slice" ? $inst : [continue]}}]]
+set boxes [lmap inst $slices {$inst getBBox}]
+set array_west [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / double($dbu)}]
+set array_east [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / double($dbu)}]
+set array_south [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / double($dbu)}]
+set array_north [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / double($dbu)}]
+set west_slices_east [expr {[[lindex $boxes 0] xMax] / double($dbu)}]
+set east_slices_west [expr {[[lindex $boxes 1] xMin] / double($dbu)}]
+set south_slices_north [expr {[[lindex $boxes 2] yMax] / double($dbu)}]
+set north_slices_south [expr {[[lindex $boxes 0] yMin] / double($dbu)}]
+set channel_x [expr {($west_slices_east + $east_slices_west) / 2}]
+set channel_y [expr {($south_slices_north + $north_slices_south) / 2}]
 set core_net [[$block findBTerm core_clk] getNet]
+set clock_pin [[$block findBTerm core_clk] getBBox]
+set port_x [expr {[$clock_pin xMax] / double($dbu)}]
+set port_y [expr {[$clock_pin yMin] / double($dbu)}]
+puts [format "cts: array %.3f to %.3f by %.3f to %.3f um, channel junction at %.3f, %.3f um, core_clk pin at %.3f um" \
+  $array_west $array_east $array_south $array_north $channel_x $channel_y $port_y]
+
+proc sink_region {x y} {
+  global array_west array_east array_south array_north channel_x channel_y
+  if {$y >= $array_north} {
+    set band north
+  } elseif {$y < $array_south} {
+    set band south
+  } elseif {$x >= $array_east} {
+    set band east
+  } elseif {$x < $array_west} {
+    set band west
+  } else {
+    set gaps [list north [expr {$array_north - $y}] south [expr {$y - $array_south}] \
+      east [expr {$array_east - $x}] west [expr {$x - $array_west}]]
+    set band [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+  }
+  if {$band in {north south}} {
+    return $band-[expr {$x < $channel_x ? "west" : "east"}]
+  }
+  return $band-[expr {$y < $channel_y ? "south" : "north"}]
+}
+
+# CLOCK GATES BESIDE THEIR REGISTERS
+# Placement leaves a clock gate where its enable logic pulls it, and a lane buffer entry's 161
+# registers follow their bits' slice pins across the whole north band. In run T6's first trials
+# such gates stood 100 um from their registers, and one gate's tree spread its registers from 503
+# to 707 ps. Each gate's registers are grouped in cells of 60 um, every further group gets a
+# clone of the gate with the same inputs, and each gate stands at the centre of its group.
+set cell_size [expr {60 * $dbu}]
+set cloned 0
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set groups {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set region [sink_region [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    dict lappend groups [list $region [expr {int($x / $cell_size)}] [expr {int($y / $cell_size)}]] [list $iterm $x $y]
+  }
+  set index 0
+  foreach {key members} $groups {
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set clone_net [odb::dbNet_create $block [$output getName]_clone_$index]
+      $clone_net setSigType CLOCK
+      [$gate findITerm GCLK] connect $clone_net
+      foreach member $members {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $clone_net
+      }
+      incr cloned
+    }
+    $gate setLocation [expr {round([mean [lmap member $members {lindex $member 1}]])}] \
+      [expr {round([mean [lmap member $members {lindex $member 2}]])}]
+    $gate setPlacementStatus PLACED
+    incr moved_gates
+    incr index
+  }
+}
+legalize
+estimate_parasitics -placement
+puts "cts: $cloned clock gates cloned, $moved_gates gates placed at the centre of their registers"
+
+# SINKS BY REGION
+# Every core_clk sink of the top stands in one of four bands around the slice array. Each band
+# is cut in two at the channel's axis, and each half gets a tap for its ungated registers and
+# one for its clock gates.
+
 set sram_pins {}
 set slice_pins {}
+set regions {}
 foreach iterm [$core_net getITerms] {
-  switch [[[$iterm getInst] getMaster] getName] {
-    fakeram_256x128 { lappend sram_pins $iterm }
-    mulberry_slice  { lappend slice_pins $iterm }
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "mulberry_slice"} {
+    lappend slice_pins $iterm
+    continue
   }
+  if {[string match fake* $master]} {
+    lappend sram_pins $iterm
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set kind [expr {[string match ICG* $master] ? "gates" : "registers"}]
+  dict lappend regions [sink_region [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] [list $iterm $kind $x $y]
 }
 foreach iterm [concat $sram_pins $slice_pins] {
   $iterm disconnect
 }
-puts "cts: [llength $sram_pins] staging SRAM and [llength $slice_pins] slice clock pins off the tree"
+dict for {region sinks} $regions {
+  set counts {}
+  foreach sink $sinks { dict incr counts [lindex $sink 1] }
+  puts "cts: region $region, $counts"
+}
 
-# CLOCK TREES
-# The builder takes each clock gate's subtree delay into account and keeps the same number of
-# buffer levels on gated and free branches. With insertion delay off it hung the gates on the
-# leaves, so their registers came 130 ps after the free ones (265 to 595 ps); balanced this way
-# the top's registers spread from 390 to 590 ps, nine in ten between 460 and 590.
+# SLICE BRANCHES
+# A root buffer at the pin drives the trunk along the horizontal channel. Slices 0 and 2 are fed
+# from the west band beside their pins, and slices 1 and 3 from the junction of the channels, up
+# and down the vertical channel.
+set trunk_master BUFx16f_ASAP7_75t_L
+set west_feed [clock_chain $block clock_root $trunk_master $core_net [list [expr {$port_x + 2}] $port_y]]
+set junction [clock_chain $block clock_trunk $trunk_master $west_feed [list \
+  [expr {($port_x + $channel_x) / 2}] $channel_y $channel_x [expr {$north_slices_south + 2}]]]
+
+set branch_ends {}
+foreach iterm $slice_pins {
+  set name [[$iterm getInst] getName]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_x [expr {$pin_x / double($dbu)}]
+  set pin_y [expr {$pin_y / double($dbu)}]
+  if {$pin_x < $channel_x} {
+    set start $west_feed
+    set lane_x [expr {$array_west - 6}]
+  } else {
+    set start $junction
+    set lane_x $channel_x
+  }
+  set branch [clock_chain $block ${name}_clock $trunk_master $start [list \
+    $lane_x [expr {($channel_y + $pin_y) / 2}] [expr {$pin_x - 3}] $pin_y]]
+  $iterm connect $branch
+  dict set branch_ends $name [list $iterm ${name}_clock_1]
+}
+
+# BAND SPINES
+# The north and south bands are fed up and down the vertical channel from the junction, the
+# east band along the horizontal channel and the west band from the west feed.
+proc spine_points {x0 y0 x1 y1 step} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  set points {}
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend points [expr {$x0 + ($x1 - $x0) * $index / double($count)}] [expr {$y0 + ($y1 - $y0) * $index / double($count)}]
+  }
+  return $points
+}
+
+set spine_step 60.0
+set spines [dict create]
+dict set spines north [list $junction $channel_x [expr {$array_north + 4}]]
+dict set spines south [list $junction $channel_x [expr {$array_south - 4}]]
+dict set spines east [list $junction [expr {$array_east + 4}] $channel_y]
+dict set spines west [list $west_feed [expr {$array_west - 6}] $channel_y]
+set spine_ends {}
+set spine_nets [dict create north {} south {} east {} west {}]
+dict for {band spine} $spines {
+  lassign $spine start x y
+  if {$band eq "west"} {
+    dict set spine_ends $band [list $start $x $y]
+    continue
+  }
+  set from_x [expr {$band eq "east" ? $channel_x : $channel_x}]
+  set from_y [expr {$band eq "east" ? $channel_y : ($band eq "north" ? $north_slices_south : $south_slices_north)}]
+  set points [spine_points $from_x $from_y $x $y $spine_step]
+  set net [clock_chain $block clock_spine_$band $trunk_master $start $points]
+  dict set spine_ends $band [list $net $x $y]
+  for {set index 0} {$index < [llength $points] / 2} {incr index} {
+    dict lappend spine_nets $band clock_spine_${band}_${index}_net
+  }
+}
+
+# REGION TAPS
+set tap_master BUFx16f_ASAP7_75t_L
+set taps {}
+set tap_nets {}
+dict for {region sinks} $regions {
+  set band [lindex [split $region -] 0]
+  lassign [dict get $spine_ends $band] start start_x start_y
+  set registers [lsearch -all -inline -index 1 $sinks registers]
+  set gates [lsearch -all -inline -index 1 $sinks gates]
+  set all [concat $registers $gates]
+  set centre_x [expr {[mean [lmap sink $all {lindex $sink 2}]] / $dbu}]
+  set centre_y [expr {[mean [lmap sink $all {lindex $sink 3}]] / $dbu}]
+  set points [spine_points $start_x $start_y $centre_x $centre_y $spine_step]
+  set feed [clock_chain $block clock_feed_$region $trunk_master $start $points]
+  dict set taps $region feed clock_feed_${region}_0
+  set candidates [concat [list [$start getName]] [dict get $spine_nets $band]]
+  for {set index 0} {$index < [llength $points] / 2} {incr index} {
+    lappend candidates clock_feed_${region}_${index}_net
+  }
+  dict set taps $region candidates [lsort -unique $candidates]
+  foreach kind {registers gates} members [list $registers $gates] {
+    if {$members eq {}} continue
+    set x [mean [lmap sink $members {lindex $sink 2}]]
+    set y [mean [lmap sink $members {lindex $sink 3}]]
+    set tap [clock_buffer $block clock_tap_${region}_$kind $tap_master $feed $x $y]
+    foreach sink $members {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $tap
+    }
+    lappend tap_nets [$tap getName]
+    dict set taps $region $kind clock_tap_${region}_$kind
+  }
+}
+legalize
+estimate_parasitics -placement
+set trunk_report [open $::env(DESIGN_DIR)/reports/clock_trunk.rpt w]
+puts $trunk_report [format "%-44s %-9s %-9s %s" buffer x_um y_um late_ps]
+foreach inst [$block getInsts] {
+  if {![regexp {^(clock_|u_slice_\d_clock)} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  puts $trunk_report [format "%-44s %-9.2f %-9.2f %.1f" [$inst getName] [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] [pin_late $inst Y]]
+}
+close $trunk_report
+
+# LOCAL TREES
+# The builder builds only below the taps and the clock gates, and the ring clock's tree.
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output ne "NULL"} { lappend gate_nets [$output getName] }
+}
+set ring_net [[[$block findBTerm ring_clk] getNet] getName]
 clock_tree_synthesis \
+  -clk_nets [join [concat $tap_nets $gate_nets $ring_net] " "] \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 80 \
-  -distance_between_buffers 150 \
+  -sink_clustering_max_diameter 60 \
   -balance_levels \
   -repair_clock_nets
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# LONG CLOCK NETS
-# In run T1 the free registers' routed trunk nets ran 260 to 280 um at 19 to 27 ohm/um, and
-# each of those stages took 150 ps at SS against 35 to 45 ps estimated here, so the latest
-# registers came about 170 ps later than estimated. Clock nets are cut to 60 um, where the
-# estimate holds.
-repair_clock_nets -max_wire_length 60
-estimate_parasitics -placement
-
-# CLOCK NETS ACROSS A SLICE
-# Buffers that cut clock nets to length stand on the straight line between a net's ends, and
-# the legalizer moves those that land on a slice to one side of it. In run T3 one such net
-# (wire20235 to wire20234) crossed slice 0 on M7 and took 135 ps at FF, and the lane 0 entry 7
-# registers behind it missed hold by 212 ps. Each such net gets a clock buffer at the corner of
-# its detour before the tree is levelled.
 legalize_and_detour detour_clock CLOCK
 
-# WIDE CLOCK NETS
-# Below each lane buffer entry's clock gate, one buffer drives sixteen leaf buffers spread along
-# the north band, at 170 ps of slew. Such nets are split into groups of four along their longer
-# side, each with a buffer at the group's centre. Leaf nets of the lane buffers in the crowded
-# north band routed at up to 1.5 times their estimated slew (run T3: 76.4 ps at TT against 50.5
-# estimated at SS), so leaf nets over 45 ps are split as well, into groups of eight registers.
-set split_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
-  set loads {}
-  set worst 0.0
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match SDFH* $master]} {
-      incr registers
-    } elseif {![regexp {^(BUF|ICG)} $master]} {
-      set loads {}
-      break
-    }
-    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-    set worst [expr {max($worst, $slew)}]
-    lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
-  }
-  if {$registers > 0 && $registers < [llength $loads]} continue
-  set limit [expr {$registers > 0 ? 45 : 75}]
-  set group_size [expr {$registers > 0 ? 8.0 : 4.0}]
-  if {$worst <= $limit || [llength $loads] < 8} continue
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set groups [expr {int(ceil([llength $loads] / $group_size))}]
-  set size [expr {int(ceil([llength $loads] / double($groups)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    if {$members eq {}} continue
-    set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
-    set buffer [odb::dbInst_create $block $split_master clock_split_${split}_$group]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set output [odb::dbNet_create $block clock_split_${split}_${group}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    foreach member $members {
-      [lindex $member 0] disconnect
-      [lindex $member 0] connect $output
-    }
-  }
-  incr split
-}
-estimate_parasitics -placement
-puts "cts: $split wide clock nets split"
-
-# FAR CLOCK GATES
-# The builder clusters clock gates with sinks on the far side of a slice, and such a gate is
-# fed around it. In run T4's first tree the lane 0 entry 2 gate came 350 ps after the mean
-# gate, behind two detours. A core_clk gate 50 ps or more after the median gate gets a buffer
-# of its own, fed from the net that drives the nearest leaf buffer of the ungated register
-# tree, within 60 um and at least 50 ps earlier than the gate.
-proc ungated_core_leaf {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq "core_clk"}]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
-proc clock_arrival {inst pin} {
-  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-}
-
-set feeds {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $feeds [$net getName]]} continue
-  dict set feeds [$net getName] {}
-  if {![ungated_core_leaf $net]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf [$iterm getInst]
-      dict set feeds [$net getName] [list [[$leaf findITerm A] getNet] {*}[$leaf getLocation] [clock_arrival $leaf A]]
-    }
-  }
-}
-
-set gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set pin [get_pins [$inst getName]/CLK]
-  if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
-  lappend gates [list $inst [get_property $pin arrival_max_rise]]
-}
-set median [lindex [lsort -real -index 1 $gates] [expr {[llength $gates] / 2}] 1]
-set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set moved 0
-foreach gate $gates {
-  lassign $gate inst arrival
-  if {$arrival < $median + 50} continue
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance [expr {60 * $dbu}]
-  dict for {name feed} $feeds {
-    if {$feed eq ""} continue
-    lassign $feed net feed_x feed_y feed_arrival
-    if {$feed_arrival > $arrival - 50} continue
-    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} continue
-  set buffer [odb::dbInst_create $block $feed_master clock_gate_feed_$moved]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
-  set output [odb::dbNet_create $block clock_gate_feed_${moved}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  set input [$inst findITerm CLK]
-  $input disconnect
-  $input connect $output
-  incr moved
-}
-estimate_parasitics -placement
-puts [format "cts: %d late clock gates fed from a nearer net, median gate at %.1f ps" $moved $median]
-
-# EARLY LEAVES
-# The builder leaves a tail of leaf buffers whose registers come 40 ps or more before the
-# mean, which at the fast corner became 100 ps hold misses (run T1). Each leaf whose registers
-# come on average 15 ps or more before the mean of all core_clk registers gets a buffer ahead
-# of it, in up to six rounds.
-set trim_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-for {set round 0} {$round < 6} {incr round} {
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set pin [get_pins [$inst getName]/CLK]
-    if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
-    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { dict lappend leaves [[$iterm getInst] getName] [get_property $pin arrival_max_rise] }
-    }
-  }
-  set arrivals [concat {*}[dict values $leaves]]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set delayed 0
-  dict for {leaf leaf_arrivals} $leaves {
-    if {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals] > $mean - 15} continue
-    set inst [$block findInst $leaf]
-    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-    set buffer [odb::dbInst_create $block $trim_master clock_trim_${round}_$delayed]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$input getNet]
-    set output [odb::dbNet_create $block clock_trim_${round}_${delayed}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    $input disconnect
-    $input connect $output
-    incr delayed
-  }
-  estimate_parasitics -placement
-  puts [format "cts: trim round %d, core_clk registers' mean %.1f ps, %d early leaves delayed" $round $mean $delayed]
-  if {$delayed == 0} break
-}
-
-# LATE BRANCHES
-# A clock gate whose registers come on average 30 ps or more after the mean, or else a leaf
-# buffer whose registers do, is moved up one level, onto the net that drives its own driver,
-# when that driver is a plain buffer.
-proc clock_input {inst} {
-  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-}
-proc clock_driver {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} { return [$other getInst] }
-  }
-  return ""
-}
-for {set round 0} {$round < 3} {incr round} {
-  set groups {}
-  set all {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set pin [get_pins [$inst getName]/CLK]
-    if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    lappend all [list $arrival [$inst getName]]
-    set leaf [clock_driver [$inst findITerm CLK]]
-    set owner $leaf
-    for {set node $leaf} {$node ne ""} {set node [clock_driver [clock_input $node]]} {
-      if {[string match ICG* [[$node getMaster] getName]]} {
-        set owner $node
-        break
-      }
-      if {![string match BUF* [[$node getMaster] getName]]} break
-    }
-    if {$owner ne ""} { dict lappend groups [$owner getName] $arrival }
-  }
-  set all [lsort -real -index 0 $all]
-  set count [llength $all]
-  set mean [expr {[tcl::mathop::+ {*}[lmap item $all {lindex $item 0}]] / $count}]
-  set moved 0
-  dict for {owner arrivals} $groups {
-    if {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] < $mean + 30} continue
-    set input [clock_input [$block findInst $owner]]
-    set parent [clock_driver $input]
-    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
-    set upper [[$parent findITerm A] getNet]
-    if {[$upper getSigType] ne "CLOCK" || [llength [$upper getBTerms]] > 0} continue
-    $input disconnect
-    $input connect $upper
-    incr moved
-  }
-  estimate_parasitics -placement
-  puts [format "cts: late round %d, core_clk registers %.1f to %.1f ps (5%% %.1f, 95%% %.1f), %d late branches moved up" \
-    $round [lindex $all 0 0] [lindex $all end 0] [lindex $all [expr {$count / 20}] 0] \
-    [lindex $all [expr {$count * 19 / 20}] 0] $moved]
-  foreach item [lrange $all end-2 end] { puts "cts:   late [lindex $item 1] at [format %.1f [lindex $item 0]] ps" }
-  if {$moved == 0} break
-}
-
-# Moving a branch up can lead its net across a slice again.
-legalize_and_detour detour_clock_late CLOCK
-
-foreach clock {core_clk ring_clk} {
-  set arrivals {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set pin [get_pins [$inst getName]/CLK]
-    if {$clock ni [lmap item [get_property $pin clocks] {get_name $item}]} continue
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  set arrivals [lsort -real $arrivals]
-  puts [format "cts: %s registers from %.1f to %.1f ps, mean %.1f ps" $clock \
-    [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
-}
-
-# STAGING SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own, fed from the net that drives the nearest leaf
-# buffer of the core_clk register tree that no clock gate drives. On a leaf net itself, the
-# SRAM's pin and wire raise that leaf's slew, as in the slice.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $leaves [$net getName]]} continue
-  dict set leaves [$net getName] {}
-  if {![ungated_core_leaf $net]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set leaves [$net getName] [list [[[$iterm getInst] findITerm A] getNet] {*}[lrange [$iterm getAvgXY] 1 2]]
-    }
-  }
-}
-
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
-foreach iterm $sram_pins {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance inf
-  dict for {name leaf} $leaves {
-    if {$leaf eq ""} continue
-    lassign $leaf parent leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $parent
-      set best_distance $distance
-    }
-  }
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
-  set leaf_net [odb::dbNet_create $block sram_clock_leaf_$index]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm Y] connect $leaf_net
-  $iterm connect $leaf_net
-  puts [format "cts: %s/clk on its own buffer from %s, %.1f um from the nearest leaf" \
-    [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-  incr index
-}
-
-# SLICE CLOCK BRANCH
-# The channels have no rows, so every slice clock pin is fed from a buffer in a band. A buffer
-# at the core_clk pin drives one feed buffer for each slice in the west band. Slices 0 and 2
-# face the west band, and their branch buffers stand beside their pins. Slices 1 and 3 are fed
-# from the north-west and south-west corners of the array, and their branch buffers stand in
-# the north and south bands at the ends of the vertical channel, 81 um from the pin. Delay
-# stages ahead of the earlier branches then level the four pins, and stages at the root bring
-# the slices' registers, through the insertion in their timing view, to the mean arrival of the
-# top's registers.
-proc clock_buffer {block name master input x y} {
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set row [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
-  set site [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
-  $inst setLocation [expr {$x / $site * $site}] [expr {$y / $row * $row}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $output
-}
-
-set core_pin [[$block findBTerm core_clk] getBBox]
-set root_x [expr {[$core_pin xMax] + 2 * $dbu}]
-set root_y [$core_pin yMin]
-set trunk [clock_buffer $block slice_clock_root BUFx16f_ASAP7_75t_L $core_net $root_x $root_y]
-
-set array_west [tcl::mathfunc::min {*}[lmap iterm $slice_pins {[[$iterm getInst] getBBox] xMin}]]
-set feed_x [expr {$array_west - 6 * $dbu}]
-set branches {}
-foreach iterm $slice_pins {
-  set inst [$iterm getInst]
-  set box [$inst getBBox]
-  set name [$inst getName]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  if {[$box xMin] == $array_west} {
-    set feed [clock_buffer $block ${name}_clock_feed BUFx12_ASAP7_75t_L $trunk $feed_x [expr {($root_y + $pin_y) / 2}]]
-    set branch_x $feed_x
-    set branch_y $pin_y
-  } else {
-    set corner_y [expr {$pin_y > $root_y ? [$box yMax] + 3 * $dbu : [$box yMin] - 3 * $dbu}]
-    set feed [clock_buffer $block ${name}_clock_feed BUFx12_ASAP7_75t_L $trunk $feed_x $corner_y]
-    set branch_x [expr {[$box xMin] - 6 * $dbu}]
-    set branch_y $corner_y
-  }
-  set branch [clock_buffer $block ${name}_clock_branch BUFx12_ASAP7_75t_L $feed $branch_x $branch_y]
-  $iterm connect $branch
-  dict set branches $name [list $iterm $branch_x $branch_y]
-}
-
-# The branch nets run up to 170 um, so they are cut to 60 um as well before the pins are levelled.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 60
-estimate_parasitics -placement
-proc pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
+# SLICE PINS LEVELLED
+set stage_master BUFx12_ASAP7_75t_L
 for {set round 0} {$round < 8} {incr round} {
-  set latest [tcl::mathfunc::max {*}[lmap {name entry} $branches {pin_arrival [lindex $entry 0]}]]
+  set arrivals {}
+  dict for {name entry} $branch_ends {
+    lassign $entry iterm driver
+    dict set arrivals $name [pin_late [$iterm getInst] core_clk]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set added 0
-  dict for {name entry} $branches {
-    lassign $entry iterm branch_x branch_y
-    if {[pin_arrival $iterm] > $latest - 15} continue
-    set input [[[$block findInst ${name}_clock_branch] findITerm A] getNet]
-    set delay [clock_buffer $block ${name}_clock_level_$round BUFx12_ASAP7_75t_L $input $branch_x $branch_y]
-    set branch_input [[$block findInst ${name}_clock_branch] findITerm A]
-    $branch_input disconnect
-    $branch_input connect $delay
+  dict for {name arrival} $arrivals {
+    if {$arrival > $latest - 10} continue
+    delay_ahead $block [lindex [dict get $branch_ends $name] 1] ${name}_clock_level_$round $stage_master
     incr added
   }
   if {$added == 0} break
   estimate_parasitics -placement
 }
-dict for {name entry} $branches {
-  puts [format "cts: %s clock pin at %.1f ps" $name [pin_arrival [lindex $entry 0]]]
+dict for {name entry} $branch_ends {
+  puts [format "cts: %s clock pin at %.1f ps" $name [pin_late [[lindex $entry 0] getInst] core_clk]]
 }
 
-proc view_insertion {lib} {
-  set text [read [set file [open $lib]]]
-  close $file
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-    $text -> rise fall
-  return [expr {($rise + $fall) / 2.0}]
+# REGIONS MATCHED TO THE SLICES
+# The slices' own sinks come their mean insertion after the pin (the per-pin report of the
+# slice's views, at SS with derates). Each region's registers are brought to that mean, first
+# the gated against the ungated ones at the region's two taps, then the region as a whole at
+# its feed.
+set slice_mean 246.3
+if {[info exists ::env(SLICE_INSERTION_REPORT)] && [file exists $::env(SLICE_INSERTION_REPORT)]} {
+  set report [open $::env(SLICE_INSERTION_REPORT)]
+  regexp {mean ([0-9.]+) ps} [read $report] -> slice_mean
+  close $report
 }
-set slice_lib [lsearch -inline $::env(SLOW_LIB_FILES) *mulberry_slice*]
-set insertion [view_insertion $slice_lib]
+set pins_mean [mean [lmap iterm $slice_pins {pin_late [$iterm getInst] core_clk}]]
+set target [expr {$pins_mean + $slice_mean}]
+puts [format "cts: slice pins' mean %.1f ps, slice sinks' mean insertion %.1f ps, target %.1f ps" $pins_mean $slice_mean $target]
 
-proc register_mean {block} {
-  set total 0.0
-  set count 0
+proc region_arrivals {block regions_of_gates regions_of_registers} {
+  set arrivals {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set pin [get_pins [$inst getName]/CLK]
-    if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
+    set gate [register_gate $inst]
+    if {$gate ne ""} {
+      if {![dict exists $regions_of_gates [$gate getName]]} continue
+      set key [list [dict get $regions_of_gates [$gate getName]] gates]
+    } else {
+      if {![dict exists $regions_of_registers [$inst getName]]} continue
+      set key [list [dict get $regions_of_registers [$inst getName]] registers]
+    }
+    dict lappend arrivals $key [pin_late $inst CLK]
   }
-  return [expr {$total / $count}]
+  return $arrivals
 }
-proc slice_arrival {pins} {
-  set worst 0.0
-  foreach iterm $pins {
-    set pin [get_pins [[$iterm getInst] getName]/core_clk]
-    set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+
+set regions_of_gates {}
+set regions_of_registers {}
+dict for {region sinks} $regions {
+  foreach sink $sinks {
+    set inst [[lindex $sink 0] getInst]
+    if {[lindex $sink 1] eq "gates"} {
+      dict set regions_of_gates [$inst getName] $region
+    } else {
+      dict set regions_of_registers [$inst getName] $region
+    }
   }
-  return $worst
 }
-set target [expr {[register_mean $block] - $insertion}]
-set stage 0
-set head slice_clock_root
-while {[slice_arrival $slice_pins] < $target - 10 && $stage < 40} {
-  set stage_net [clock_buffer $block slice_clock_delay_$stage BUFx12_ASAP7_75t_L $core_net $root_x $root_y]
-  set input [[$block findInst $head] findITerm A]
-  $input disconnect
-  $input connect $stage_net
-  set head slice_clock_delay_$stage
+
+# Each tap is fed from the latest net of its band's spine or feed that is early enough for its
+# own tree, and delay stages ahead of it make up the rest.
+proc net_late {block name} {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [pin_late [$iterm getInst] [[$iterm getMTerm] getName]] }
+  }
+  return 0.0
+}
+
+proc strip_stages {block tap} {
+  set input [$tap findITerm A]
+  while {1} {
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clock_level_* [$driver getName]]} return
+    set upstream [[$driver findITerm A] getNet]
+    set output [$input getNet]
+    $input disconnect
+    $input connect $upstream
+    if {[llength [$output getITerms]] <= 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
+set stage_delay 21.0
+for {set round 0} {$round < 6} {incr round} {
+  set arrivals [region_arrivals $block $regions_of_gates $regions_of_registers]
+  set changed 0
+  dict for {region entry} $taps {
+    foreach kind {registers gates} {
+      if {![dict exists $entry $kind] || ![dict exists $arrivals [list $region $kind]]} continue
+      set sink_mean [mean [dict get $arrivals [list $region $kind]]]
+      if {abs($sink_mean - $target) <= 8} continue
+      set tap [$block findInst [dict get $entry $kind]]
+      set below [expr {$sink_mean - [pin_late $tap A]}]
+      strip_stages $block $tap
+      set required [expr {$target - $below}]
+      set choice ""
+      set choice_late 0.0
+      foreach name [dict get $entry candidates] {
+        set late [net_late $block $name]
+        if {$choice eq "" || ($late <= $required && $late > $choice_late) || ($choice_late > $required && $late < $choice_late)} {
+          set choice $name
+          set choice_late $late
+        }
+      }
+      set input [$tap findITerm A]
+      $input disconnect
+      $input connect [$block findNet $choice]
+      set stages [expr {max(0, int(round(($required - $choice_late) / $stage_delay)) - 1)}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        delay_ahead $block [$tap getName] clock_level_${region}_${kind}_${round}_$stage $stage_master
+      }
+      incr changed
+    }
+  }
+  legalize
   estimate_parasitics -placement
-  incr stage
+  puts "cts: region round $round, $changed taps moved"
+  if {$changed == 0} break
 }
-puts [format "cts: slice pins at %.1f ps with %d delay stages, target %.1f ps (registers' mean less %.1f ps)" \
-  [slice_arrival $slice_pins] $stage $target $insertion]
-legalize_and_detour detour_clock_branch CLOCK
+# Gates whose own trees are short, or long, against their region's are levelled one by one: an
+# early gate gets delay stages ahead of its clock pin, and a late one is fed from its tap's input.
+for {set round 0} {$round < 3} {incr round} {
+  set by_gate {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set gate [register_gate $inst]
+    if {$gate ne ""} { dict lappend by_gate [$gate getName] [pin_late $inst CLK] }
+  }
+  set changed 0
+  dict for {name values} $by_gate {
+    set gate [$block findInst $name]
+    set gate_mean [mean $values]
+    set clock_pin [$gate findITerm CLK]
+    if {$gate_mean < $target - 15} {
+      set stages [expr {max(1, int(round(($target - $gate_mean) / $stage_delay)))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set stage_net [clock_buffer $block clock_level_gate_${round}_${changed}_$stage $stage_master \
+          [$clock_pin getNet] {*}[$gate getLocation]]
+        $clock_pin disconnect
+        $clock_pin connect $stage_net
+      }
+      incr changed
+    } elseif {$gate_mean > $target + 25 && [dict exists $regions_of_gates $name]} {
+      set region [dict get $regions_of_gates $name]
+      set tap [$block findInst [dict get $taps $region gates]]
+      $clock_pin disconnect
+      $clock_pin connect [[$tap findITerm A] getNet]
+      incr changed
+    }
+  }
+  legalize
+  estimate_parasitics -placement
+  puts "cts: gate round $round, $changed gates levelled"
+  if {$changed == 0} break
+}
+
+set arrivals [region_arrivals $block $regions_of_gates $regions_of_registers]
+dict for {key values} $arrivals {
+  set values [lsort -real $values]
+  puts [format "cts: %-22s %5d registers, %.1f to %.1f ps, mean %.1f ps" $key [llength $values] \
+    [lindex $values 0] [lindex $values end] [mean $values]]
+}
+
+# STAGING SRAMS
+# Each SRAM clock pin gets a buffer of its own, fed from the net that drives the nearest leaf
+# buffer of its region's ungated registers, so that it is clocked with them.
+proc leaf_parent {block region regions_of_registers x y} {
+  set best ""
+  set best_distance inf
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![dict exists $regions_of_registers [$inst getName]]} continue
+    if {[dict get $regions_of_registers [$inst getName]] ne $region} continue
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best [[[$iterm getInst] findITerm A] getNet]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+set index 0
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
+  set region [sink_region [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set parent [leaf_parent $block $region $regions_of_registers $x $y]
+  set leaf [clock_buffer $block sram_clock_buffer_$index BUFx12_ASAP7_75t_L $parent $x $y]
+  $iterm connect $leaf
+  incr index
+}
+estimate_parasitics -placement
+foreach iterm $sram_pins {
+  puts [format "cts: %s clock pin at %.1f ps" [[$iterm getInst] getName] [pin_late [$iterm getInst] clk]]
+}
+
+# SCAN CHAINS BY LEAF
+# The chains were stitched by location before the tree, so neighbours in a chain hung on
+# different branches and their shift paths needed hold buffers. Each chain keeps its flops and
+# its last flop, and its other flops are taken leaf by leaf, the leaves in the order in which
+# the chain first reaches them.
+proc next_on_chain {net} {
+  set pending [list $net]
+  set buffers {}
+  for {set depth 0} {$depth < 6 && $pending ne {}} {incr depth} {
+    set next {}
+    foreach net $pending {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} { return [list $inst $buffers] }
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set pending $next
+  }
+  return [list "" $buffers]
+}
+
+proc chain_members {block chain} {
+  set net [$block findNet scan_chain_${chain}_in]
+  set members {}
+  set buffers {}
+  while {1} {
+    lassign [next_on_chain $net] flop path
+    if {$flop eq ""} break
+    lappend members $flop
+    lappend buffers {*}$path
+    set net [[$flop findITerm QN] getNet]
+  }
+  return [list $members $buffers]
+}
+
+set order_file [open $::env(DESIGN_DIR)/reports/scan_order.rpt w]
+puts $order_file [format "%-6s %-9s %-10s %-10s %s" chain position x_um y_um flop]
+set scan_buffers {}
+foreach chain {16 17 18 19} {
+  lassign [chain_members $block $chain] members buffers
+  lappend scan_buffers {*}$buffers
+  set last [lindex $members end]
+  set leaves {}
+  foreach flop [lrange $members 0 end-1] {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set order [concat {*}[dict values $leaves] [list $last]]
+  set previous [$block findNet scan_chain_${chain}_in]
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set position 0
+  foreach flop $order {
+    set box [$flop getBBox]
+    puts $order_file [format "%-6d %-9d %-10.3f %-10.3f %s" $chain $position \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$flop getName]]
+    incr position
+  }
+  puts "cts: chain $chain restitched over [dict size $leaves] leaves, [llength $order] flops"
+}
+
+# Buffers that served only the old shift paths are removed.
+set removed 0
+for {set round 0} {$round < 6} {incr round} {
+  set left {}
+  foreach inst $scan_buffers {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+      lappend left $inst
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    incr removed
+  }
+  if {[llength $left] == [llength $scan_buffers]} break
+  set scan_buffers $left
+}
+puts "cts: $removed buffers of the old shift paths removed"
+close $order_file
+legalize
+estimate_parasitics -placement
+save_design cts_tree
+if {[info exists ::env(TOP_CTS_TREE_ONLY)] && $::env(TOP_CTS_TREE_ONLY)} { exit }
 
 # PORT BUDGETS ON THE BUILT TREE
 # The constraints are read again so that port delays count from the registers' mean arrival.

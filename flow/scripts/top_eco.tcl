@@ -36,6 +36,46 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
 set_macro_extension 0
 global_route -start_incremental
+
+# EARLY LEAVES
+# A leaf buffer whose registers come on average 20 ps or more before the mean of the top's
+# registers gets a delay buffer ahead of it. Run T6's tree stage left 662 registers of the east
+# band between 450 and 470 ps against a mean of 501 ps, which set the flat block's skew.
+set_propagated_clock [all_clocks]
+set leaves {}
+set all_late {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [get_pins [$inst getName]/CLK]
+  if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+  set late [get_property $pin arrival_max_rise]
+  lappend all_late $late
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { dict lappend leaves [[$iterm getInst] getName] $late }
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$all_late] / [llength $all_late]}]
+set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delayed 0
+dict for {leaf lates} $leaves {
+  set leaf_mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+  if {$leaf_mean > $register_mean - 20} continue
+  set inst [$block findInst $leaf]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set input [$inst findITerm A]
+  set buffer [odb::dbInst_create $block $delay_master eco_clock_delay_$delayed]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$input getNet]
+  set output [odb::dbNet_create $block eco_clock_delay_${delayed}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $input disconnect
+  $input connect $output
+  incr delayed
+}
+puts [format "eco: top registers' mean %.1f ps, %d early leaves delayed" $register_mean $delayed]
+
 detour_slice_crossings detour_eco_clock CLOCK BUFx12_ASAP7_75t_L
 detour_slice_crossings detour_eco
 repair_design -slew_margin 15

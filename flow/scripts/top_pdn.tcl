@@ -21,7 +21,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 pairs start 1.5 um in, so that none runs along the east slices' east edge. At an offset
+# of 0.3 um one pair stood 24 nm from that edge in the mouth of the horizontal channel, and the
+# M4 pads of its via stacks left 9 router markers at slice 3's corner (run T5).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 0.6 -pitch 5.0 -offset 5.0

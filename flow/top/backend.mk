@@ -32,34 +32,39 @@ SLICE_GDS      := $(wildcard $(SLICE)/final.gds)
 TOP_GDS_FILES  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
 TOP_GDS_EMPTY  := fake.*$(if $(SLICE_GDS),,|mulberry_slice)
 
-.PHONY: top-scan top-cts top-route top-eco top-final top-gds top-signoff
+.PHONY: top-scan top-cts top-grt top-route top-eco top-final top-gds top-signoff
 
 top-scan: $(TOP)/scan.odb
 $(TOP)/scan.odb: $(TOP)/place.odb flow/scripts/top_scan_stitch.tcl
 	$(TOP_ENV) $(OPENROAD) flow/scripts/top_scan_stitch.tcl |& tee $(TOP)/logs/scan.log
 
 top-cts: $(TOP)/cts.odb
-$(TOP)/cts.odb: $(TOP)/scan.odb flow/scripts/top_cts.tcl flow/scripts/top_corners.tcl flow/scripts/detour.tcl $(SLICE_SLOW_LIB)
-	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_cts.tcl |& tee $(TOP)/logs/cts.log
+# The top's registers are matched to the slices' mean sink insertion in the slice's per-pin report.
+$(TOP)/cts.odb: $(TOP)/scan.odb flow/scripts/top_cts.tcl flow/scripts/top_clock.tcl flow/scripts/top_corners.tcl \
+                flow/scripts/detour.tcl $(SLICE_SLOW_LIB)
+	$(TOP_CORNERS_ENV) SLICE_INSERTION_REPORT=$(SLICE)/reports/clock_insertion_slow.rpt $(OPENROAD) flow/scripts/top_cts.tcl \
+	  |& tee $(TOP)/logs/cts.log
+
+top-grt: $(TOP)/grt.odb
+$(TOP)/grt.odb: $(TOP)/cts.odb flow/scripts/top_grt.tcl flow/scripts/detour.tcl
+	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_grt.tcl |& tee $(TOP)/logs/grt.log
 
 top-route: $(TOP)/route.odb
-$(TOP)/route.odb: $(TOP)/cts.odb flow/scripts/top_route.tcl flow/scripts/detour.tcl
+$(TOP)/route.odb: $(TOP)/grt.odb flow/scripts/top_route.tcl
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_route.tcl |& tee $(TOP)/logs/route.log
 
 # ECO
-# Setup and slew are repaired again on the extracted wires of the routed database, and clock
-# nets left across a slice get their corner buffer. The stage is not part of the chain. In run
-# T2 its hold repair wanted about 16,000 buffers, whose incremental route had not converged
-# after four passes, and without hold repair it left 12 markers (4 LVS shorts) and put 248 ps
-# at FF into the clock net that it had detoured. The final database is made from the route.
-TOP_ECO_HOLD ?= 0
+# Setup, slew and hold are repaired again on the extracted wires of the routed database, clock
+# nets left across a slice get their corner buffer, and the changed nets are routed again. The
+# final database is made from the ECO's.
+TOP_ECO_HOLD ?= 1
 top-eco: $(TOP)/eco.odb
 $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_nets.tcl flow/scripts/detour.tcl
 	$(TOP_ENV) $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract.log
 	$(TOP_CORNERS_ENV) TOP_ECO_HOLD=$(TOP_ECO_HOLD) $(OPENROAD) flow/scripts/top_eco.tcl |& tee $(TOP)/logs/eco.log
 
 top-final: $(TOP)/final.odb
-$(TOP)/final.odb: $(TOP)/route.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
+$(TOP)/final.odb: $(TOP)/eco.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_final.tcl |& tee $(TOP)/logs/final.log
 
 # KLayout streams the final DEF with the technology file that ORFS generates for this design,
