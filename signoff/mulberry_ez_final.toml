@@ -1,6 +1,68 @@
-include = "signoff/mulberry_ez.limits.toml"
+include = ["signoff/mulberry_ez.limits.toml", "eco/final/top_bumps.toml"]
 design = "designs/mulberry_ez_final.json"
 patience = 3
+
+[vars]
+base_top = "build/flow/top/final.odb"
+
+[files]
+synth = "build/flow/results/asap7/top/base/1_2_yosys.v"
+odb = "build/flow/final/top/final.odb"
+gds = "build/flow/final/top/final.gds"
+
+# The top's RTL is the base's, so its synthesized netlist is too. Macro places have no key here,
+# so eco/final/check_macros.tcl holds every slice and staging SRAM to its base place.
+[frozen]
+start = "$base_top"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the final revision is an ECO on the base top, whose outline and pins the chip's floorplan holds"
+
+# Drivers and loads of every port; the budgets are the specification's.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan chains: the ring chain shifts on ring_clk, the others on core_clk with 45% of the period
+# outside. scan_out is defined only while scan_en is high, so in func the SDC gives the scan ports
+# no outside delay and no budget binds them.
+[[timing.port]]
+name = ["scan_in[19]", "scan_out[19]"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# In shift the functional ports keep their budgets, at the 10 ns period.
+[[timing.port]]
+name = ["quad_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["vis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["l2_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[macro]]
+name = "mulberry_slice"
+lef = "build/flow/final/slice/views/mulberry_slice.lef"
+gds = "build/flow/final/slice/final.gds"
+lib = { slow = "build/flow/final/slice/views/mulberry_slice_slow.lib", typical = "build/flow/final/slice/views/mulberry_slice_typical.lib", fast = "build/flow/final/slice/views/mulberry_slice_fast.lib" }
+report = "build/signoff/mulberry_slice_final/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -13,6 +75,54 @@ model = ["build/eco/final/src/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["build/eco/final/src/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mulberry_ez.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mulberry_ez.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched on the placed database"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, sampled by a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage*", "u_ring_reset_sync.stage*", "u_ring_bridge.core_freeze_q*", "u_ring_bridge.ring_freeze_q*"]
+reason = "reset handshake of the ring FIFOs: each domain's reset and freeze flag reach the other domain through a two-stage mulberry_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.u_to_core.write_gray*", "u_ring_bridge.u_from_core.write_gray*",
+        "u_ring_bridge.u_to_core.write_binary[2]"]
+reason = "Gray-coded write pointers of the two ring FIFOs, synchronized in the reading domain; the Gray pointer's top bit equals the binary count's, and synthesis kept the binary register for it in the ring-to-core FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.u_to_core.g_entry*", "u_ring_bridge.u_from_core.g_entry*"]
+reason = "FIFO words, selected only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "static"
+from = ["ring_node"]
+reason = "node number strap, tied at chip level and constant while the block runs"
+
+# The throughput requirement covers four-lane in-phase traffic too.
+[[goal]]
+figure = "bench_inphase_samples_per_clock"
+min = 16.0
 
 # A design holds twelve runs at most, so the other base runs and a second seed of the random stencil
 # run count here, for coverage and mutants only.

@@ -110,3 +110,95 @@ final-slice-check-macros-bad: $(FINAL_SLICE)/final.odb $(SLICE)/final.odb eco/fi
 final-slice-signoff: $(FINAL_SLICE)/final.gds $(FINAL_SLICE)/views/mulberry_slice_fast.lib final-slice-check-macros
 	$(RUN) signoff run signoff/mulberry_slice_final.toml --record --out build/signoff/mulberry_slice_final \
 	  |& tee $(FINAL_SLICE)/logs/signoff.log
+
+# MEASUREMENTS OF THE FINAL SLICE
+# Utilization by the plan's definition and cell counts at each stage, and the stencil loop's
+# worst paths at SS, TT and FF in func mode, one corner a session.
+.PHONY: final-slice-utilization final-slice-stencil-loop
+final-slice-utilization: $(FINAL_SLICE)/final.odb eco/final/utilization.tcl
+	CHECK_DBS="$(addprefix $(FINAL_SLICE)/,floorplan.odb place.odb final.odb)" $(OPENROAD) eco/final/utilization.tcl \
+	  |& tee $(FINAL_SLICE)/logs/utilization.log
+
+final-slice-stencil-loop: $(FINAL_SLICE)/final.odb eco/final/stencil_loop.tcl
+	mkdir -p $(FINAL_SLICE)/stencil
+	SIGNOFF_MODE=func CORNER=SS DESIGN_DIR=$(FINAL_SLICE) SDC_FILE=constraints/mulberry_slice.sdc \
+	  LIB_FILES="$(SLICE_SLOW_LIBS)" $(OPENROAD) eco/final/stencil_loop.tcl |& tee $(FINAL_SLICE)/stencil/ss.log
+	SIGNOFF_MODE=func CORNER=TT DESIGN_DIR=$(FINAL_SLICE) SDC_FILE=constraints/mulberry_slice.sdc \
+	  LIB_FILES="$(SLICE_TYPICAL_LIBS)" $(OPENROAD) eco/final/stencil_loop.tcl |& tee $(FINAL_SLICE)/stencil/tt.log
+	SIGNOFF_MODE=func CORNER=FF DESIGN_DIR=$(FINAL_SLICE) SDC_FILE=constraints/mulberry_slice.sdc \
+	  LIB_FILES="$(SLICE_FAST_LIBS)" $(OPENROAD) eco/final/stencil_loop.tcl |& tee $(FINAL_SLICE)/stencil/ff.log
+
+# FINAL REVISION OF THE TOP
+# The top is an ECO on the base top's final database, whose outline, pins, macros and routes
+# stay valid because the final slice has the base slice's abstract. The final slice's views
+# time it again, the repairs act on the extracted wires, and only touched nets are routed again.
+# The route's pass count is capped, as in the base top's route. Hold is not repaired by
+# default: the final slice's views leave the base top's worst hold where it was (-86.1 ps at FF
+# on run T5), and in run T2 the base top's hold repair wanted about 16,000 buffers.
+FINAL_TOP        := $(BUILD)/final/top
+FINAL_TOP_START  ?= $(TOP)/final.odb
+FINAL_TOP_SPEF   ?= $(TOP)/final.spef
+FINAL_VIEWS      := $(FINAL_SLICE)/views
+FINAL_TOP_HOLD   ?= 0
+FINAL_TOP_DROUTE_END_ITER ?= 20
+FINAL_TOP_ENV     = SDC_MODE=flow TOP_ROUTING_LAYER=M7 LEGALIZE_REACH_UM=120 DESIGN_DIR=$(FINAL_TOP) \
+                    SDC_FILE=constraints/mulberry_ez.sdc PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(DONT_USE)' \
+                    LIB_FILES="$(SS_LIBS) $(TOP_SRAMS) $(FINAL_VIEWS)/mulberry_slice_slow.lib" \
+                    SLOW_LIB_FILES="$(SS_LIBS) $(TOP_SRAMS) $(FINAL_VIEWS)/mulberry_slice_slow.lib" \
+                    FAST_LIB_FILES="$(subst _SS_,_FF_,$(SS_LIBS)) $(TOP_SRAMS) $(FINAL_VIEWS)/mulberry_slice_fast.lib"
+
+.PHONY: final-top-eco final-top-final final-top-gds final-top-check-macros final-top-check-macros-bad \
+        final-top-signoff
+
+final-top-eco: $(FINAL_TOP)/eco.odb
+$(FINAL_TOP)/eco.odb: $(FINAL_TOP_START) $(FINAL_VIEWS)/mulberry_slice_fast.lib eco/final/top_eco.tcl \
+                      flow/scripts/top_corners.tcl flow/scripts/top_nets.tcl flow/scripts/detour.tcl
+	mkdir -p $(FINAL_TOP)/logs $(FINAL_TOP)/reports
+	$(FINAL_TOP_ENV) START_DB=$(FINAL_TOP_START) START_SPEF=$(FINAL_TOP_SPEF) FINAL_TOP_HOLD=$(FINAL_TOP_HOLD) \
+	  FINAL_TOP_DROUTE_END_ITER=$(FINAL_TOP_DROUTE_END_ITER) $(OPENROAD) eco/final/top_eco.tcl |& tee $(FINAL_TOP)/logs/eco.log
+
+final-top-final: $(FINAL_TOP)/final.odb
+$(FINAL_TOP)/final.odb: $(FINAL_TOP)/eco.odb eco/final/top_finish.tcl
+	$(FINAL_TOP_ENV) $(OPENROAD) eco/final/top_finish.tcl |& tee $(FINAL_TOP)/logs/final.log
+
+# GDS
+# As the base top's, with the final slice's layout merged.
+FINAL_TOP_GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(FINAL_SLICE)/final.gds
+
+final-top-gds: $(FINAL_TOP)/final.gds
+$(FINAL_TOP)/final.gds: $(FINAL_TOP)/final.odb $(FINAL_SLICE)/final.gds
+	$(RUN) python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FINAL_TOP)/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  $(FINAL_VIEWS)/mulberry_slice.lef --reference-dir $(CURDIR)/$(FINAL_TOP) \
+	  --map-files $(wildcard $(PLATFORM_DIR)/*map) |& tee $(FINAL_TOP)/logs/gds.log
+	GDS_ALLOW_EMPTY='fake.*' $(RUN) klayout -zz -rd design_name=mulberry_ez -rd in_def=$(CURDIR)/$(FINAL_TOP)/final.def \
+	  -rd in_files="$(FINAL_TOP_GDS_FILES)" -rd seal_file="" -rd out_file=$(CURDIR)/$@ \
+	  -rd tech_file=$(CURDIR)/$(FINAL_TOP)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py |& tee -a $(FINAL_TOP)/logs/gds.log
+
+# MACRO PLACEMENT
+# The slices and staging SRAMs of the final top are held to their places in the base top. The
+# bad input moves slice 0 by a site.
+final-top-check-macros: $(FINAL_TOP)/final.odb eco/final/check_macros.tcl
+	BASE_DB=$(FINAL_TOP_START) CHECK_DB=$(FINAL_TOP)/final.odb $(OPENROAD) eco/final/check_macros.tcl \
+	  |& tee $(FINAL_TOP)/logs/check_macros.log
+
+final-top-check-macros-bad: $(FINAL_TOP)/final.odb eco/final/check_macros.tcl eco/final/check_macros_bad.tcl
+	BAD_MASTER=mulberry_slice CHECK_DB=$(FINAL_TOP)/final.odb BAD_DB=$(FINAL_TOP)/macros_bad.odb \
+	  $(OPENROAD) eco/final/check_macros_bad.tcl
+	! BASE_DB=$(FINAL_TOP_START) CHECK_DB=$(FINAL_TOP)/macros_bad.odb $(OPENROAD) eco/final/check_macros.tcl \
+	  |& tee $(FINAL_TOP)/logs/check_macros_bad.log
+
+# SIGN-OFF
+# The top's levels check reads the final slice's recorded run, so the slice is signed off first.
+final-top-signoff: $(FINAL_TOP)/final.gds final-top-check-macros eco/final/top_bumps.toml
+	$(RUN) signoff run signoff/mulberry_ez_final.toml --record --out build/signoff/mulberry_ez_final \
+	  |& tee $(FINAL_TOP)/logs/signoff.log
+
+# BUMP POINTS
+# The final top's sign-off reads the bump points of the base top's grid from this file.
+eco/final/top_bumps.toml: scripts/bump_sources.py
+	{ echo "# Written by scripts/bump_sources.py with its defaults (make $@)."; python3 $<; } > $@
+
+-include eco/final/checks_final.mk
