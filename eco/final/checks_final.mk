@@ -6,6 +6,6 @@ FINAL_CHECKS_RTL = build/eco/final/src/rtl/mulberry_pkg.sv build/eco/final/src/r
 
 .PHONY: final-checks
 final-checks: $(FINAL_PATCHED)
-	$(MAKE) --no-print-directory -k checks CHECKS_BUILD=build/checks/final \
+	$(MAKE) --no-print-directory -k checks CHECKS_BUILD=$(BUILD)/final/checks \
 	  TOP_SIGNOFF_OUT=build/signoff/mulberry_ez_final SLICE_SIGNOFF_OUT=build/signoff/mulberry_slice_final \
 	  CHANNELS_DB=$(FINAL_TOP)/final.odb RESET_X_RTL="$$(echo $(FINAL_CHECKS_RTL))"

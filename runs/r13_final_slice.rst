@@ -1,0 +1,225 @@
+F1 and F2: final revision slice in the base outline
+===================================================
+
+The final revision (D24S8 stencil) of the slice is built by ``eco/final/final.mk`` from the patched copy of the
+frozen RTL. Its floorplan takes the base slice's outline, pins, SRAM places and taps from run S4's database, and
+every later stage is the base's script, with an ECO stage that buffers long nets and repairs setup on the extracted
+wires. The database in ``build/flow/final/slice`` was routed once, on seven threads. We call its sign-off run F1 and
+the function runs of both levels on the final sources F2.
+
+Sign-off (F1)
+-------------
+
+F1 is ``signoff run signoff/mulberry_slice_final.toml`` on that database (``build/signoff/mulberry_slice_final``),
+after the configuration took the base's new port entries: scan ports carry no budget in func, since the constraints
+now give them no outside delay there. Every layout, logic, timing and function check passed, and the verdict is FAIL
+on two sdc items and the missing record row::
+
+    FAIL  sdc          18 of 20 items passed, 870 s
+            fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 1 more: no [[timing.port]] gives
+            input_ns (the SDC has [0, 0] ns against the mean clock arrival at SS)
+            fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 1 more: no [[timing.port]] gives
+            output_ns (the SDC has [0, 0] ns against the mean clock arrival at SS)
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL mulberry_slice_final (not signed off): 28 passed; failed: sdc, record
+
+The command judges every port that has an input or output delay, and against the mean clock arrival it takes a
+maximum of zero as no budget at all. Two entries for the scan ports in func were tried with ``--only sdc``. A zero
+budget fails with "(max above 0)" (``build/signoff/mulberry_slice_final_sdc``), and a zero budget against the pin
+edge fails because the SDC's delay then reads 250.5 ps at the input (``build/signoff/mulberry_slice_final_sdc_pin``).
+So no configuration entry passes these items while the constraints give the scan ports a zero delay, and the base
+slice's configuration meets the same two items. The fix belongs in the slice's constraints: a positive outside delay
+on the scan ports in func, or a false path with its written reason. The run was not repeated with ``--record``,
+because more than the record row failed, so ``runs/signoff.csv`` has no row for the final slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S4 (base)
+     - F1 (final)
+   * - setup WNS at SS / TT / FF (ps)
+     - +28.3 at SS
+     - +14.1 / +163.1 / +243.6
+   * - hold WNS at FF (ps)
+     - +15.7
+     - +12.8
+   * - clock skew / clock slew at TT (ps)
+     - 57.5 / 40.0
+     - 37.9 / 29.3
+   * - insertion at SS, late, from the clock pin (ps)
+     - 228.6 to 289.8, mean 246.3
+     - 219.8 to 264.9, mean 235.2
+   * - cell area (um2)
+     - 4,387
+     - 4,754
+   * - power at TT from the workload
+     - 95.7 mW
+     - 96.2 mW
+   * - IR drop, VDD
+     - 0.366%
+     - 0.366%
+   * - router markers, DRC
+     - 0, clean
+     - 0, clean on 36 of 153 windows
+   * - frozen (ports, pins, pin order, outline)
+     - n/a
+     - 4 of 4
+   * - SRAM places (``make final-slice-check-macros``)
+     - n/a
+     - all 16 at their base place and orientation
+
+The macro check fails as intended on a copy with one depth SRAM moved by a site
+(``make final-slice-check-macros-bad``)::
+
+    check_macros: u_memory.u_depth_ram_b0_l0.u_ram is fakeregfile_128x64 1134 47712 MY, base fakeregfile_128x64 1080 47712 MY
+
+Stencil loop
+------------
+
+The stencil test and ops sit in S2 behind the depth result. We timed the final database with its SPEF in func mode,
+one corner a session (``make final-slice-stencil-loop``, logs in ``build/flow/final/slice/stencil``), to three groups
+of S2 result registers: the stencil byte (bits 31 to 24 of each lane's result word), the depth bits, whose write
+enable now takes the stencil test, and the write flag. Each group is timed from any start, from the eight depth SRAMs
+and from the result registers themselves, which close the loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup slack (ps)
+     - SS
+     - TT
+     - FF
+     - S4 at SS
+   * - stencil byte, worst start
+     - +135.1
+     - +391.9
+     - +512.6
+     - n/a
+   * - stencil byte, from the depth SRAMs
+     - +168.0
+     - +391.9
+     - +512.6
+     - n/a
+   * - stencil byte, from the result registers
+     - +298.0
+     - +562.0
+     - +708.0
+     - n/a
+   * - depth bits, worst start
+     - +109.4
+     - +365.7
+     - +481.9
+     - +195.4
+   * - depth bits, from the depth SRAMs
+     - +137.3
+     - +365.7
+     - +481.9
+     - +242.7
+   * - write flag, worst start
+     - +165.6
+     - +427.5
+     - +537.3
+     - +190.8
+
+At SS the worst path into the stencil byte starts at the forwarding select of the clear value, crosses the 24-bit
+compare and ends in the byte's select by the depth result::
+
+    u_pipeline.select_clear[0]$_DFF_P_/QN (SDFHx1)      382.3
+    place5348/Y (BUFx2_ASAP7_75t_L)                     540.0
+    wire15783/Y (BUFx3_ASAP7_75t_L)                     705.2
+    _31212_/Y (OR3x1_ASAP7_75t_SL)                      932.9
+    place3913/Y (BUFx2_ASAP7_75t_L)                    1086.8
+    g_lane[1].u_lane.result_word[24]$_DFF_P_/D         1220.1   slack 135.1
+
+From the SRAMs, the read takes 239.8 ps with the 10% derate and the logic from ``rdata_out`` to the register 678.6 ps.
+At TT and FF the SRAM paths are the worst. At SS the depth bits lose 86 ps against S4 (+195.4 to +109.4 ps), and
+105 ps from the SRAMs. That is more than the 17 ps of the lane-only synthesis estimate in the RTL notes of
+``eco/final`` and within the 150 ps that the plan allows for stencil. The slice's worst path (+14.1 ps) lies outside
+S2.
+
+Size
+----
+
+Utilization is measured by the plan's definition, standard-cell area with taps over the rows
+(``make final-slice-utilization``, ``eco/final/utilization.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - base
+     - final
+   * - floorplan (synthesized netlist)
+     - 49.97%
+     - 54.93% (3,839.3 um2 over 6,989.3 um2)
+   * - placement
+     - 51.22%
+     - 55.74%
+   * - routed, final database
+     - 63.76%
+     - 69.01%
+
+The final revision sits at 1.099 times the base at the floorplan, where the plan expected 1.08 (54%). Cells without
+taps, fill and decap, against the specification's estimate of 27,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - S4 (base)
+     - F1 (final)
+   * - synthesized (sign-off's size check, logic cells)
+     - 23,922
+     - 25,577 (23,283)
+   * - placed
+     - 24,553
+     - 26,278
+   * - routed, all
+     - 34,804
+     - 36,908
+   * - routed, less hold and clock tree buffers
+     - 25,093
+     - 27,207
+
+The routed count less the 9,171 hold buffers and 530 clock buffers is 27,207, 0.8% over the estimate and 8.4% over
+the base (9,201 and 510 in S4).
+
+Function (F2)
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - bench
+     - lines
+     - branches
+     - mutants, all / control
+   * - top, ``build/signoff/final_ez_function``
+     - 16 of 16
+     - 100% (99.6% by the design's bench)
+     - 100% (98.3%)
+     - 90.0% / 95.0%
+   * - slice, ``build/signoff/mulberry_slice_final_function``
+     - 15 of 15
+     - 100% (98.8%)
+     - 100% (96.5%)
+     - 90.0% / 95.0%
+
+The slice run's survivors are two tile port address terms, the lost reset of ``s3_valid`` and, among the control
+mutants, the lane's ``writer`` term stuck at 1 in its write enable. Three of the top's four survivors are of kinds
+that the README lists for the base revision: the lost reset of ``s2_valid``, a window limit of 4 in place of 12 and a
+synchronizer stage. The fourth, a tile port FIFO write select stuck at 1 (``mulberry_slice_tile_port.sv`` line 305 of
+the patched copy), is caught by no run either.
+
+Not checked
+-----------
+
+- The final slice was not recorded in ``runs/signoff.csv``, and it is not signed off while the sdc items fail.
+- Of the project's own checks, scan shift passed on F1's netlist (4 chains of 1,240, all 4,960 scan flops), the
+  four-state reset simulation on the final RTL, and the SLVT share of the slice alone (4.5% of 36,908 cells, S4 7.0%).
+  Flat timing and the flat clock tree need a final top and were not run. ``make final-checks`` runs all of them.
+- The final slice's mean insertion is 11 ps below the base slice's, which the top's tree is balanced against.
+- The DRC deck ran on 36 of the die's 153 windows. SRAM paths and power rest on typical-only views and are estimates.
+- The stencil loop's figures come from the flow's own extraction (``final.spef``), not sign-off's.
