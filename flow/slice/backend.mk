@@ -5,7 +5,7 @@ SLICE_TYPICAL_LIBS := $(subst _SS_,_TT_,$(SS_LIBS)) $(SLICE_SRAMS)
 SLICE_FAST_LIBS    := $(subst _SS_,_FF_,$(SS_LIBS)) $(SLICE_SRAMS)
 SLICE_CORNERS_ENV   = $(SLICE_ENV) SLOW_LIB_FILES="$(SLICE_SLOW_LIBS)" FAST_LIB_FILES="$(SLICE_FAST_LIBS)"
 
-.PHONY: slice-scan slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-handoff slice-signoff
+.PHONY: slice-scan slice-cts slice-grt slice-route slice-insertion slice-eco slice-final slice-gds slice-handoff slice-signoff
 
 slice-scan: $(SLICE)/scan.odb
 $(SLICE)/scan.odb: $(SLICE)/place.odb flow/scripts/slice_scan_stitch.tcl
@@ -23,13 +23,20 @@ slice-route: $(SLICE)/route.odb
 $(SLICE)/route.odb: $(SLICE)/grt.odb flow/scripts/slice_route.tcl
 	$(SLICE_CORNERS_ENV) $(OPENROAD) flow/scripts/slice_route.tcl |& tee $(SLICE)/logs/route.log
 
+# CLOCK INSERTION WINDOW
+# The clock buffers above the earliest and latest sinks change Vt on the extracted route, which
+# the ECO then reads, so that its hold repair sees the final clock arrivals.
+slice-insertion: $(SLICE)/insertion.odb
+$(SLICE)/insertion.odb: $(SLICE)/route.odb flow/scripts/slice_extract.tcl flow/scripts/slice_insertion.tcl
+	$(SLICE_ENV) $(OPENROAD) flow/scripts/slice_extract.tcl |& tee $(SLICE)/logs/extract.log
+	$(SLICE_ENV) $(OPENROAD) flow/scripts/slice_insertion.tcl |& tee $(SLICE)/logs/insertion.log
+
 # ECO
 # The last slew and hold misses on extracted wires are repaired on the routed database. Nets
 # whose old wire is cut at a gcell edge inside their own pin are routed again with the changed
 # ones, since the incremental route otherwise stops there with DRT-1231.
 slice-eco: $(SLICE)/eco.odb
-$(SLICE)/eco.odb: $(SLICE)/route.odb flow/scripts/slice_extract.tcl flow/scripts/slice_eco.tcl flow/scripts/slice_corners.tcl
-	$(SLICE_ENV) $(OPENROAD) flow/scripts/slice_extract.tcl |& tee $(SLICE)/logs/extract.log
+$(SLICE)/eco.odb: $(SLICE)/insertion.odb flow/scripts/slice_eco.tcl flow/scripts/slice_corners.tcl
 	$(SLICE_CORNERS_ENV) $(OPENROAD) flow/scripts/slice_eco.tcl |& tee $(SLICE)/logs/eco.log
 
 slice-final: $(SLICE)/final.odb
