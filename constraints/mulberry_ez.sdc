@@ -84,15 +84,16 @@ block_inputs $ring_outside 4000 [get_ports {ring_in_valid ring_in_data[*]}]
 block_outputs $ring_outside 4000 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan chains, west: 19 shifts on the ring clock, the others on the core clock
-# scan_out is defined only while scan_en is high, so outside shift the scan ports take no outside
-# delay. The slices' chains pass through the block, and in func their last register and wire
-# then have the whole period in place of a tenth of it.
+# scan_out is defined only while scan_en is high and is not sampled in func, so there the scan
+# ports take 10% of the period outside in place of 45%. The slices' chains pass through the
+# block, and their last register and wire then have 90% of the period. The layout flow gives them
+# the whole period.
 set core_chains {}
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set scan_budget [expr {$sdc_mode eq "shift" ? round(0.45 * $core_period) : 0}]
-set ring_scan_budget [expr {$sdc_mode eq "shift" ? 4500 : 0}]
+set scan_budget [dict get [list shift [expr {round(0.45 * $core_period)}] func [expr {round(0.10 * $core_period)}] flow 0] $sdc_mode]
+set ring_scan_budget [dict get {shift 4500 func 1000 flow 0} $sdc_mode]
 block_inputs $core_outside $scan_budget [get_ports $core_chains -filter "direction == input"]
 block_outputs $core_outside $scan_budget [get_ports $core_chains -filter "direction == output"]
 block_inputs $ring_outside $ring_scan_budget [get_ports {scan_in[19]}]

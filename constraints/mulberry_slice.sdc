@@ -85,9 +85,9 @@ slice_outputs $core_outside $boundary [get_ports {ring_out_valid ring_out_data[*
 slice_inputs $core_outside $boundary [get_ports {core_rst_n slice_index[*]}]
 
 # Scan chains
-# scan_out is defined only while scan_en is high, so in func the scan ports take no outside
-# delay. The layout flow keeps the functional budget on them.
-set scan_boundary [expr {$sdc_mode eq "func" ? 0 : $boundary}]
+# scan_out is defined only while scan_en is high and is not sampled in func, so there the scan
+# ports take 10% of the period outside in place of 45%. The layout flow keeps 45% on them.
+set scan_boundary [expr {$sdc_mode eq "func" ? round(0.10 * $core_period) : $boundary}]
 slice_inputs $core_outside $scan_boundary [get_ports {scan_in[*]}]
 if {$sdc_mode eq "flow"} {
   slice_inputs $core_outside $boundary [get_ports {scan_en test_mode}]

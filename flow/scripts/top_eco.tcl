@@ -76,6 +76,52 @@ dict for {leaf lates} $leaves {
 }
 puts [format "eco: top registers' mean %.1f ps, %d early leaves delayed" $register_mean $delayed]
 
+# SLOW CLOCK NETS
+# A clock net whose routed slew exceeds 70 ps at SS (about 60 ps at TT) has its loads split into
+# groups of four along its longer side, each driven by a buffer at the group's centre. In run T6
+# one net of the east band's tree ran 90 um to eleven leaf buffers and a register, at 205 ps of
+# slew at TT, and that register set the port skew.
+set split_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  if {$worst <= 70 || [llength $loads] < 2} continue
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set groups [expr {int(ceil([llength $loads] / 4.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {$members eq {}} continue
+    set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+    set buffer [odb::dbInst_create $block $split_master eco_clock_split_${split}_$group]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block eco_clock_split_${split}_${group}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach member $members {
+      [lindex $member 0] disconnect
+      [lindex $member 0] connect $output
+    }
+  }
+  puts [format "eco: clock net %s at %.1f ps split in %d" [$net getName] $worst $groups]
+  incr split
+}
+
 detour_slice_crossings detour_eco_clock CLOCK BUFx12_ASAP7_75t_L
 detour_slice_crossings detour_eco
 repair_design -slew_margin 15
@@ -83,6 +129,9 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap
 if {$::env(TOP_ECO_HOLD)} {
   repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 }
+
+# Hold buffers can load a net past its slew limit, so slew and capacitance are repaired again.
+repair_design -slew_margin 15
 
 # LEGALIZE NEW CELLS
 # Only new and resized cells may move, so every other cell is locked while they are legalized.
