@@ -90,40 +90,23 @@ count from the mean register arrival, which rose by 2.3 ps, so that input lost a
 Sign-off
 --------
 
-S5 was signed off with a copy of ``signoff/mulberry_slice.toml`` whose files point at ``build/flow/slice_r2``
-(``build/signoff/slice_r2``, not recorded). Every check of function, timing and layout passes. The run fails on the
-record row, since the copy's name has no row in ``runs/signoff.csv``, and on two items of the sdc check::
-
-    FAIL  sdc          18 of 20 items passed, 578 s
-            fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 1 more: no [[timing.port]] gives input_ns (the SDC has [0, 0] ns against the mean clock arrival at SS)
-            fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 1 more: no [[timing.port]] gives output_ns (the SDC has [0, 0] ns against the mean clock arrival at SS)
-    SIGNOFF FAIL slice_r2 (not signed off): 27 passed; failed: sdc, record; not applicable: frozen, antenna, rebuilt, levels, faults
-
-This is the first run on the constraints that give the scan ports no outside delay in func. The SDC still sets an
-input and output delay of 0 on them in func, and the sign-off wants every port delay covered by a budget. A second run
-with this entry added to the copy failed on the same two items:
-
-.. code-block:: toml
-
-    [[timing.port]]
-    name = ["scan_in*", "scan_out*"]
-    modes = ["func"]
-    input_ns = [0.0, 0.0]
-    output_ns = [0.0, 0.0]
-
-::
+The first sign-off of S5 (a copy of the configuration pointed at ``build/flow/slice_r2``, not recorded) passed every
+check of function, timing and layout and failed on two items of the sdc check. It was the first run on constraints
+that gave the scan ports no outside delay in func, and the sign-off refuses a budget of 0::
 
     fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 1 more: [0, 0] ns against the mean clock arrival at SS (max above 0)
 
-A budget of 0 is refused. The miss comes from the constraints and their configuration, not from the layout, so the
-clock stage cannot mend it. Either the
-scan ports keep a positive budget in func (S4 signed off with 0.529 ns on them), or the SDC sets no delay on them in
-func and ``scan_out`` is kept constrained some other way. Neither was tried here.
+The scan ports now take 10% of the period outside in func (``scan_out`` is defined only while ``scan_en`` is high), and
+45% in shift and in the layout flow, so the layout is unchanged. With S5's files installed in ``build/flow/slice``,
+``signoff run signoff/mulberry_slice.toml --record`` gave::
+
+    SIGNOFF PASS mulberry_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +25.9 ps at SS and hold +15.3 ps at FF, as in the table.
 
 Not checked
 -----------
 
-- The run was not recorded, and ``runs/index.rst`` has no row for it yet.
 - The top was not rebuilt on the new slice views. Each pin's insertion moved by -8.5 to +10.3 ps at SS.
 - The final revision builds its own tree through ``eco/final``, which has no such stage, so its window was not read.
 - Of the project's own checks only the slice's scan shift was run on S5, and it passed (4 chains of 1,140 flops).
