@@ -135,10 +135,12 @@ final-slice-stencil-loop: $(FINAL_SLICE)/final.odb eco/final/stencil_loop.tcl
 # The route's pass count is capped, as in the base top's route. Hold is not repaired by
 # default: the final slice's views leave the base top's worst hold where it was (-86.1 ps at FF
 # on run T5), and in run T2 the base top's hold repair wanted about 16,000 buffers.
+# FINAL_TOP_REPAIR=0 re-times the base top with the final slice's views and keeps its route.
 FINAL_TOP        := $(BUILD)/final/top
 FINAL_TOP_START  ?= $(TOP)/final.odb
 FINAL_TOP_SPEF   ?= $(TOP)/final.spef
 FINAL_VIEWS      := $(FINAL_SLICE)/views
+FINAL_TOP_REPAIR ?= 1
 FINAL_TOP_HOLD   ?= 0
 FINAL_TOP_DROUTE_END_ITER ?= 20
 FINAL_TOP_ENV     = SDC_MODE=flow TOP_ROUTING_LAYER=M7 LEGALIZE_REACH_UM=120 DESIGN_DIR=$(FINAL_TOP) \
@@ -154,7 +156,7 @@ final-top-eco: $(FINAL_TOP)/eco.odb
 $(FINAL_TOP)/eco.odb: $(FINAL_TOP_START) $(FINAL_VIEWS)/mulberry_slice_fast.lib eco/final/top_eco.tcl \
                       flow/scripts/top_corners.tcl flow/scripts/top_nets.tcl flow/scripts/detour.tcl
 	mkdir -p $(FINAL_TOP)/logs $(FINAL_TOP)/reports
-	$(FINAL_TOP_ENV) START_DB=$(FINAL_TOP_START) START_SPEF=$(FINAL_TOP_SPEF) FINAL_TOP_HOLD=$(FINAL_TOP_HOLD) \
+	$(FINAL_TOP_ENV) START_DB=$(FINAL_TOP_START) START_SPEF=$(FINAL_TOP_SPEF) FINAL_TOP_REPAIR=$(FINAL_TOP_REPAIR) FINAL_TOP_HOLD=$(FINAL_TOP_HOLD) \
 	  FINAL_TOP_DROUTE_END_ITER=$(FINAL_TOP_DROUTE_END_ITER) $(OPENROAD) eco/final/top_eco.tcl |& tee $(FINAL_TOP)/logs/eco.log
 
 final-top-final: $(FINAL_TOP)/final.odb

@@ -39,12 +39,14 @@ remove_fillers
 set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
 set_macro_extension 0
 global_route -start_incremental
-detour_slice_crossings detour_final_clock CLOCK BUFx12_ASAP7_75t_L
-detour_slice_crossings detour_final
-repair_design -slew_margin 15
-repair_timing -setup -setup_margin 10 -skip_pin_swap
-if {$::env(FINAL_TOP_HOLD)} {
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+if {$::env(FINAL_TOP_REPAIR)} {
+  detour_slice_crossings detour_final_clock CLOCK BUFx12_ASAP7_75t_L
+  detour_slice_crossings detour_final
+  repair_design -slew_margin 15
+  repair_timing -setup -setup_margin 10 -skip_pin_swap
+  if {$::env(FINAL_TOP_HOLD)} {
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+  }
 }
 
 # LEGALIZE NEW CELLS
@@ -80,58 +82,64 @@ destroy_wires [dict values $changed_nets]
 global_route -end_incremental
 puts "eco: [llength $changed] new or resized cells, [dict size $changed_nets] nets routed again"
 
-# WIRES ENDING INSIDE A PIN
-# The router writes a wire in pieces cut at gcell edges. Where such a cut falls inside a pin of
-# the same net, the first pass of an incremental route finds the pin from the cut end but no
-# access point of it inside the worker, and stops with DRT-1231. Those nets are routed again.
-set grid [$block getGCellGrid]
-foreach x [$grid getGridX] { set gcell_x($x) 1 }
-foreach y [$grid getGridY] { set gcell_y($y) 1 }
-set cut_nets [dict create]
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-  set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode != $odb::dbWireDecoder_POINT_EXT} continue
-    lassign [$decoder getPoint_ext] x y extension
-    if {$extension != 0 || !([info exists gcell_x($x)] || [info exists gcell_y($y)])} continue
-    foreach box $pins {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        dict set cut_nets [$net getName] $net
+# The detailed route visits every worker of the die and needs about 21 GB on four threads, so it
+# runs only when a net has changed.
+if {[dict size $changed_nets] == 0} {
+  puts "eco: no net changed, the base top's route is kept"
+} else {
+  # WIRES ENDING INSIDE A PIN
+  # The router writes a wire in pieces cut at gcell edges. Where such a cut falls inside a pin of
+  # the same net, the first pass of an incremental route finds the pin from the cut end but no
+  # access point of it inside the worker, and stops with DRT-1231. Those nets are routed again.
+  set grid [$block getGCellGrid]
+  foreach x [$grid getGridX] { set gcell_x($x) 1 }
+  foreach y [$grid getGridY] { set gcell_y($y) 1 }
+  set cut_nets [dict create]
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode != $odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint_ext] x y extension
+      if {$extension != 0 || !([info exists gcell_x($x)] || [info exists gcell_y($y)])} continue
+      foreach box $pins {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          dict set cut_nets [$net getName] $net
+        }
       }
     }
   }
-}
-destroy_wires [dict values $cut_nets]
-puts "eco: [dict size $cut_nets] nets with a wire cut inside their own pin routed again"
+  destroy_wires [dict values $cut_nets]
+  puts "eco: [dict size $cut_nets] nets with a wire cut inside their own pin routed again"
 
-# ROUTE
-# A pin that still has no access point in a worker stops the route with DRT-1231. Its net is
-# routed again, and the route is repeated, at most twice. The pass count is capped, because
-# the base top's route ends with markers that later passes do not clear.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $reports/eco_route_drc.rpt \
-      -droute_end_iter $::env(FINAL_TOP_DROUTE_END_ITER) \
-      -verbose 1
-  } failure]
-  set messages [utl::teeStringEnd]
-  if {!$failed} break
+  # ROUTE
+  # A pin that still has no access point in a worker stops the route with DRT-1231. Its net is
+  # routed again, and the route is repeated, at most twice. The pass count is capped, because
+  # the base top's route ends with markers that later passes do not clear.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $reports/eco_route_drc.rpt \
+        -droute_end_iter $::env(FINAL_TOP_DROUTE_END_ITER) \
+        -verbose 1
+    } failure]
+    set messages [utl::teeStringEnd]
+    if {!$failed} break
 
-  if {$failure ne "DRT-1231" || $attempt == 3} {
-    error $failure
+    if {$failure ne "DRT-1231" || $attempt == 3} {
+      error $failure
+    }
+    set failed_nets {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
+      lappend failed_nets [[$block findITerm $pin] getNet]
+      puts "eco: attempt $attempt stopped on $pin, its net is routed again"
+    }
+    destroy_wires $failed_nets
   }
-  set failed_nets {}
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
-    lappend failed_nets [[$block findITerm $pin] getNet]
-    puts "eco: attempt $attempt stopped on $pin, its net is routed again"
-  }
-  destroy_wires $failed_nets
 }
 
 save_design eco
