@@ -7,12 +7,12 @@ proc open_block {path} {
 set base [open_block $::env(BASE_DB)]
 set block [open_block $::env(CHECK_DB)]
 
-# SRAM PLACES
+# MACRO PLACES
 set faults 0
-set srams 0
+set macros 0
 foreach base_inst [$base getInsts] {
   if {![[$base_inst getMaster] isBlock]} continue
-  incr srams
+  incr macros
   set name [$base_inst getName]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -32,12 +32,12 @@ set count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { incr count }
 }
-if {$count != $srams} {
-  puts "check_macros: $count SRAMs against $srams in the base"
+if {$count != $macros} {
+  puts "check_macros: $count macros against $macros in the base"
   incr faults
 }
 
 if {$faults > 0} {
   error "check_macros: $faults faults in $::env(CHECK_DB)"
 }
-puts "check_macros: all $srams SRAMs at their base place and orientation"
+puts "check_macros: all $macros macros at their base place and orientation"
