@@ -132,16 +132,17 @@ final-slice-stencil-loop: $(FINAL_SLICE)/final.odb eco/final/stencil_loop.tcl
 # The top is an ECO on the base top's final database, whose outline, pins, macros and routes
 # stay valid because the final slice has the base slice's abstract. The final slice's views
 # time it again, the repairs act on the extracted wires, and only touched nets are routed again.
-# The route's pass count is capped, as in the base top's route. Hold is not repaired by
-# default: the final slice's views leave the base top's worst hold where it was (-86.1 ps at FF
-# on run T5), and in run T2 the base top's hold repair wanted about 16,000 buffers.
-# FINAL_TOP_REPAIR=0 re-times the base top with the final slice's views and keeps its route.
+# The route's pass count is capped, as in the base top's route. Hold is repaired, because the
+# final slice's outputs come about 20 to 30 ps earlier at FF: on run T5's database its views add
+# 293 hold misses at FF, all from slice outputs (worst -51.7 ps on u_slice_2/vis_data). With
+# FINAL_TOP_REPAIR=0 the base top is only timed again with the final slice's views, and its
+# route is kept.
 FINAL_TOP        := $(BUILD)/final/top
 FINAL_TOP_START  ?= $(TOP)/final.odb
 FINAL_TOP_SPEF   ?= $(TOP)/final.spef
 FINAL_VIEWS      := $(FINAL_SLICE)/views
 FINAL_TOP_REPAIR ?= 1
-FINAL_TOP_HOLD   ?= 0
+FINAL_TOP_HOLD   ?= 1
 FINAL_TOP_DROUTE_END_ITER ?= 20
 FINAL_TOP_ENV     = SDC_MODE=flow TOP_ROUTING_LAYER=M7 LEGALIZE_REACH_UM=120 DESIGN_DIR=$(FINAL_TOP) \
                     SDC_FILE=constraints/mulberry_ez.sdc PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(DONT_USE)' \
