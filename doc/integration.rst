@@ -8,10 +8,13 @@ resets and scan are on the west edge. Ports, formats, registers and reset behavi
 interface". These notes give what the chip around the block must provide and what it can expect at the pins.
 
 Every figure names the run that made it (the run table is ``runs/index.rst``). The slice figures of the base revision
-come from run S4, which is signed off. The top's figures come from run T5, which is not signed off and will be
-replaced by a later run. The final revision's slice figures come from its first layout run (commit ``5776d19``), which
-has no row in the run table yet, and the final revision's top is not built. Figures that pass through an SRAM rest on
-the SRAMs' typical-only Liberty views and are marked as estimates.
+come from run S5, which is signed off. The top's figures come from run T6, which is not signed off. Its recorded
+sign-off run was still running when these notes were written, so its timing, clock, power and IR figures are taken
+from a sign-off run of the same database without the DRC and function checks. In that run setup at SS (6 endpoints),
+hold at FF (22 endpoints) and signal slew (10 pins at SS) are still open. The project's clock tree check fails on T6
+on the skew of ``ring_clk``. The final revision's slice figures come from its first layout run (commit ``5776d19``),
+which has no row in the run table yet, and the final revision's top is not built. Figures that pass through an SRAM
+rest on the SRAMs' typical-only Liberty views and are marked as estimates.
 
 Revisions
 ---------
@@ -37,7 +40,7 @@ built yet. What the chip sees differently is listed below.
      - read as zero, writes ignored
      - read and write; a write sets the slice's ``STATUS[0]``
    * - timing views, netlist, SPEF
-     - from runs S4 and T5
+     - from runs S5 and T6
      - from the final slice run; the top not yet built
    * - port budgets and clock targets
      - as below
@@ -57,52 +60,52 @@ kind of signal, split by bit.
      - Ports
      - Layers
      - Pins
-   * - top (T5)
+   * - top (T6)
      - north
      - ``quad_valid``, ``quad_data``, ``quad_ready``
      - M5, M7
      - 326 + 326
-   * - top (T5)
+   * - top (T6)
      - south
      - ``vis_valid``, ``vis_data``, ``vis_ready``
      - M5, M7
      - 124 + 124
-   * - top (T5)
+   * - top (T6)
      - east
      - ``l2_req_*``, ``l2_rsp_*``
      - M4, M6
      - 275 + 274
-   * - top (T5)
+   * - top (T6)
      - west
      - clocks, resets, ring, ``ring_node``, scan, test controls
      - M4, M6
      - 79 + 79
-   * - top (T5)
+   * - top (T6)
      - over the whole block
      - ``VDD``, ``VSS``
      - M9
      - 47 straps each
-   * - slice (S4)
+   * - slice (S5)
      - north
      - quad port
      - M5
      - 163
-   * - slice (S4)
+   * - slice (S5)
      - south
      - visible-quad port
      - M5
      - 62
-   * - slice (S4)
+   * - slice (S5)
      - east, southern 72 um
      - tile port
      - M4, M6
      - 100 + 99
-   * - slice (S4)
+   * - slice (S5)
      - west
      - ring segment, ``core_clk``, ``core_rst_n``, ``slice_index``, scan, test controls
      - M4, M6
      - 60 + 60
-   * - slice (S4)
+   * - slice (S5)
      - over the whole slice
      - ``VDD``, ``VSS``
      - M6
@@ -174,60 +177,116 @@ late with the derates, in one session per corner. The summary below is read from
      - SS late, ps
      - TT late, ps
      - FF late, ps
-   * - slice, 4,560 flops and 24 SRAM clock pins (S4)
-     - 228.6 to 289.8, mean 246.3
-     - 169.4 to 224.6, mean 185.6
-     - 136.3 to 187.6, mean 151.4
+   * - slice, 4,560 flops and 24 SRAM clock pins (S5)
+     - 237.3 to 281.4, mean 248.8
+     - 175.1 to 219.1, mean 187.1
+     - 139.7 to 184.7, mean 152.3
    * - slice, final revision, 4,960 flops and 24 SRAM clock pins (final slice run)
      - 219.8 to 264.9, mean 235.2
      - 165.4 to 197.3, mean 177.7
      - 134.3 to 163.0, mean 145.3
-   * - top's own ``core_clk`` sinks, 11,901 flops and 2 SRAMs (T5)
-     - 560.8 to 790.3, mean 607.4
-     - 428.2 to 604.6, mean 463.4
-     - 352.1 to 502.6, mean 384.6
-   * - slice clock pins ``u_slice_0`` to ``u_slice_3`` (T5)
-     - 272.6 to 298.8
-     - 205.3 to 234.7
-     - 167.7 to 200.1
-   * - top's ``ring_clk`` sinks, 792 flops (T5)
-     - 191.8 to 263.6
-     - 147.5 to 198.7
-     - 123.7 to 163.1
+   * - top's own ``core_clk`` sinks, 12,261 flops and 2 SRAMs (T6)
+     - 487.3 to 574.2, mean 531.4
+     - 377.1 to 443.1, mean 407.6
+     - 308.6 to 369.9, mean 338.6
+   * - slice clock pins ``u_slice_0`` to ``u_slice_3`` (T6)
+     - 263.8 to 276.4
+     - 201.3 to 215.1
+     - 164.8 to 180.6
+   * - top's ``ring_clk`` sinks, 792 flops (T6)
+     - 227.1 to 516.0
+     - 174.3 to 388.9
+     - 144.9 to 318.3
 
 A slice register's insertion in the block is its slice's pin arrival plus its own insertion inside the slice. With
-T5 on the S4 slices this comes to at most 298.8 + 289.8 = 588.6 ps at SS. The top's own registers are later. On T5,
-7,310 of the top's 11,903 ``core_clk`` sinks are over 595 ps at SS and one at TT. The latest are a register of the
-tile engine's pack stage (``u_tile_engine.g_pack[1].value[135]``, 790.3 ps) and the lane 0 entry 2 registers of the
-distributor (697.4 ps). The clock tree check's row in ``signoff/pending`` (810.9 ps on T3) covers this miss, which
-must be closed before the neighbours are balanced to the block.
+T6 on the S5 slices this comes to 501.1 ps (263.8 + 237.3) to 557.8 ps (276.4 + 281.4) at SS. The top's tree in T6 is
+built so that the top's own registers meet the slices' mean sink arrival, and all of its ``core_clk`` sinks are inside
+the 595 ps limit at SS. The earliest is the staging SRAM ``u_tile_engine.u_stage_low`` (487.3 ps), and the latest are
+the tile engine's L2 request and response registers (``u_tile_engine.l2_req_addr[1]``, 574.2 ps). Of the 910 sinks at
+550 ps or later, 874 are in the tile engine.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port registers on T5, late arrival
+   * - Top's own ``core_clk`` sinks on T6, SS late arrival, ps
+     - Sinks
+   * - 480 to 490
+     - 1
+   * - 490 to 500
+     - 0
+   * - 500 to 510
+     - 423
+   * - 510 to 520
+     - 1,588
+   * - 520 to 530
+     - 3,731
+   * - 530 to 540
+     - 3,679
+   * - 540 to 550
+     - 1,931
+   * - 550 to 560
+     - 640
+   * - 560 to 570
+     - 265
+   * - 570 to 580
+     - 5
+
+The bins at TT and FF are in ``runs/handoff/base_top_histogram.txt``.
+
+These figures come from sessions of one level each. The project's clock tree check reads both levels' netlists and
+parasitics in one session per corner. On T6 it puts the 30,599 ``core_clk`` sinks of the flat block inside both
+limits at every corner, and the latest is ``u_tile_engine.l2_req_addr[1]`` at each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat block, ``core_clk`` (T6, clock tree check)
+     - SS, ps
+     - TT, ps
+     - FF, ps
+   * - insertion
+     - 498.5 to 585.4
+     - 384.2 to 450.2
+     - 310.6 to 375.0
+   * - skew
+     - 86.9
+     - 66.0
+     - 64.4
+
+The ``ring_clk`` sinks fall into two groups at SS. The ring port registers are at 227.1 to 242.6 ps, and the 624
+registers of ``u_ring_bridge.g_copy`` and ``u_ring_bridge.u_to_core`` are at 490 to 516 ps. The clock tree check
+holds ``ring_clk`` to the same 100 ps of skew and fails on T6 with 288.9 ps at SS, 214.6 ps at TT and 173.3 ps at FF
+(flat insertion 237.9 to 526.8 ps at SS). This is open. The ring budgets count from the mean of all 792 sinks (431.9
+ps at SS), so the ring port registers sit about 200 ps ahead of it. The 10 ns period absorbs this, and the sign-off
+limit on the ring's port skew is 500 ps (209.1 ps on T6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers on T6, late arrival
      - SS, ps
      - TT, ps
      - FF, ps
    * - quad lanes (``quad_*``)
-     - 580.8 to 697.4
-     - 442.6 to 532.8
-     - 366.5 to 442.0
+     - 513.0 to 547.9
+     - 391.3 to 423.8
+     - 324.0 to 356.3
    * - visible-quad lanes (``vis_*``)
-     - 560.8 to 600.2
-     - 431.5 to 459.0
-     - 358.5 to 381.4
+     - 519.6 to 544.4
+     - 403.4 to 414.7
+     - 337.8 to 346.9
    * - L2 (``l2_*``)
-     - 566.3 to 655.2
-     - 430.4 to 495.1
-     - 353.5 to 406.3
-   * - register ring (``ring_in_*``, ``ring_out_*``, ``ring_clk``)
-     - 191.8 to 217.0
-     - 147.5 to 172.1
-     - 123.7 to 148.1
+     - 507.4 to 574.2
+     - 392.1 to 443.1
+     - 327.3 to 369.9
+   * - register ring (``ring_in_*``, ``ring_out_*``)
+     - 227.1 to 242.6
+     - 174.3 to 186.9
+     - 144.9 to 156.3
 
-Early arrival goes down to 338.6 ps at SS on ``quad_valid``, which also meets the enables of the lane buffers' clock
-gates.
+Early arrival goes down to 343.7 ps at SS on ``quad_valid``, which also meets the enables of the lane buffers' clock
+gates. The ``core_clk`` port registers of T6 lie within 43.1 ps of the mean arrival at SS, against the sign-off's
+limit of 58.8 ps (5% of the period).
 
 Port budgets
 ------------
@@ -267,12 +326,12 @@ outputs carry 4 fF in both modes.
    * - scan, chains 0 to 18
      - ``scan_in[18:0]``, ``scan_out[18:0]``
      - ``core_clk``
-     - none
+     - 118 ps
      - 4.5 ns
    * - scan, chain 19
      - ``scan_in[19]``, ``scan_out[19]``
      - ``ring_clk``
-     - none
+     - 1 ns
      - 4.5 ns
    * - resets and strap
      - ``core_rst_n``, ``ring_node`` (``core_clk``), ``ring_rst_n`` (``ring_clk``)
@@ -285,17 +344,18 @@ outputs carry 4 fF in both modes.
      - held at 0
      - held at 1
 
-- ``scan_out`` is defined only while ``scan_en`` is high, so outside ``shift`` the scan ports take no outside delay.
-  The slices' chains pass through the block, and their last register and wire then have the whole period.
+- ``scan_out`` is defined only while ``scan_en`` is high and is not sampled in ``func``, so there the scan ports take
+  10% of the period outside. The slices' chains pass through the block, and their last register and wire then have
+  90% of the period.
 - The reset pins and ``ring_node`` enter through synchronizers or a strap register, so they are bounded by 1,176 ps
   from the pin, with no hold check and no clock latency counted.
 - The written SDC of each mode gives every input and output delay against the clock pin of one named register, the
   one nearest the mean arrival at every corner (``-reference_pin``). Its last lines give that register's arrival
-  and the mean at SS, TT and FF. On T5 in ``func`` the mean ``core_clk`` arrival is 578.0 ps at SS, 440.0 ps at TT
-  and 364.8 ps at FF, with the port driver counted.
+  and the mean at SS, TT and FF. On T6 in ``func`` the mean ``core_clk`` arrival is 504.7 ps at SS, 386.0 ps at TT
+  and 320.3 ps at FF, and the mean ``ring_clk`` arrival 431.9 ps at SS, with the port driver counted.
 
 The slice is handed off as well. Its own constraints give 45% of the period outside on every port except
-``core_clk`` (529 ps in ``func``, 4.5 ns in ``shift``), and its scan ports take no outside delay in ``func``.
+``core_clk`` (529 ps in ``func``, 4.5 ns in ``shift``). Its scan ports take 10% of the period (118 ps) in ``func``.
 
 Resets
 ------
@@ -356,22 +416,22 @@ Scan and test controls
    * - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
      - ``core_clk``
      - slice ``k`` (k = 0 to 3), four chains each
-     - 1,140 each (S4), 1,240 each in the final revision
+     - 1,140 each (S5), 1,240 each in the final revision
    * - ``scan_in[18:16]``, ``scan_out[18:16]``
      - ``core_clk``
      - the top's core-domain registers
-     - 3,967 each (T5)
+     - 4,087 each (T6)
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``ring_clk``
      - the top's ring-domain registers
-     - 792 (T5)
+     - 792 (T6)
 
 - ``scan_en`` and ``test_mode`` are 0 in functional operation and both 1 for scan shift, which runs at 100 MHz on
   both clocks. The constraints hold them constant in each mode, so the tester changes them only while the clocks are
   stopped.
 - Clock gates open on ``scan_en``, so every register shifts.
-- The project's scan shift check passed through all 20 chains and 30,933 scan flops of the block on run T3. It was
-  not run on T5 or on the final revision.
+- The project's scan shift check passed through all 20 chains and 31,293 scan flops of the block on run T6 (longest
+  4,087). It was not run on the final revision.
 
 Power
 -----
@@ -393,16 +453,16 @@ Power
      - Run
    * - slice IR drop, ``VDD``
      - 0.366% (2.56 mV), estimate
-     - S4
+     - S5
    * - top IR drop, ``VDD`` / ``VSS``
      - 2.00% (14.0 mV) / 1.34%, estimate
-     - T5
+     - T6
    * - slice power
      - 95.7 mW, estimate
-     - S4
+     - S5
    * - block power (four slices at 95.7 mW each)
-     - 404.6 mW, estimate
-     - T5
+     - 405.7 mW, estimate
+     - T6
 
 Power and IR drop count every SRAM at 2 mW on top of its typical-only Liberty power, so they are estimates. The final
 revision's power and IR drop have not been measured.
@@ -448,5 +508,6 @@ slice's own report adds its insertion inside. Ports held constant in a mode, and
 the base slice, are listed as having no register. The arrivals depend on the clocks alone, so the reports are written
 in ``func``.
 
-We built the views of the base slice (S4), the base top (T5) and the final slice, and excerpts are kept in
-``runs/handoff``. The final top's views come from the same rules once its database exists.
+We built the views of the base slice (S5), the base top (T6) and the final slice, and excerpts are kept in
+``runs/handoff``. The base views were made with the two final databases and the slice's views marked old
+(``make -o``), so that no flow stage ran. The final top's views come from the same rules once its database exists.
