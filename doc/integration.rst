@@ -9,12 +9,11 @@ interface". These notes give what the chip around the block must provide and wha
 
 Every figure names the run that made it (the run table is ``runs/index.rst``). The slice figures of the base revision
 come from run S5, which is signed off. The top's figures come from run T6, which is not signed off. Its recorded
-sign-off run was still running when these notes were written, so its timing, clock, power and IR figures are taken
-from a sign-off run of the same database without the DRC and function checks. In that run setup at SS (6 endpoints),
-hold at FF (22 endpoints) and signal slew (10 pins at SS) are still open. The project's clock tree check fails on T6
-on the skew of ``ring_clk``. The final revision's slice figures come from its first layout run (commit ``5776d19``),
-which has no row in the run table yet, and the final revision's top is not built. Figures that pass through an SRAM
-rest on the SRAMs' typical-only Liberty views and are marked as estimates.
+sign-off run ends OPEN, with DRC, LVS and the function checks passing. What stays open is on the pending list: setup
+at SS (6 endpoints), hold at FF (22 endpoints), signal slew (10 pins at SS) and the four-lane in-phase throughput. The
+project's clock tree check fails on T6 on the skew of ``ring_clk``. The final revision's slice figures come from its
+first layout run (commit ``5776d19``), which has no row in the run table yet, and the final revision's top is not
+built. Figures that pass through an SRAM rest on the SRAMs' typical-only Liberty views and are marked as estimates.
 
 Revisions
 ---------
