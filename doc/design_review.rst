@@ -249,8 +249,7 @@ First full pass
 ---------------
 
 The first pass of both levels through routing and sign-off (slice runs S1 to S4, top runs T1 to T5) showed the
-faults below. Most fixes need a new layout, which runs S5 and T6 will carry. Those runs are not made yet, so their
-rows stay open until the figures are in.
+faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
 
 .. list-table::
    :header-rows: 1
@@ -277,14 +276,14 @@ rows stay open until the figures are in.
        - slice clock pin to its sinks 230 to 290 ps, with a spread of at most 60 ps;
        - top flops and staging SRAMs within 30 ps of the mean over the slices' sinks;
        - flat block insertion at most 560 ps and skew at most 90 ps, at every corner.
-     - Run T6 (open).
+     - Run T6: core_clk over the flat block 585.4 ps and 86.9 ps at SS, within 595 ps and 100 ps, not within the 560 ps budget; ring_clk skew 288.9 ps (open, the gate levelling took the ring clock's gates).
    * - DR-32
      - The slice spends most of the skew budget. Its late insertion spans 214 to 325 ps in run S1, and the timing
        views of run S4 give 228.6 to 289.8 ps at SS, a spread of 61.2 ps.
      - high
      - The slice's spread is held to 60 ps at SS, and every corner is reported. The outline, the pins and the SRAM
        places are kept.
-     - Run S5 (open).
+     - Run S5: 237.3 to 281.4 ps at SS, spread 44.1 ps; TT 44.0 ps, FF 45.0 ps. Closed.
    * - DR-33
      - The scan chains are stitched by location before the clock tree, so neighbours on a chain hang on different
        branches. After hold repair at the tree stage on T4's placement, 1,812 endpoints were short at FF, 609 of them
@@ -292,7 +291,7 @@ rows stay open until the figures are in.
      - high
      - The top's chains are stitched again after the tree and ahead of hold repair, so that consecutive flops share
        a leaf or hang on neighbouring leaves. Each run record gives the hold buffers inserted.
-     - Run T6 (open).
+     - Run T6: chains restitched leaf by leaf before hold repair; 4,168 hold buffers (T5 10,181). Closed for the restitch; hold buffers stay reported per run.
    * - DR-34
      - The worst setup path of T5 (-125.6 ps) runs from the distributor's ``send_entry[3]`` through five fanout
        buffers (about 400 ps at SS) to the south slices' ``slice_quad_data`` registers, and it lost about 150 ps
@@ -302,7 +301,7 @@ rows stay open until the figures are in.
      - The read select and the steering registers are replicated in the RTL, eight copies (``READ_COPIES``), one for
        each group of about 20 data bits of each lane. A keep attribute on their process keeps them apart through
        synthesis (256 ``send_entry`` flops in the netlist of run T6). Setup is repaired after the tree on global-route parasitics.
-     - Run T6 (open).
+     - Run T6: the worst setup path of T5 is gone; setup -13.0 ps at SS on 6 endpoints (open).
    * - DR-35
      - The scan ports carried the functional budget of 45% of the period outside, at the slice and at the block. The
        feed-through ``scan_out[5]`` from slice 1 was then left 10% of the period for its top wire and missed by
@@ -311,7 +310,7 @@ rows stay open until the figures are in.
      - ``scan_out`` is defined only while ``scan_en`` is high (interface, "Top-level ports"), so the scan ports take
        no outside delay outside shift. ``constraints/mulberry_ez.sdc`` gives them none in func and flow, and
        ``constraints/mulberry_slice.sdc`` none in func. The slice's layout flow keeps the 45% on them.
-     - Runs S5 and T6 (open).
+     - Runs S5 and T6: the sign-off refuses a budget of 0, so the scan ports take 10% of the period outside in func; S5 passes, and T6 has no scan port miss. Closed.
    * - DR-36
      - T5's global route ended with 250 overflows, and detailed routing started anyway. Capped at 21 passes, it left
        9 markers at slice 3's north-east corner (VSS and ``tile_out_data[13]`` on M4), 2 of which the DRC deck
@@ -319,14 +318,13 @@ rows stay open until the figures are in.
      - high
      - The cause at that corner is removed in the floorplan. Detailed routing starts only from a global route
        without overflow and runs to zero markers without a pass cap. A scripted ECO stage takes whatever remains.
-     - Run T6 (open).
+     - Run T6: global route without overflow, detailed route to 0 markers in five passes without a cap, ECO route clean, DRC clean. Closed.
    * - DR-37
      - The layout pictures showed only the M8 and M9 mesh, which hides the placement, the macros and the slices.
      - low
      - Placement pictures with the mesh hidden, macros and slice outlines drawn and cells coloured by unit, and a
        routed view without M8 and M9.
-     - ``runs/layout_top_place.png``, ``runs/layout_top_route.png``, ``runs/layout_slice_place.png`` and
-       ``runs/layout_slice_route.png`` (T5, S4). Closed.
+     - ``runs/layout_top_place.png`` and ``runs/layout_top_route.png`` (T6), ``runs/layout_slice_place.png`` and ``runs/layout_slice_route.png`` (S4). Closed.
    * - DR-38
      - Two rows of ``signoff/pending`` (``lock_cells_mulberry_slice`` and ``lock_cells_mulberry_ez``) stated that
        the locked ``cells`` settings misstate the specification.

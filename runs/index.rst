@@ -197,3 +197,23 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 9 router markers; 2 DRC markers (M4.S.1); LVS clean
      - die 241.758 x 383.778 um
      - ``r11_top_third_route.rst``
+   * - S5
+     - slice, window 12
+     - S4's route, insertion stage, ECO, GDS, full sign-off, recorded, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +15.3 (FF)
+     - 0
+     - 0 router markers; deck clean
+     - 34,807 placed cells with fill, die 83.808 x 162.27 um
+     - ``r12_slice_clock_spread.rst``
+   * - T6
+     - top
+     - new RTL and clock distribution, routed, ECO, GDS, full sign-off, recorded
+     - -13.0
+     - -52 (sign-off, 6 endpoints)
+     - -6.1 (FF, 22 endpoints)
+     - 0
+     - 0 router markers; deck clean; LVS clean
+     - 52,554 placed cells, die 241.758 x 383.778 um
+     - ``r14_top_clock_distribution.rst``

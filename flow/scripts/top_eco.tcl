@@ -80,7 +80,8 @@ puts [format "eco: top registers' mean %.1f ps, %d early leaves delayed" $regist
 # A clock net whose routed slew exceeds 70 ps at SS (about 60 ps at TT) has its loads split into
 # groups of four along its longer side, each driven by a buffer at the group's centre. In run T6
 # one net of the east band's tree ran 90 um to eleven leaf buffers and a register, at 205 ps of
-# slew at TT, and that register set the port skew.
+# slew at TT, and that register set the port skew. Nets of up to four loads, among them the
+# trunk's, are left alone, since a buffer there delays every sink below it alike.
 set split_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set split 0
 foreach net [$block getNets] {
@@ -93,7 +94,7 @@ foreach net [$block getNets] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
     lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
   }
-  if {$worst <= 70 || [llength $loads] < 2} continue
+  if {$worst <= 70 || [llength $loads] < 5} continue
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]

@@ -8,43 +8,44 @@ distributor, the visible-quad merge, the tile load/store engine with two staging
 places the hardened slice `mulberry_slice` four times. Each slice holds two ping-pong tiles in 16 SRAMs. The target
 is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
-![Routed top level (run T5): four slices in a 2x2 array, staging SRAMs in the east band, M8 and M9 supply mesh over all](runs/layout_top.png)
+![Top level of run T6 as placed: four slices in a 2x2 array with their channels, staging SRAMs in the east band, cells coloured by unit](runs/layout_top_place.png)
 
 ## Status
 
-Nothing is signed off yet. The RTL of both levels is frozen at commit `bc8b0da`. The base revision (D24) of the slice
-passes its own sign-off run: run S4 takes the routed database of run S3 through the ECO stage, which repairs the last
-slew and hold misses, and gives SIGNOFF PASS (recorded in `runs/signoff.csv`). The top was routed a second time
-(runs T2 and T3) and then with a reworked grid, channel keep-outs and clock tree (runs T4 and T5). Run T5 meets the
-IR drop limit (2.00% on VDD), keeps the channels clear and passes LVS, equivalence, gate-level simulation, bench,
-coverage and mutants; setup at SS, hold, slew, clock slew, port skew and 9 router markers are open (runs/r11). The
-final revision (D24S8 stencil) exists as patches in `eco/final`, and its bench passes at the block level; its layout
-is not built. Every open item stands in `signoff/pending`.
+Figures come from the runs named in each row (`runs/index.rst`), made with the flow of commit COMMIT_T6 unless a row says otherwise.
+The slice's RTL is frozen at commit `bc8b0da`. The top's RTL changed once after freeze, at `3836889`, where the
+distributor's read select and steering registers were replicated to cut the worst path of run T5 (design review
+DR-34); the bench, coverage and mutants pass on it.
 
-The figures below come from the runs named in each row (`runs/index.rst`). Runs S3, S4 and T1 to T5 and the bench
-runs were made on the RTL of commit `bc8b0da`. The flow of T5 is the flow of this commit, with the detailed route
-capped at 21 passes (`TOP_DROUTE_END_ITER=20`). T5 was built and signed off on the slice views of run S4.
+- Base slice: run S5 gives SIGNOFF PASS (recorded in `runs/signoff.csv`). It is run S4's layout with its clock sinks
+  brought inside 230 to 290 ps at SS (`runs/r12_slice_clock_spread.rst`).
+- Base top: run T6 rebuilt the top on a designed clock distribution (`runs/r14_top_clock_distribution.rst`). Its
+  recorded sign-off is SIGNOFF OPEN: every miss stands in `signoff/pending`. Routing, DRC, LVS, IR, clocks, equivalence, crossings and the function checks pass;
+  setup at SS misses by 13.0 ps on 6 endpoints, hold at FF by 6.1 ps on 22 endpoints, and 10 pins exceed the slew
+  limit at SS. These stand in `signoff/pending`.
+- Final revision (D24S8 stencil): the slice is routed in the base outline (run F1). Its sign-off passed every check but two sdc items on the scan ports, whose func budget has since been set in the constraints, and the missing record row, so it is not recorded yet. Bench, coverage and mutants pass at both levels (F2). The final top is not built on T6 yet; its ECO flow ran on T5 as a trial (FT1, `runs/r13_final_slice.rst`).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | bench workload, B2, B4 |
-| Latency, quad in to visible quad out | at most 12 cycles | 10 | bench latency, B4 |
-| Core clock | 1.176 ns at SS | slice: setup +28.3 ps at SS, hold +15.7 ps at FF; top: setup -125.6 ps at SS, hold -81.6 ps at SS and -86.1 ps at FF (open) | S4, T5 |
-| Insertion delay, block pin to any flop or SRAM | at most 595 ps | slice alone 261 ps mean at SS; flat block 810.9 ps at SS (open) | S3, T3 |
-| Clock skew | at most 100 ps | slice alone 57.5 ps; flat block 314.1 ps at SS, 245.4 ps at FF (open) | S4, T3 |
-| Clock slew | 60 ps at TT | slice 40.0 ps; top 69.9 ps on 8 of 12,693 pins (open) | S4, T5 |
-| SLVT share | at most 32% of cells | 6.6% over the 200,811 cells of the whole block | S4, T3 |
-| Slice utilization, base netlist | 50% | 49.97% at the floorplan | S3 |
-| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T5 |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.00% VDD, 1.34% VSS | S4, T5 |
-| Slice size | 25,000 cells (estimate) | 23,922 synthesized, 21,850 logic cells routed at a window of 12 | S3 |
-| Top size | 15,000 cells (estimate) | 36,967 synthesized; the clock tree stage adds 10,181 hold buffers | T5 |
-| Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 |
-| Bench | every run passes | 12 of 12 | B4, S3 |
-| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 30,933 scan flops, longest 3,967 (check-scan-top) | S4, T3 |
-| Power at TT from the workload | | slice 95.7 mW (SRAMs at 2 mW each); block 404.6 mW (four slices at 95.7 mW each, 18 SRAMs at 2 mW) | S4, T5 |
-| Mutants | sign-off bars | met at both levels (90%, control 95%) | CI, S3 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches at both levels | CI, S3 |
+Nothing is signed off at the top yet, so the block is not signed off.
+
+| Target | Limit | Base revision | Run | Final revision | Run |
+|---|---|---|---|---|---|
+| Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | B2, B4 | 16.0; 14.8 (open) | F2 |
+| Latency, quad in to visible quad out | at most 12 cycles | 10 | B4 | 10 | F2 |
+| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup -13.0 ps SS, hold -6.1 ps FF (open) | S5, T6 | slice: setup +14.1 ps SS, hold +12.8 ps FF | F1 |
+| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block 585.4 ps at SS for core_clk (450.2 TT, 375.0 FF), ring_clk 526.8 ps; slice alone 237.3 to 281.4 ps from its pin | T6, S5 | slice alone 219.8 to 264.9 ps | F1 |
+| Clock skew | at most 100 ps | flat block core_clk 86.9 ps at SS, 66.0 TT, 64.4 FF; ring_clk 288.9 ps at SS (open); slice alone 42.0 ps | T6, S5 | slice alone 37.9 ps | F1 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 59.3 ps | S5, T6 | slice 29.3 ps | F1 |
+| SLVT share | at most 32% of cells | 6.7% over the 191,782 cells of the whole block | T6, S5 | | |
+| Slice utilization | 50% base, about 54% final | 49.97% at the floorplan | S3 | 54.93% in the base outline | F1 |
+| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T6 | | |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.00% VDD | S5, T6 | slice 0.366% | F1 |
+| Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 37,346; logic cells as placed: slice 21,850, top 34,857, block 122,257; 66 SRAMs | S5, T6 | slice 27,207 synthesized | F1 |
+| Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
+| Bench | every run passes | 16 of 16 at the block | S5, T6 | 16 of 16 | F2 |
+| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,293 scan flops, longest 4,087 | S5, T6 | | |
+| Power at TT from the workload | | slice 95.7 mW; block 405.7 mW (SRAMs at 2 mW each) | S5, T6 | slice 96.2 mW | F1 |
+| Mutants | sign-off bars | met at both levels | S5, T6 | met at both levels | F2 |
+| Coverage | 90% lines and branches | 100% lines and branches at both levels | S5, T6 | at least 90% at both levels | F2 |
 
 ## Layout of the repository
 
@@ -72,9 +73,12 @@ sign-off.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at both levels, the slice through placement with its checks, and the early sign-off of both levels (about 10 minutes on 4 cores) |
 | `make place` | both levels through placement |
-| `make signoff` | both levels to GDS and hand-off views, `signoff run --record` on each, then the own checks and their bad-input runs (hours) |
-| `make slice-eco` | the slice's ECO stage on its routed database, ahead of its final database (run S4) |
-| `make top-eco` | the top's ECO stage on its routed database; not in the chain (run T2) |
+| `make signoff` | both levels of the base revision to GDS and hand-off views, `signoff run --record` on each, then the own checks and their bad-input runs (hours) |
+| `make slice-insertion`, `make slice-eco` | the slice's clock window stage and ECO stage on its routed database (run S5) |
+| `make top-grt`, `make top-route`, `make top-eco` | the top's global route with setup repair, detailed route, and ECO stage on the extracted route; all in the chain (run T6) |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, self-contained SDC per mode and clock insertion reports for each level and revision, in `build/handoff` |
+| `make pictures` | the layout pictures in `runs/` from the final databases |
+| `make -f Makefile -f eco/final/final.mk final-slice-signoff` | the final revision's slice from the patched RTL (run F1) |
 | `make checks` | the own checks |
 | `make checks-bad-inputs` | each own check shown failing on its bad input |
 
@@ -82,15 +86,15 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
 
 ## Open items
 
-- Top timing (run T5): setup -125.6 ps at SS on the distributor's paths to the south slices, which lost about 150 ps
-  from the tree stage's estimate to the route, output setup -99.6 ps on the feed-through `scan_out[5]`, hold -81.6 ps
-  at SS and -86.1 ps at FF (845 endpoints), 199 pins over the slew limit, clock slew 69.9 ps at TT and port skew
-  83.8 ps. The routed database needs an ECO stage for setup, slew and hold on extracted wires.
-- The detailed route of T5 was capped at 21 passes and leaves 9 spacing markers at slice 3's north-east corner, two
-  of which the DRC deck also reads (M4.S.1). T5's recorded verdict is FAIL on routing, DRC and the IR check's
-  stale pending row.
-- Over the flat block, insertion reached 810.9 ps and skew 314.1 ps at SS on T3; flat timing, the flat clock tree
-  and the block's scan shift were not run on T5.
+- Top timing (run T6): setup -13.0 ps at SS on 6 endpoints (candidate registers of the lane buffers into the
+  distributor's select copies), hold -6.1 ps at FF on 22 endpoints (L2 response inputs), and 10 pins over the 200 ps
+  slew limit at SS. The flat timing check adds hold -12.4 ps at FF on a path from slice 1 into the tile engine and
+  -23 to -25 ps in shift mode from `quad_valid[0]` into the lane buffers.
+- The ring clock's skew over the flat block is 288.9 ps at SS. The tree stage levelled the ring clock's gates against
+  the core clock's target, 290 ps late against the ring clock's ungated registers. This was found after T6.
+- The flat block's core_clk insertion, 585.4 ps at SS, meets the 595 ps limit but not the design budget of 560 ps.
+  Its skew, 86.9 ps, meets both.
+- Hold buffers: 4,168 in T6 (T5 10,181).
 - Throughput with all four lanes in phase is 14.8 to 16 samples per clock, not 16 (run B4). Runs of up to 4 quads
   per slice reach 15.9 or more, runs of 8 reach 15.5 to 15.8, and runs of 16 are bound by the eight-entry lane
   buffers to 15.75 at best.
@@ -99,13 +103,10 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   one that shrinks the in-flight window to 4 (changes only the rate under output stalls, which no test measures).
 - The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
   is held at 1, and the tree's cells and wires are the same in both modes.
-- The final revision with stencil: RTL, model and bench patches are in `eco/final`, and the block's bench passes on
-  them (16 of 16 items). The slice's ECO flow (`eco/final/final.mk`) takes the base outline, pins, SRAM places and
-  taps from the base database. Its first run (seven threads, not recorded) reached 54.93% utilization in the base
-  outline and a sign-off run without `--record` that failed only on the missing record row: setup +14.1 ps at SS,
-  hold +12.8 ps at FF, frozen 4 of 4, DRC on 36 of 153 windows. The flow is not yet in `make signoff`, the own checks
-  were not run on it, and the top of the final revision is not built.
+- The own checks of T6 read the netlist and SPEF of a sign-off run of the same database without `--record`
+  (`build/signoff/t6_check2`), not those of the recorded run.
+- Final revision: the slice's sign-off is to be repeated with the scan ports' func budget and recorded; the final top
+  is to be built on T6's database; release 1.0 is not made.
 
-The test command is `make ci`. The locked limits give 50,000 and 30,000 cells as the planned sizes, twice the
-specification's estimates of 25,000 and 15,000. The project reports against the specification's figures and lists
-the difference in `signoff/pending`.
+The test command is `make ci`. The locked `cells` settings (50,000 and 30,000) are ceilings on the synthesized counts,
+twice the specification's estimates; the project reports against the estimates themselves (`doc/plan.rst`).
