@@ -12,7 +12,7 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
 ## Status
 
-Figures come from the runs named in each row (`runs/index.rst`), made with the flow of commit COMMIT_T6 unless a row says otherwise.
+Figures come from the runs named in each row (`runs/index.rst`), made with the flow of commit `8bbf251` unless a row says otherwise.
 The slice's RTL is frozen at commit `bc8b0da`. The top's RTL changed once after freeze, at `3836889`, where the
 distributor's read select and steering registers were replicated to cut the worst path of run T5 (design review
 DR-34); the bench, coverage and mutants pass on it.
