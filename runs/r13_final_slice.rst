@@ -1,11 +1,11 @@
-F1 and F2: final revision slice in the base outline
-===================================================
+F1, F2 and FT1: final revision slice in the base outline, and a first final top
+===============================================================================
 
 The final revision (D24S8 stencil) of the slice is built by ``eco/final/final.mk`` from the patched copy of the
 frozen RTL. Its floorplan takes the base slice's outline, pins, SRAM places and taps from run S4's database, and
 every later stage is the base's script, with an ECO stage that buffers long nets and repairs setup on the extracted
-wires. The database in ``build/flow/final/slice`` was routed once, on seven threads. We call its sign-off run F1 and
-the function runs of both levels on the final sources F2.
+wires. The database in ``build/flow/final/slice`` was routed once, on seven threads. We call its sign-off run F1, the
+function runs of both levels on the final sources F2, and a trial of the final top's flow on run T5's database FT1.
 
 Sign-off (F1)
 -------------
@@ -213,10 +213,100 @@ that the README lists for the base revision: the lost reset of ``s2_valid``, a w
 synchronizer stage. The fourth, a tile port FIFO write select stuck at 1 (``mulberry_slice_tile_port.sv`` line 305 of
 the patched copy), is caught by no run either.
 
+Final top trial (FT1)
+---------------------
+
+The final top is an ECO on the base top's final database (``make final-top-eco final-top-final final-top-gds``, in
+``build/flow/final/top``). The final slice's LEF equals the base slice's, so the top's outline, pins, macros and
+routes stay valid, and the final slice's Liberty views at SS and FF time it again. We tried the flow on a copy of run
+T5's database and SPEF, taken before run T6 replaced them.
+
+The full ECO ran three times on four threads: setup and slew repair on the extracted wires, 511 new or resized cells
+and 965 nets to route again (flow mode, setup -130.0 ps before and -55.3 ps after the repair). Each time the detailed
+route was stopped in its first pass at about 21 GB, once by a terminate signal and twice by the kernel's OOM killer
+while another top run held as much memory. FT1 then ran with ``FINAL_TOP_REPAIR=0``, which times the base top again
+with the final slice's views and keeps its route, and took it through fill, GDS with the final slice's layout merged,
+the macro-place check (all 6 macros in place, and slice 0 moved by a site fails) and
+``signoff run signoff/mulberry_ez_final.toml -D base_top=build/flow/final/top/start/t5_final.odb``
+(``build/signoff/mulberry_ez_final_trial``, not recorded). The first run without repair stopped on a Tcl ``return``
+after it had written its database, which FT1 used as written, and the script was corrected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T5 (recorded)
+     - FT1
+     - Cause in FT1
+   * - setup at SS (ps)
+     - -125.6, 329 endpoints
+     - -125.6, 328 endpoints
+     - inherited, distributor to the south slices
+   * - output setup at SS (ps)
+     - -99.6 on ``scan_out[5]``
+     - -57.2 on ``l2_req_valid`` from ``reset_west``
+     - inherited; the scan outputs carry no delay in func since the constraint change
+   * - hold at FF (ps)
+     - -86.1, 845 endpoints
+     - -86.1, 1,214 endpoints
+     - inherited worst; 293 endpoints from the final slice's outputs
+   * - slew over 200 ps at SS
+     - 199 pins, worst 674 ps
+     - 213 pins, worst 674 ps
+     - inherited; 19 pins new and 5 gone, 9 of the new at slice pins
+   * - clocks (port skew, clock slew at TT)
+     - 83.8 ps, 69.9 ps
+     - 83.8 ps, 69.9 ps
+     - inherited
+   * - routing
+     - 9 markers at slice 3's north-east corner
+     - the same 9
+     - inherited
+   * - sdc
+     - pass
+     - scan ports in func
+     - the scan constraint change, as in F1
+   * - DRC
+     - 2 M4.S.1 markers
+     - the same 2
+     - inherited, on two of the router's markers
+   * - levels
+     - pass (S4)
+     - fail
+     - F1 is not PASS
+   * - goals
+     - in-phase 14.8 against 16 (pending)
+     - in-phase 14.8 against 16
+     - inherited from the RTL
+   * - record
+     - recorded
+     - no row
+     - not recorded, as a trial
+
+Placement, grid, frozen (ports, pins, pin order and outline against T5), macros, IR drop, power, LVS, equivalence,
+RTL match, gate-level simulation, bench (16 of 16), coverage, mutants, crossings, structure, corners, constrained and
+exceptions pass, 22 checks in all. The pending list names ``mulberry_ez``, not ``mulberry_ez_final``, so what is open
+for T5 fails here::
+
+    SIGNOFF FAIL mulberry_ez_final (not signed off): 22 passed; failed: routing, drc, slack, clocks, electrical, sdc,
+    levels, goals, record; not applicable: antenna, rebuilt, faults
+
+The final slice's views change the top in two ways. Its outputs come about 29 ps earlier at FF, so with the same
+database, SPEF and constraints the top misses hold at FF on 1,214 endpoints with the final slice's fast view and on
+921 with the base slice's current one (run S5). The 293 new misses all start at slice outputs (``vis_data`` of slices
+2 and 3 into the merge buffers, the tile request addresses and tile words into the engine), worst -51.7 ps. On
+``u_slice_2/vis_data[0]`` the slack goes from +5.7 ps to -23.6 ps. Hold repair is therefore on by default in the
+final top's ECO. Slew is over the limit on 19 new pins and no longer on 5. Nine of the new ones are slice pins,
+five ``ring_out_data`` outputs and the ``core_rst_n`` input of slice 0 among them, which the ECO's slew repair takes.
+
 Not checked
 -----------
 
 - The final slice was not recorded in ``runs/signoff.csv``, and it is not signed off while the sdc items fail.
+- The final top's repair and incremental route have not run to the end (FT1 kept T5's route), so the hold repair of
+  the final slice's outputs and its route are untried.
+- FT1 and the top's function run used the top RTL of the final sources as copied before the distributor change after
+  T5. A new ``make final-sources`` copies the working tree's ``rtl`` as it stands.
 - Of the project's own checks, scan shift passed on F1's netlist (4 chains of 1,240, all 4,960 scan flops), the
   four-state reset simulation on the final RTL, and the SLVT share of the slice alone (4.5% of 36,908 cells, S4 7.0%).
   Flat timing and the flat clock tree need a final top and were not run. ``make final-checks`` runs all of them.
