@@ -24,8 +24,20 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Scan chains: the ring chain shifts on ring_clk, the others on core_clk with 45% of the period
-# outside. scan_out is defined only while scan_en is high, so in func the SDC gives the scan ports
-# no outside delay and no budget binds them.
+# outside. scan_out is defined only while scan_en is high and is not sampled in func, so there the
+# scan ports take 10% of the period outside.
+[[timing.port]]
+name = ["scan_in[19]", "scan_out[19]"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.118]
+output_ns = [0.0, 0.118]
+
 [[timing.port]]
 name = ["scan_in[19]", "scan_out[19]"]
 modes = ["shift"]
@@ -106,8 +118,8 @@ reason = "reset handshake of the ring FIFOs: each domain's reset and freeze flag
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_bridge.u_to_core.write_gray*", "u_ring_bridge.u_from_core.write_gray*",
-        "u_ring_bridge.u_to_core.write_binary[2]"]
-reason = "Gray-coded write pointers of the two ring FIFOs, synchronized in the reading domain; the Gray pointer's top bit equals the binary count's, and synthesis kept the binary register for it in the ring-to-core FIFO"
+        "u_ring_bridge.u_to_core.write_binary[2]", "u_ring_bridge.u_from_core.write_binary[3]"]
+reason = "Gray-coded write pointers of the two ring FIFOs, synchronized in the reading domain; the Gray pointer's top bit equals the binary count's, and synthesis keeps the binary register for it (the ring-to-core FIFO's since run T3, the core-to-ring FIFO's in run T6)"
 
 [[crossing]]
 scheme = "qualified"

@@ -14,7 +14,7 @@ reason = "the final revision is an ECO on the signed-off base slice, which the t
 
 # Port budgets across the slice boundary: the top takes 45% of the period from its register to
 # the slice pin, so each slice port sees 0.45 of the period outside. scan_out is defined only
-# while scan_en is high, so in func the scan ports take no outside delay and no budget.
+# while scan_en is high and is not sampled in func, so there the scan ports take 10% of the period.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -26,6 +26,12 @@ name = ["quad_*", "vis_*", "tile_*", "ring_*", "core_rst_n", "slice_index*"]
 modes = ["func"]
 input_ns = [0.0, 0.529]
 output_ns = [0.0, 0.529]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.118]
+output_ns = [0.0, 0.118]
 
 [[timing.port]]
 name = ["*"]
