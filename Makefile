@@ -102,15 +102,19 @@ slice-check-bad: $(SLICE)/place.odb
 -include checks/checks.mk
 -include flow/pictures.mk
 -include flow/handoff.mk
+-include eco/final/final.mk
 
 # SIGN-OFF
-# The slice is finished and its views written in a make of its own, so that the top's make
-# reads the routed slice's views. The project's checks run after both sign-off runs, since
-# they read the netlists and SPEF that those write.
+# Both revisions, base then final. Each slice is finished and its views written in a make of its
+# own, so that its top reads the routed slice's views, and each slice is signed off ahead of its
+# top, whose levels check reads the slice's run. The project's checks run after the sign-off runs,
+# since they read the netlists and SPEF that those write.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice-handoff slice-gds
-	$(MAKE) --no-print-directory -k slice-signoff top-signoff checks checks-bad-inputs
+	$(MAKE) --no-print-directory final-slice-gds final-slice-views
+	$(MAKE) --no-print-directory -k slice-signoff top-signoff final-slice-signoff final-top-signoff \
+	  checks checks-bad-inputs final-checks final-slice-check-macros-bad final-top-check-macros-bad
 
 # CI
 # The README's test command. Bench, coverage and mutants at both levels, the slice through

@@ -217,3 +217,23 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean; LVS clean
      - 52,554 placed cells, die 241.758 x 383.778 um
      - ``r14_top_clock_distribution.rst``
+   * - F1
+     - final slice
+     - D24S8 netlist in the base outline, routed, ECO, GDS, full sign-off, recorded, SIGNOFF PASS
+     - +14.1
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0 router markers; deck clean
+     - 54.93% at the floorplan, 27,207 logic cells routed without hold and clock buffers
+     - ``r13_final_slice.rst``
+   * - FT1
+     - final top
+     - trial: T5's database re-timed with F1's views, route kept, GDS, full sign-off
+     - -125.6 (as T5)
+     - not read
+     - 293 more misses at FF than T5, worst -51.7
+     - as T5
+     - 9 router markers, 2 DRC markers (as T5)
+     - die 241.758 x 383.778 um
+     - ``r13_final_slice.rst``

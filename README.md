@@ -23,7 +23,9 @@ DR-34); the bench, coverage and mutants pass on it.
   recorded sign-off is SIGNOFF OPEN: every miss stands in `signoff/pending`. Routing, DRC, LVS, IR, clocks, equivalence, crossings and the function checks pass;
   setup at SS misses by 13.0 ps on 6 endpoints, hold at FF by 6.1 ps on 22 endpoints, and 10 pins exceed the slew
   limit at SS. These stand in `signoff/pending`.
-- Final revision (D24S8 stencil): the slice is routed in the base outline (run F1). Its sign-off passed every check but two sdc items on the scan ports, whose func budget has since been set in the constraints, and the missing record row, so it is not recorded yet. Bench, coverage and mutants pass at both levels (F2). The final top is not built on T6 yet; its ECO flow ran on T5 as a trial (FT1, `runs/r13_final_slice.rst`).
+- Final revision (D24S8 stencil): the slice, routed in the base outline, pins and SRAM places, gives SIGNOFF PASS
+  (run F1, recorded). Bench, coverage and mutants pass at both levels (F2). The final top's flow ran on T5's database
+  as a trial with its repair and route switched off (FT1); it is not built on T6 yet (`runs/r13_final_slice.rst`).
 
 Nothing is signed off at the top yet, so the block is not signed off.
 
@@ -105,8 +107,9 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   is held at 1, and the tree's cells and wires are the same in both modes.
 - The own checks of T6 read the netlist and SPEF of a sign-off run of the same database without `--record`
   (`build/signoff/t6_check2`), not those of the recorded run.
-- Final revision: the slice's sign-off is to be repeated with the scan ports' func budget and recorded; the final top
-  is to be built on T6's database; release 1.0 is not made.
+- Final revision: the slice predates S5's insertion stage, and its sinks reach 219.8 ps at SS against the 230 ps
+  floor of the design budget. The final top is to be built on T6's database; its ECO route needs about 21 GB and
+  never finished while other top runs held memory. Release 1.0 is not made.
 
 The test command is `make ci`. The locked `cells` settings (50,000 and 30,000) are ceilings on the synthesized counts,
 twice the specification's estimates; the project reports against the estimates themselves (`doc/plan.rst`).
