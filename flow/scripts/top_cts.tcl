@@ -400,6 +400,8 @@ for {set round 0} {$round < 6} {incr round} {
 }
 # Gates whose own trees are short, or long, against their region's are levelled one by one: an
 # early gate gets delay stages ahead of its clock pin, and a late one is fed from its tap's input.
+# Only core_clk gates are levelled. In run T6 the ring clock's gates took stages aimed at the core
+# clock's target, and their registers came 290 ps after the ring clock's others.
 for {set round 0} {$round < 3} {incr round} {
   set by_gate {}
   foreach inst [$block getInsts] {
@@ -409,6 +411,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set changed 0
   dict for {name values} $by_gate {
+    if {![dict exists $regions_of_gates $name]} continue
     set gate [$block findInst $name]
     set gate_mean [mean $values]
     set clock_pin [$gate findITerm CLK]

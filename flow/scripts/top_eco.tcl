@@ -76,6 +76,50 @@ dict for {leaf lates} $leaves {
 }
 puts [format "eco: top registers' mean %.1f ps, %d early leaves delayed" $register_mean $delayed]
 
+# RING CLOCK GATES
+# Delay stages that the tree stage of run T6 put ahead of the ring clock's gates, aimed at the
+# core clock's target, are taken out. Their registers came up to 290 ps after the ring clock's
+# ungated ones.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+set bypassed 0
+set rewired {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {[clock_source [$clock_pin getNet]] ne "ring_clk"} continue
+  while {1} {
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clock_level_gate_* [$driver getName]]} break
+    set stage_net [$clock_pin getNet]
+    set upstream [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upstream
+    if {[llength [$stage_net getITerms]] <= 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $stage_net
+    }
+    incr bypassed
+    lappend rewired $inst
+  }
+}
+puts "eco: $bypassed delay stages ahead of ring clock gates removed"
+
 # SLOW CLOCK NETS
 # A clock net whose routed slew exceeds 70 ps at SS (about 60 ps at TT) has its loads split into
 # groups of four along its longer side, each driven by a buffer at the group's centre. In run T6
@@ -155,7 +199,7 @@ global_connect
 
 # CHANGED NETS
 set changed_nets [dict create]
-foreach inst $changed {
+foreach inst [concat $changed $rewired] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
