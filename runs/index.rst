@@ -237,3 +237,13 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 9 router markers, 2 DRC markers (as T5)
      - die 241.758 x 383.778 um
      - ``r13_final_slice.rst``
+   * - T7
+     - top
+     - T6's route, ECO without the ring gates' stages, GDS, full sign-off, recorded
+     - -8.9
+     - -43 (sign-off, 12 endpoints)
+     - -3.0 (FF, 11 endpoints)
+     - 0 (T6's route)
+     - 0 router markers; deck clean; LVS clean
+     - die 241.758 x 383.778 um
+     - ``r14_top_clock_distribution.rst``

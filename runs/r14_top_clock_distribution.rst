@@ -1,5 +1,5 @@
-T6: the top's clock distribution by design
-==========================================
+T6 and T7: the top's clock distribution by design
+==================================================
 
 Run T5 repaired a tree that the builder had spread from 390 to 590 ps at placement, and fed slices 1 and 3 around
 the array. Over the flat block it read 810.9 ps of insertion and 314.1 ps of skew at SS (run T3), and hold repair put
@@ -116,15 +116,62 @@ it was stopped and the split limited to nets of five loads or more, but the root
 in two in T6.
 
 
+Run T7
+------
+
+T7 is T6's route taken through the ECO stage again, with the delay stages ahead of the ring clock's gates taken out
+(258 buffers; the gates are wired to the nets above them and those nets routed again). The tree stage now levels
+only core_clk gates, so a rebuild makes no such stages. The ECO route reached 0 markers in five passes. Sign-off of
+the final database, recorded (``build/signoff/mulberry_ez``), and the own checks on a sign-off run of the same
+database (``build/signoff/t7_check``)::
+
+    check: core_clk: 30599 sinks, insertion 489.8 to 583.3 ps (u_tile_engine.u_stage_low.u_ram/clk, u_top_registers.packet[28]$_DFFE_PP_/CLK), skew 93.5 ps
+    check: ring_clk: 792 sinks, insertion 237.1 to 284.8 ps (u_ring_bridge.in_data[39]$_DFF_P_/CLK, u_ring_bridge.g_copy[4].value[42]$_DFF_P_/CLK), skew 47.6 ps
+    PASS check-clock-tree: 3 mode and corner sessions
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T6
+     - T7
+   * - setup WNS at SS (ps)
+     - -13.0 (6 endpoints)
+     - -8.9 (12 endpoints); output -2.2 on 2 ports
+   * - hold WNS at FF (ps)
+     - -6.1 (22 endpoints)
+     - -3.0 (11 endpoints)
+   * - hold buffers
+     - 4,168
+     - 4,337 (941 in the ECO)
+   * - slew pins over 200 ps at SS
+     - 10
+     - 9 (worst 250.7 ps)
+   * - flat core_clk insertion / skew at SS, TT, FF (ps)
+     - 585.4 / 86.9, 450.2 / 66.0, 375.0 / 64.4
+     - 583.3 / 93.5, 441.8 / 65.4, 367.5 / 56.4
+   * - flat ring_clk insertion / skew at SS (ps)
+     - 526.8 / 288.9
+     - 284.8 / 47.6
+   * - flat timing, worst hold at FF (ps)
+     - -12.4 (func), -25.0 (shift)
+     - -9.0 (func), -5.1 (shift)
+   * - clocks, routing, DRC, LVS
+     - pass
+     - pass
+
+The flat core_clk skew rose by 6.6 ps to 93.5 ps, within the 100 ps limit and over the 90 ps design budget. The latest
+sink is a register of the top's register file in the west band, whose region takes the west feed.
+
 Not run or open
 ---------------
 
-- The ring clock's gates took delay stages aimed at the core clock's target in the tree stage's gate levelling, so
-  the ring bridge's gated registers come 290 ps after the ring clock's ungated ones (flat ring_clk skew 288.9 ps at
-  SS against 100). The levelling must take core_clk gates only, and the stages can be taken out in the ECO.
-- Setup -13.0 ps at SS (6 endpoints), hold -6.1 ps at FF on the L2 response inputs (22 endpoints), 10 slew pins at
-  SS. The flat timing check adds hold -12.4 ps at FF on a path from slice 1 into the tile engine and -23 to -25 ps in
-  shift mode from ``quad_valid[0]``.
+- In T6 the ring clock's gates took delay stages aimed at the core clock's target in the tree stage's gate
+  levelling (flat ring_clk skew 288.9 ps at SS). T7 takes them out in the ECO, and the tree stage now levels core_clk
+  gates only; a rebuild from the tree stage has not been run.
+- T7: setup -8.9 ps at SS (12 endpoints) and -2.2 ps on two output ports, hold -3.0 ps at FF on the L2 response
+  inputs (11 endpoints), 9 slew pins at SS. The flat timing check adds hold -9.0 ps at FF on a path from slice 1
+  into the tile engine.
 - The flat insertion, 585.4 ps, is under the 595 ps limit but over the 560 ps design budget. The slice pins came at
   248 to 260 ps at the tree stage and 264 to 276 ps at sign-off, where the root's net had been split in the ECO.
 - The east band's registers tap settled 20 ps early at the tree stage. The tap levelling alternates between two

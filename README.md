@@ -8,21 +8,22 @@ distributor, the visible-quad merge, the tile load/store engine with two staging
 places the hardened slice `mulberry_slice` four times. Each slice holds two ping-pong tiles in 16 SRAMs. The target
 is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
-![Top level of run T6 as placed: four slices in a 2x2 array with their channels, staging SRAMs in the east band, cells coloured by unit](runs/layout_top_place.png)
+![Top level of run T7 as placed: four slices in a 2x2 array with their channels, staging SRAMs in the east band, cells coloured by unit](runs/layout_top_place.png)
 
 ## Status
 
-Figures come from the runs named in each row (`runs/index.rst`), made with the flow of commit `8bbf251` unless a row says otherwise.
+Figures come from the runs named in each row (`runs/index.rst`), made with the flow of commit `8bbf251` (runs S5 and T6) or `90cefaf` (run T7), unless a row says otherwise.
 The slice's RTL is frozen at commit `bc8b0da`. The top's RTL changed once after freeze, at `3836889`, where the
 distributor's read select and steering registers were replicated to cut the worst path of run T5 (design review
 DR-34); the bench, coverage and mutants pass on it.
 
 - Base slice: run S5 gives SIGNOFF PASS (recorded in `runs/signoff.csv`). It is run S4's layout with its clock sinks
   brought inside 230 to 290 ps at SS (`runs/r12_slice_clock_spread.rst`).
-- Base top: run T6 rebuilt the top on a designed clock distribution (`runs/r14_top_clock_distribution.rst`). Its
-  recorded sign-off is SIGNOFF OPEN: every miss stands in `signoff/pending`. Routing, DRC, LVS, IR, clocks, equivalence, crossings and the function checks pass;
-  setup at SS misses by 13.0 ps on 6 endpoints, hold at FF by 6.1 ps on 22 endpoints, and 10 pins exceed the slew
-  limit at SS. These stand in `signoff/pending`.
+- Base top: run T6 rebuilt the top on a designed clock distribution, and run T7 took T6's route through the ECO
+  stage again without the delay stages that the tree stage had put ahead of the ring clock's gates
+  (`runs/r14_top_clock_distribution.rst`). T7's recorded sign-off is SIGNOFF OPEN (every miss stands in `signoff/pending`). Routing, DRC, LVS, IR, clocks,
+  equivalence, crossings and the function checks pass; setup at SS misses by 8.9 ps on 12 endpoints, hold at FF by
+  3.0 ps on 11 endpoints, and 9 pins exceed the slew limit at SS. These stand in `signoff/pending`.
 - Final revision (D24S8 stencil): the slice, routed in the base outline, pins and SRAM places, gives SIGNOFF PASS
   (run F1, recorded). Bench, coverage and mutants pass at both levels (F2). The final top's flow ran on T5's database
   as a trial with its repair and route switched off (FT1); it is not built on T6 yet (`runs/r13_final_slice.rst`).
@@ -33,19 +34,19 @@ Nothing is signed off at the top yet, so the block is not signed off.
 |---|---|---|---|---|---|
 | Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | B2, B4 | 16.0; 14.8 (open) | F2 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | B4 | 10 | F2 |
-| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup -13.0 ps SS, hold -6.1 ps FF (open) | S5, T6 | slice: setup +14.1 ps SS, hold +12.8 ps FF | F1 |
-| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block 585.4 ps at SS for core_clk (450.2 TT, 375.0 FF), ring_clk 526.8 ps; slice alone 237.3 to 281.4 ps from its pin | T6, S5 | slice alone 219.8 to 264.9 ps | F1 |
-| Clock skew | at most 100 ps | flat block core_clk 86.9 ps at SS, 66.0 TT, 64.4 FF; ring_clk 288.9 ps at SS (open); slice alone 42.0 ps | T6, S5 | slice alone 37.9 ps | F1 |
-| Clock slew | 60 ps at TT | slice 40.0 ps; top 59.3 ps | S5, T6 | slice 29.3 ps | F1 |
+| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup -8.9 ps SS, hold -3.0 ps FF (open) | S5, T7 | slice: setup +14.1 ps SS, hold +12.8 ps FF | F1 |
+| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block 583.3 ps at SS for core_clk (441.8 TT, 367.5 FF), ring_clk 284.8 ps; slice alone 237.3 to 281.4 ps from its pin | T7, S5 | slice alone 219.8 to 264.9 ps | F1 |
+| Clock skew | at most 100 ps | flat block core_clk 93.5 ps at SS, 65.4 TT, 56.4 FF; ring_clk 47.6 ps at SS; slice alone 42.0 ps | T7, S5 | slice alone 37.9 ps | F1 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 59.3 ps | S5, T7 | slice 29.3 ps | F1 |
 | SLVT share | at most 32% of cells | 6.7% over the 191,782 cells of the whole block | T6, S5 | | |
 | Slice utilization | 50% base, about 54% final | 49.97% at the floorplan | S3 | 54.93% in the base outline | F1 |
 | Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T6 | | |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.00% VDD | S5, T6 | slice 0.366% | F1 |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.00% VDD | S5, T7 | slice 0.366% | F1 |
 | Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 37,346; logic cells as placed: slice 21,850, top 34,857, block 122,257; 66 SRAMs | S5, T6 | slice 27,207 synthesized | F1 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
 | Bench | every run passes | 16 of 16 at the block | S5, T6 | 16 of 16 | F2 |
 | Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,293 scan flops, longest 4,087 | S5, T6 | | |
-| Power at TT from the workload | | slice 95.7 mW; block 405.7 mW (SRAMs at 2 mW each) | S5, T6 | slice 96.2 mW | F1 |
+| Power at TT from the workload | | slice 95.7 mW; block 405.5 mW (SRAMs at 2 mW each) | S5, T7 | slice 96.2 mW | F1 |
 | Mutants | sign-off bars | met at both levels | S5, T6 | met at both levels | F2 |
 | Coverage | 90% lines and branches | 100% lines and branches at both levels | S5, T6 | at least 90% at both levels | F2 |
 
@@ -88,15 +89,14 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
 
 ## Open items
 
-- Top timing (run T6): setup -13.0 ps at SS on 6 endpoints (candidate registers of the lane buffers into the
-  distributor's select copies), hold -6.1 ps at FF on 22 endpoints (L2 response inputs), and 10 pins over the 200 ps
-  slew limit at SS. The flat timing check adds hold -12.4 ps at FF on a path from slice 1 into the tile engine and
-  -23 to -25 ps in shift mode from `quad_valid[0]` into the lane buffers.
-- The ring clock's skew over the flat block is 288.9 ps at SS. The tree stage levelled the ring clock's gates against
-  the core clock's target, 290 ps late against the ring clock's ungated registers. This was found after T6.
-- The flat block's core_clk insertion, 585.4 ps at SS, meets the 595 ps limit but not the design budget of 560 ps.
-  Its skew, 86.9 ps, meets both.
-- Hold buffers: 4,168 in T6 (T5 10,181).
+- Top timing (run T7): setup -8.9 ps at SS on 12 endpoints (candidate registers of the lane buffers into the
+  distributor's select copies) and -2.2 ps on two output ports, hold -3.0 ps at FF on 11 endpoints (L2 response
+  inputs), and 9 pins over the 200 ps slew limit at SS. The flat timing check adds hold -9.0 ps at FF on a path from
+  slice 1 into the tile engine.
+- The flat block's core_clk meets the 595 ps and 100 ps limits (583.3 ps and 93.5 ps at SS) but not the design
+  budgets of 560 ps and 90 ps. The tree stage's fix for the ring clock's gates is in the flow, and a rebuild from the
+  tree stage has not been run; T7 took the stages out in its ECO.
+- Hold buffers: 4,337 in T7 (T5 10,181).
 - Throughput with all four lanes in phase is 14.8 to 16 samples per clock, not 16 (run B4). Runs of up to 4 quads
   per slice reach 15.9 or more, runs of 8 reach 15.5 to 15.8, and runs of 16 are bound by the eight-entry lane
   buffers to 15.75 at best.
@@ -105,8 +105,8 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   one that shrinks the in-flight window to 4 (changes only the rate under output stalls, which no test measures).
 - The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
   is held at 1, and the tree's cells and wires are the same in both modes.
-- The own checks of T6 read the netlist and SPEF of a sign-off run of the same database without `--record`
-  (`build/signoff/t6_check2`), not those of the recorded run.
+- The own checks of T7 read the netlist and SPEF of a sign-off run of the same database without `--record`
+  (`build/signoff/t7_check`), not those of the recorded run.
 - Final revision: the slice predates S5's insertion stage, and its sinks reach 219.8 ps at SS against the 230 ps
   floor of the design budget. The final top is to be built on T6's database; its ECO route needs about 21 GB and
   never finished while other top runs held memory. Release 1.0 is not made.
