@@ -276,7 +276,7 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        - slice clock pin to its sinks 230 to 290 ps, with a spread of at most 60 ps;
        - top flops and staging SRAMs within 30 ps of the mean over the slices' sinks;
        - flat block insertion at most 560 ps and skew at most 90 ps, at every corner.
-     - Run T6: core_clk over the flat block 585.4 ps and 86.9 ps at SS, within 595 ps and 100 ps, not within the 560 ps budget; ring_clk skew 288.9 ps (open, the gate levelling took the ring clock's gates).
+     - Runs T6 and T7: core_clk over the flat block 583.3 ps and 93.5 ps at SS in T7 (T6 585.4 and 86.9), within 595 ps and 100 ps, not within the 560 ps and 90 ps budgets (open); ring_clk skew 47.6 ps in T7 (T6 288.9).
    * - DR-32
      - The slice spends most of the skew budget. Its late insertion spans 214 to 325 ps in run S1, and the timing
        views of run S4 give 228.6 to 289.8 ps at SS, a spread of 61.2 ps.

@@ -8,10 +8,13 @@ resets and scan are on the west edge. Ports, formats, registers and reset behavi
 interface". These notes give what the chip around the block must provide and what it can expect at the pins.
 
 Every figure names the run that made it (the run table is ``runs/index.rst``). The slice figures of the base revision
-come from run S5, which is signed off. The top's figures come from run T6, which is not signed off. Its recorded
-sign-off run ends OPEN, with DRC, LVS and the function checks passing. What stays open is on the pending list: setup
-at SS (6 endpoints), hold at FF (22 endpoints), signal slew (10 pins at SS) and the four-lane in-phase throughput. The
-project's clock tree check fails on T6 on the skew of ``ring_clk``. The final revision's slice figures come from its
+come from run S5, which is signed off. The top's tables come from run T6. Run T7 keeps T6's placement and route and
+repeats the ECO stage without the delay stages that T6's tree stage put ahead of the ring clock's gates, so the
+top's pins, layers and grid are T6's. T7's recorded sign-off ends OPEN, with DRC, LVS, clocks and the function checks
+passing. What stays open is on the pending list: setup at SS (12 endpoints, -8.9 ps), hold at FF (11 endpoints,
+-3.0 ps), signal slew (9 pins at SS) and the four-lane in-phase throughput. On T7 the project's clock tree check
+passes: ``core_clk`` 489.8 to 583.3 ps with 93.5 ps of skew at SS, ``ring_clk`` 237.1 to 284.8 ps with 47.6 ps.
+The final revision's slice figures come from its
 first layout run (commit ``5776d19``), which has no row in the run table yet, and the final revision's top is not
 built. Figures that pass through an SRAM rest on the SRAMs' typical-only Liberty views and are marked as estimates.
 
@@ -255,7 +258,8 @@ limits at every corner, and the latest is ``u_tile_engine.l2_req_addr[1]`` at ea
 The ``ring_clk`` sinks fall into two groups at SS. The ring port registers are at 227.1 to 242.6 ps, and the 624
 registers of ``u_ring_bridge.g_copy`` and ``u_ring_bridge.u_to_core`` are at 490 to 516 ps. The clock tree check
 holds ``ring_clk`` to the same 100 ps of skew and fails on T6 with 288.9 ps at SS, 214.6 ps at TT and 173.3 ps at FF
-(flat insertion 237.9 to 526.8 ps at SS). This is open. The ring budgets count from the mean of all 792 sinks (431.9
+(flat insertion 237.9 to 526.8 ps at SS). Run T7 takes the delay stages ahead of the ring gates out, and its ring
+sinks lie at 237.1 to 284.8 ps at SS (47.6 ps of skew, 34.1 ps at TT, 27.0 ps at FF). The ring budgets count from the mean of all 792 sinks (431.9
 ps at SS), so the ring port registers sit about 200 ps ahead of it. The 10 ns period absorbs this, and the sign-off
 limit on the ring's port skew is 500 ps (209.1 ps on T6).
 
