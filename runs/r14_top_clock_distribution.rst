@@ -177,3 +177,6 @@ Not run or open
 - The east band's registers tap settled 20 ps early at the tree stage. The tap levelling alternates between two
   candidates in its rounds, and six rounds did not settle every tap.
 - The tree stage read S4's slice views, and the ECO and sign-off read S5's, whose mean sink insertion is 2.5 ps later.
+- The two worst slew pins of T7 are inputs of BUFx12f repeaters driven over about 117 um and 110 um by BUFx2
+  repeaters (``wire24115`` in the horizontal channel, ``wire24160`` in the vertical channel) that the ECO's slew repair
+  inserted before its legalization and route. A slew repair on the routed and extracted database is the next step.
