@@ -79,7 +79,8 @@ column names the test or run that covers the case.
        50% and 54%.
      - high
      - Utilization is cell area over the core less the SRAM footprints and halos, measured by the project's own script.
-     - Utilization script at placement and at sign-off, for both revisions.
+     - Utilization script at placement and at sign-off, for both revisions: base 49.97% at the floorplan (S3), final
+       54.93% (F1, ``eco/final/utilization.tcl``).
    * - DR-9
      - Staging SRAMs on the streaming path. Every beat is written and read through single-port macros, so a tile round
        takes 2,048 cycles, twice the time at the L2 rate.
@@ -111,12 +112,12 @@ column names the test or run that covers the case.
        shaded.
      - low
      - Stencil acts in pass 1 only.
-     - Final-revision directed run with that state.
+     - Final-revision directed run with that state (``stencil_pass2``, run F2).
    * - DR-14
      - A ring write arrives while quads are in flight and takes effect on an arbitrary quad.
      - low
      - Slice state is captured at the next tile begin, and a status bit shows when a write has taken effect.
-     - Directed run writing state mid-tile.
+     - Directed run writing state mid-tile (``stencil_shadow``, run F2).
    * - DR-15
      - A synchronous reset behind a closed clock gate never reaches its registers, which stay unknown.
      - low
@@ -142,7 +143,8 @@ column names the test or run that covers the case.
      - high
      - State is captured per tile buffer at the begin. The top's clear value, bases and pitch travel with the command
        (interface, "Register updates").
-     - Directed run that writes the depth function and the clear value between an end and the next begin, and mid-tile.
+     - Directed run that writes the depth function and the clear value between an end and the next begin, and mid-tile
+       (``stencil`` and ``stencil_shadow`` for the stencil state, run F2).
    * - DR-19
      - Overlapping quads at one position on different lanes reach the slice in the distributor's arbitration order, so
        pass 1 tests them in an order that the sender did not choose.
