@@ -3,9 +3,10 @@
 # slice, both within its height, has no path inside its bounding box, so the global router
 # overflows there or leads it over the slice (run T1, net19483). Repair buffers placed along the
 # straight line and legalized to either side of a slice make such nets. Each one gets a buffer
-# at the corner of its detour: beside the slice on the driver's side, in the channel or band
-# above or below it, whichever is shorter. Both halves then have an L-shaped path inside their
-# bounding boxes.
+# at both corners of its detour, in the channel or band above or below the slice, whichever is
+# shorter, so that every leg runs straight along a channel or band. With one corner buffer the
+# far leg still has two L-shaped paths, one of them over the slice, and slew repair split it
+# along that one again in every round (run T8, net23845 across slice 0).
 proc detour_slice_crossings {prefix {type SIGNAL} {buffer_master BUFx6f_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -73,16 +74,24 @@ proc detour_slice_crossings {prefix {type SIGNAL} {buffer_master BUFx6f_ASAP7_75
       }
       if {$crossing eq {}} continue
       set corner_y [expr {$above < $below ? $y1 + $offset : $y0 - $offset}]
+      set far_x [expr {$driver_x <= $x0 ? $x1 + $offset : $x0 - $offset}]
 
-      # Corner buffer
+      # Corner buffers
       set name ${prefix}_$detours
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation $corner_x $corner_y
       $buffer setPlacementStatus PLACED
+      set leg [odb::dbNet_create $block ${name}_leg]
+      $leg setSigType $type
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leg
+      set far [odb::dbInst_create $block $master ${name}_far]
+      $far setLocation $far_x $corner_y
+      $far setPlacementStatus PLACED
       set output [odb::dbNet_create $block ${name}_out]
       $output setSigType $type
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
+      [$far findITerm A] connect $leg
+      [$far findITerm Y] connect $output
       foreach term $crossing {
         $term disconnect
         $term connect $output
