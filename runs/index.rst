@@ -247,3 +247,14 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean; LVS clean
      - die 241.758 x 383.778 um
      - ``r14_top_clock_distribution.rst``
+   * - F3
+     - final slice
+     - F1's chain with the clock window stage, rebuilt from an empty build directory, GDS, full sign-off, recorded,
+       SIGNOFF PASS
+     - +14.3
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0 router markers; deck clean
+     - 54.93% at the floorplan; sinks 222.0 to 264.9 ps at SS
+     - ``r13_final_slice.rst``

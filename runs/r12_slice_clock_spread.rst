@@ -104,6 +104,16 @@ The scan ports now take 10% of the period outside in func (``scan_out`` is defin
 
 with setup +25.9 ps at SS and hold +15.3 ps at FF, as in the table.
 
+Rebuild from the committed files
+--------------------------------
+
+On a new machine with an empty build directory, ``make slice-handoff slice-gds`` rebuilt the slice from synthesis
+through the clock window stage, the ECO, GDS and the views on eight threads (``CPUS=0-7``), in 110 minutes beside the
+final slice's chain. The window stage read 228.3 to 289.3 ps in its first round and ended at 237.0 to 280.9 ps after
+three swaps. ``make slice-signoff`` then gave SIGNOFF PASS with the 16 recorded figures of S5 unchanged in
+``runs/signoff.csv`` (setup +25.9 ps at SS, hold +15.3 ps at FF, 257,901 um of wire, 95.7 mW), so the chain in the
+Makefile reproduces S5.
+
 Not checked
 -----------
 

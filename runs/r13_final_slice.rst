@@ -76,6 +76,51 @@ The macro check fails as intended on a copy with one depth SRAM moved by a site
 
     check_macros: u_memory.u_depth_ram_b0_l0.u_ram is fakeregfile_128x64 1134 47712 MY, base fakeregfile_128x64 1080 47712 MY
 
+F3: the chain with the clock window stage
+-----------------------------------------
+
+F1 predates the base slice's clock window stage, and its sinks reached 219.8 ps at SS against the 230 ps floor of the
+design budget. The final chain now runs that stage (``make final-slice-insertion``) between the route and the ECO, as
+the base does. F3 is the whole chain rebuilt by ``make`` from an empty build directory on six threads (``CPUS=8-13``),
+from the base slice's floorplan of the same rebuild, and signed off with ``make final-slice-signoff``
+(``build/signoff/mulberry_slice_final``, recorded)::
+
+    insertion: round 1, 4984 clock pins, late insertion 219.4 to 263.1 ps, spread 43.7 ps
+    insertion: round 6, 4984 clock pins, late insertion 221.6 to 263.1 ps, spread 41.5 ps
+    insertion: window 230 to 290 ps not met
+    SIGNOFF PASS mulberry_slice_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F1
+     - F3
+   * - setup WNS at SS / TT / FF (ps)
+     - +14.1 / +163.1 / +243.6
+     - +14.3 / +164.9 / +243.6
+   * - hold WNS at FF (ps)
+     - +12.8
+     - +12.8
+   * - clock skew / clock slew at TT (ps)
+     - 37.9 / 29.3
+     - 35.9 / 29.3
+   * - insertion at SS, late, from the clock pin (ps)
+     - 219.8 to 264.9, mean 235.2
+     - 222.0 to 264.9, mean 235.3
+   * - power at TT / IR drop
+     - 96.2 mW / 0.366%
+     - 96.2 mW / 0.366%
+   * - SRAM places
+     - all 16 in place
+     - all 16 in place
+
+The stage swaps the Vt of the leaf buffer above the earliest sink, one a round, and each swap moved the floor by
+less than 1 ps. In the per-pin report at SS 1,456 of the 4,984 sinks lie under 230 ps, most of them the mark arrays'
+registers (560), the S2 stencil and primitive ID registers (167) and an input entry (86). A few buffer swaps cannot
+lift so many, and the 230 ps floor stays open. The final slice's tree builder would have to aim at a later insertion. The F3 figures of the stencil loop, utilization and cell counts equal F1's to
+within 0.4 ps and 0.01%, and the tables below are F1's.
+
 Stencil loop
 ------------
 

@@ -41,10 +41,10 @@ mulberry_slice_final,core_area_um2,13072.7
 mulberry_slice_final,die_area_um2,13599.5
 mulberry_slice_final,excepted_endpoints,0
 mulberry_slice_final,exceptions,2
-mulberry_slice_final,hold_slack_ns,0.012808
+mulberry_slice_final,hold_slack_ns,0.012782
 mulberry_slice_final,period_ns,1.176
-mulberry_slice_final,power_mw,96.2039
-mulberry_slice_final,setup_slack_ns,0.014138
+mulberry_slice_final,power_mw,96.2013
+mulberry_slice_final,setup_slack_ns,0.014253
 mulberry_slice_final,synth_cells,25577
 mulberry_slice_final,timed_endpoints,23366
-mulberry_slice_final,wire_length_um,283373
+mulberry_slice_final,wire_length_um,283368

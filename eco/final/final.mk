@@ -25,7 +25,7 @@ FINAL_ENV    = SDC_MODE=flow TOP_ROUTING_LAYER=M6 PLACE_DENSITY=0.62 DESIGN_DIR=
 FINAL_CORNERS_ENV = $(FINAL_ENV) SLOW_LIB_FILES="$(SLICE_SLOW_LIBS)" FAST_LIB_FILES="$(SLICE_FAST_LIBS)"
 
 .PHONY: final-slice-synth final-slice-floorplan final-slice-place final-slice-scan final-slice-cts final-slice-grt \
-        final-slice-route final-slice-eco final-slice-final final-slice-gds final-slice-views final-slice-signoff \
+        final-slice-route final-slice-insertion final-slice-eco final-slice-final final-slice-gds final-slice-views final-slice-signoff \
         final-slice-check-macros final-slice-check-macros-bad
 
 final-slice-synth: $(FINAL_SYNTH)
@@ -60,10 +60,15 @@ final-slice-route: $(FINAL_SLICE)/route.odb
 $(FINAL_SLICE)/route.odb: $(FINAL_SLICE)/grt.odb flow/scripts/slice_route.tcl
 	$(FINAL_CORNERS_ENV) $(OPENROAD) flow/scripts/slice_route.tcl |& tee $(FINAL_SLICE)/logs/route.log
 
-final-slice-eco: $(FINAL_SLICE)/eco.odb
-$(FINAL_SLICE)/eco.odb: $(FINAL_SLICE)/route.odb flow/scripts/slice_extract.tcl eco/final/slice_eco.tcl \
-                        flow/scripts/slice_corners.tcl
+# The base slice's clock window stage: Vt swaps of the clock buffers above the earliest and
+# latest sinks, on the extracted route, ahead of the ECO.
+final-slice-insertion: $(FINAL_SLICE)/insertion.odb
+$(FINAL_SLICE)/insertion.odb: $(FINAL_SLICE)/route.odb flow/scripts/slice_extract.tcl flow/scripts/slice_insertion.tcl
 	$(FINAL_ENV) $(OPENROAD) flow/scripts/slice_extract.tcl |& tee $(FINAL_SLICE)/logs/extract.log
+	$(FINAL_ENV) $(OPENROAD) flow/scripts/slice_insertion.tcl |& tee $(FINAL_SLICE)/logs/insertion.log
+
+final-slice-eco: $(FINAL_SLICE)/eco.odb
+$(FINAL_SLICE)/eco.odb: $(FINAL_SLICE)/insertion.odb eco/final/slice_eco.tcl flow/scripts/slice_corners.tcl
 	$(FINAL_CORNERS_ENV) $(OPENROAD) eco/final/slice_eco.tcl |& tee $(FINAL_SLICE)/logs/eco.log
 
 final-slice-final: $(FINAL_SLICE)/final.odb
