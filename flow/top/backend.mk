@@ -32,7 +32,7 @@ SLICE_GDS      := $(wildcard $(SLICE)/final.gds)
 TOP_GDS_FILES  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
 TOP_GDS_EMPTY  := fake.*$(if $(SLICE_GDS),,|mulberry_slice)
 
-.PHONY: top-scan top-cts top-grt top-route top-eco top-final top-gds top-signoff
+.PHONY: top-scan top-cts top-grt top-route top-eco top-eco2 top-final top-gds top-signoff
 
 top-scan: $(TOP)/scan.odb
 $(TOP)/scan.odb: $(TOP)/place.odb flow/scripts/top_scan_stitch.tcl
@@ -63,8 +63,16 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/top_extract.tcl flow/scripts/top_e
 	$(TOP_ENV) $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract.log
 	$(TOP_CORNERS_ENV) TOP_ECO_HOLD=$(TOP_ECO_HOLD) $(OPENROAD) flow/scripts/top_eco.tcl |& tee $(TOP)/logs/eco.log
 
+# The second round repairs slew, setup and hold on the extracted wires of the first round's
+# route, without touching the clock (flow/scripts/top_eco2.tcl says why).
+top-eco2: $(TOP)/eco2.odb
+$(TOP)/eco2.odb: $(TOP)/eco.odb flow/scripts/top_extract.tcl flow/scripts/top_eco2.tcl flow/scripts/eco_route.tcl \
+                 flow/scripts/top_nets.tcl
+	$(TOP_ENV) EXTRACT_DB=eco EXTRACT_SPEF=eco2_before $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract2.log
+	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco2.tcl |& tee $(TOP)/logs/eco2.log
+
 top-final: $(TOP)/final.odb
-$(TOP)/final.odb: $(TOP)/eco.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
+$(TOP)/final.odb: $(TOP)/eco2.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_final.tcl |& tee $(TOP)/logs/final.log
 
 # KLayout streams the final DEF with the technology file that ORFS generates for this design,
