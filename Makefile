@@ -71,7 +71,8 @@ TOP_ENV    = SDC_MODE=flow TOP_ROUTING_LAYER=M7 PLACE_DENSITY=0.62 LEGALIZE_REAC
              PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(DONT_USE)' SLICE_DB=$(SLICE)/place.odb
 
 top-synth: $(TOP_SYNTH)
-$(TOP_SYNTH): $(TOP_RTL) constraints/mulberry_ez.sdc flow/top/config.mk $(SLICE)/views/mulberry_slice.lef
+$(TOP_SYNTH): $(TOP_RTL) constraints/mulberry_ez.sdc flow/top/config.mk flow/top/synth_keep.tcl \
+              $(SLICE)/views/mulberry_slice.lef
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk SLICE_VIEWS=$(CURDIR)/$(SLICE)/views synth
 
 top-floorplan: $(TOP)/pdn.odb

@@ -29,3 +29,4 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 # so adders are left to the timing-driven ABC script.
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_DIR)/flow/top/synth_keep.tcl
