@@ -266,14 +266,20 @@ estimate_parasitics -placement
 legalize_and_detour detour_clock CLOCK
 
 # SLICE PINS LEVELLED
+# The pins are levelled to 250 ps or to the latest pin if that is later. The top's registers
+# are matched to the pins plus the slices' mean insertion, and the regions' own trees reach no
+# earlier than about 440 ps. Levelled to their latest pin at 209 ps, the pins set a target of
+# 455 ps, which the region and gate rounds could not meet, and the top's registers spread from
+# 441 to 945 ps (run T8b's first tree stage).
 set stage_master BUFx12_ASAP7_75t_L
+set pin_floor 250.0
 for {set round 0} {$round < 8} {incr round} {
   set arrivals {}
   dict for {name entry} $branch_ends {
     lassign $entry iterm driver
     dict set arrivals $name [pin_late [$iterm getInst] core_clk]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set latest [tcl::mathfunc::max $pin_floor {*}[dict values $arrivals]]
   set added 0
   dict for {name arrival} $arrivals {
     if {$arrival > $latest - 10} continue
