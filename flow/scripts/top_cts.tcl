@@ -367,43 +367,65 @@ proc strip_stages {block tap} {
   }
 }
 
-set stage_delay 21.0
-for {set round 0} {$round < 6} {incr round} {
-  set arrivals [region_arrivals $block $regions_of_gates $regions_of_registers]
-  set changed 0
-  dict for {region entry} $taps {
-    foreach kind {registers gates} {
-      if {![dict exists $entry $kind] || ![dict exists $arrivals [list $region $kind]]} continue
-      set sink_mean [mean [dict get $arrivals [list $region $kind]]]
-      if {abs($sink_mean - $target) <= 8} continue
-      set tap [$block findInst [dict get $entry $kind]]
-      set below [expr {$sink_mean - [pin_late $tap A]}]
-      strip_stages $block $tap
-      set required [expr {$target - $below}]
-      set choice ""
-      set choice_late 0.0
-      foreach name [dict get $entry candidates] {
-        set late [net_late $block $name]
-        if {$choice eq "" || ($late <= $required && $late > $choice_late) || ($choice_late > $required && $late < $choice_late)} {
-          set choice $name
-          set choice_late $late
-        }
-      }
-      set input [$tap findITerm A]
-      $input disconnect
-      $input connect [$block findNet $choice]
-      set stages [expr {max(0, int(round(($required - $choice_late) / $stage_delay)) - 1)}]
-      for {set stage 0} {$stage < $stages} {incr stage} {
-        delay_ahead $block [$tap getName] clock_level_${region}_${kind}_${round}_$stage $stage_master
-      }
-      incr changed
-    }
-  }
-  legalize
-  estimate_parasitics -placement
-  puts "cts: region round $round, $changed taps moved"
-  if {$changed == 0} break
+# Each tap aims its registers' median at the target, and what a round misses by is taken off
+# the next round's aim, since a stage is slower than the 21 ps counted when many are chained.
+# With the mean and no correction, run T8b's first tree stage left the west bands' registers
+# 37 to 46 ps late after six rounds of the same stages, and a gate group whose mean was pulled
+# down by a few early registers kept 14 stages that made its other gates 120 ps late.
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
+
+set stage_delay 21.0
+set corrections {}
+proc level_taps {kinds rounds tag prefix} {
+  upvar #0 block block taps taps target target corrections corrections stage_delay stage_delay \
+    stage_master stage_master regions_of_gates regions_of_gates regions_of_registers regions_of_registers
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [region_arrivals $block $regions_of_gates $regions_of_registers]
+    set changed 0
+    dict for {region entry} $taps {
+      foreach kind $kinds {
+        if {![dict exists $entry $kind] || ![dict exists $arrivals [list $region $kind]]} continue
+        set sink_median [median [dict get $arrivals [list $region $kind]]]
+        if {abs($sink_median - $target) <= $stage_delay / 2} continue
+        set tap [$block findInst [dict get $entry $kind]]
+        set below [expr {$sink_median - [pin_late $tap A]}]
+        set correction 0.0
+        if {[dict exists $corrections [$tap getName]]} {
+          set correction [expr {[dict get $corrections [$tap getName]] + $sink_median - $target}]
+        }
+        dict set corrections [$tap getName] $correction
+        strip_stages $block $tap
+        set required [expr {$target - $below - $correction}]
+        set choice ""
+        set choice_late 0.0
+        foreach name [dict get $entry candidates] {
+          set late [net_late $block $name]
+          if {$choice eq "" || ($late <= $required && $late > $choice_late) || ($choice_late > $required && $late < $choice_late)} {
+            set choice $name
+            set choice_late $late
+          }
+        }
+        set input [$tap findITerm A]
+        $input disconnect
+        $input connect [$block findNet $choice]
+        set stages [expr {max(0, int(round(($required - $choice_late) / $stage_delay)) - 1)}]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+          delay_ahead $block [$tap getName] ${prefix}_${region}_${kind}_${round}_$stage $stage_master
+        }
+        incr changed
+      }
+    }
+    legalize
+    estimate_parasitics -placement
+    puts "cts: $tag round $round, $changed taps moved"
+    if {$changed == 0} break
+  }
+}
+level_taps {registers gates} 6 region clock_level
+
 # Gates whose own trees are short, or long, against their region's are levelled one by one: an
 # early gate gets delay stages ahead of its clock pin, and a late one is fed from its tap's input.
 # Only core_clk gates are levelled. In run T6 the ring clock's gates took stages aimed at the core
@@ -431,10 +453,21 @@ for {set round 0} {$round < 3} {incr round} {
       }
       incr changed
     } elseif {$gate_mean > $target + 25 && [dict exists $regions_of_gates $name]} {
+      # The tap's input skips the tap and the levels below it, which can be far more than the
+      # gate is late (lane 3's entry 4 came 95 ps early in run T8b), so stages make up the rest.
       set region [dict get $regions_of_gates $name]
       set tap [$block findInst [dict get $taps $region gates]]
+      set tap_net [[$tap findITerm A] getNet]
+      set gain [expr {[pin_late $gate CLK] - [net_late $block [$tap_net getName]]}]
+      set stages [expr {int(round(($gain - ($gate_mean - $target)) / $stage_delay))}]
       $clock_pin disconnect
-      $clock_pin connect [[$tap findITerm A] getNet]
+      $clock_pin connect $tap_net
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set stage_net [clock_buffer $block clock_level_gate_${round}_${changed}_$stage $stage_master \
+          [$clock_pin getNet] {*}[$gate getLocation]]
+        $clock_pin disconnect
+        $clock_pin connect $stage_net
+      }
       incr changed
     }
   }
@@ -443,6 +476,10 @@ for {set round 0} {$round < 3} {incr round} {
   puts "cts: gate round $round, $changed gates levelled"
   if {$changed == 0} break
 }
+
+# A late gate fed from its tap's input loads the net that may also feed the region's register
+# tap, which then comes late, so the register taps are levelled once more.
+level_taps {registers} 3 "register tap" clock_level_again
 
 set arrivals [region_arrivals $block $regions_of_gates $regions_of_registers]
 dict for {key values} $arrivals {
