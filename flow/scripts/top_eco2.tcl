@@ -29,6 +29,11 @@ set_macro_extension 0
 global_route -start_incremental
 
 # SLEW
+# A repeater's new nets have no wire here, so the weakest buffers look strong enough. In run T8a
+# BUFx2 repeaters of this round drove their routed wires in 35 to 54 ps with 63 ps of slew, on a
+# path that then missed setup by 40 ps. They are kept out of every repair but hold.
+set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+set_dont_use $weak_buffers
 repair_design -slew_margin 20 -cap_margin 10
 
 # SETUP
@@ -51,7 +56,9 @@ foreach inst [$block getInsts] {
 }
 if {[llength $slices] != 4} { error "eco2: [llength $slices] slices found, 4 expected" }
 set_timing_derate -early -cell_delay 0.95 $slices
+unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+set_dont_use $weak_buffers
 unset_timing_derate
 
 # Hold buffers can load a net past its slew limit, so slew and capacitance are repaired again.
