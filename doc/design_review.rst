@@ -350,3 +350,31 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
      - Logic cells as placed by level and in total, without fill, tap and decap cells, and the SRAM count, read from
        the routed databases (plan, "Routed sizes"). The block holds 198,885 logic cells and 66 SRAMs.
      - Runs S4 and T5. Closed for the count, and the size itself stays above the specification's figure.
+   * - DR-41
+     - Synthesis merges registers that load the same value. The four band copies of the reset became
+       ``reset_west`` and the four slice reset registers ``slice_rst_n[0]``, so one register in the west band gated
+       ``l2_req_valid``, ``l2_rsp_credit`` and ``quad_ready`` across the die. In run T8a these ports missed setup by
+       21.7 ps at the global route and by 14.6 ps after both ECO rounds.
+     - high
+     - A Yosys step ahead of synthesis (``flow/top/synth_keep.tcl``) splits those registers to bits and keeps them,
+       and fails unless it finds all eight.
+     - Run T8b: all eight registers in the netlist, and no output port among the setup misses after the global
+       route's repair.
+   * - DR-42
+     - A net detoured around a slice with one corner buffer keeps a leg with two L-shaped paths, one of them over
+       the slice. Slew repair split that leg along the path over the slice in each of four rounds, and run T8a's
+       first global route ended with 171 overflows across slice 0.
+     - high
+     - The detour puts a buffer at both corners, so each leg runs straight along a channel or band.
+     - Run T8a: the crossing gone after one round, global route without overflow. Closed.
+   * - DR-43
+     - The tree stage levels the slice clock pins to the latest of them and matches the top's registers to the pins
+       plus the slices' mean insertion. In run T8b's first tree stage the pins came out at 200 to 209 ps, the target
+       fell to 455 ps, and the top's registers spread from 441 to 945 ps. The taps' fixed stage count also left the
+       west bands' registers 37 to 46 ps late.
+     - high
+     - The pins are levelled to at least 250 ps. Each tap aims its registers' median and corrects by what the last
+       round missed, a late gate moved to its tap's input gets stages for what it gains beyond its lateness, and the
+       register taps are levelled again after the gates.
+     - Run T8b's tree stage: 12,269 top sinks at 479.8 to 568.9 ps at SS on placement parasitics, target 501.8 ps.
+       The flat check on the routed database is open.

@@ -258,3 +258,14 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean
      - 54.93% at the floorplan; sinks 222.0 to 264.9 ps at SS
      - ``r13_final_slice.rst``
+   * - T8a
+     - top
+     - rebuilt from an empty build directory with the two-corner detour, routed, both ECO rounds, GDS; not signed
+       off
+     - -40.3 (flow mode)
+     - -277.5 (flow mode)
+     - +11.4 (FF)
+     - 0 (171 before the detour fix)
+     - 0 router markers; deck not run
+     - die 241.758 x 383.778 um
+     - ``r15_top_rebuild.rst``

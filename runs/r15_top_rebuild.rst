@@ -1,0 +1,130 @@
+T8a and T8b: the top rebuilt from the committed files
+====================================================
+
+The build directory of runs S5, T7 and F1 was lost with its machine, and every database was rebuilt by ``make`` from
+the committed files on a new machine. The slice came back as S5 exactly (``r12_slice_clock_spread.rst``) and the final
+slice as F3 (``r13_final_slice.rst``). The top was rebuilt twice: T8a with the flow of commit ``c4d6aca`` (T7's flow,
+the two-corner detour and the second ECO round), in ``build/flow/top``, and T8b with the reset registers kept apart
+and the tree stage's fixes below (commit ``9f7ccc4``), in ``build/flow_t8b/top`` with the same slice. Every stage ran
+on eight threads.
+
+Slice crossings
+---------------
+
+T8a's first global route ended with 171 overflows (GRT-0116), all horizontal, at capacity 0 across slice 0::
+
+    violation type: Horizontal congestion
+        srcs: net:net23853
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (88.9200, 322.6200) - (89.4900, 323.1900) on Layer -
+
+The net from ``wire23846`` in the vertical channel to ``wire19222`` in the west band crossed slice 0. The detour
+buffer sat at the corner above the slice, but its leg to the west band still had two L-shaped paths, one of them over
+the slice, and slew repair put its buffers along that one. Each of the four rounds made the same crossing again with
+new names. The detour now puts a buffer at both corners, so every leg runs straight along a channel or band. On the
+same tree stage database the crossing was gone after one round, and T8a's global route ended without overflow.
+
+Output ports and the reset registers (T8a)
+------------------------------------------
+
+T8a routed to 0 markers in eight passes (20,897, 3,658, 2,668, 120, 19, 4, 4, 0) in 50 minutes, with a peak of
+20.3 GB. Its setup repair stopped on ten output ports at every stage, the worst ``l2_req_valid``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow mode, SS)
+     - Setup WNS (ps)
+     - Worst endpoint
+   * - global route, after repair
+     - -21.7
+     - ``l2_req_valid``
+   * - ECO round 1, before / after
+     - -33.0 / -33.0
+     - ``l2_req_valid``
+   * - ECO round 2, before / after sizing
+     - -56.1 / -14.6
+     - ``l2_req_valid``
+
+Every such path starts at ``reset_west``. The RTL registers the reset once per band, so that the port gating stays
+local, and once per slice, but synthesis merged the four band copies into ``reset_west`` and the four slice registers
+into ``slice_rst_n[0]``. The register stands in the west band, and its path to the L2 ports on the east edge crosses
+both slices of the south row, each by a two-corner detour::
+
+    reset_west$_DFF_P_/CLK                      542.5
+    reset_west$_DFF_P_/QN                       612.6
+    detour_cts_0_73/Y, detour_cts_0_73_far/Y    677.5, 744.3
+    detour_cts_0_74/Y, detour_cts_0_74_far/Y    823.8, 868.5
+    output1270/Y                               1012.7
+    l2_req_valid                               1013.2   required 991.6, slack -21.7
+
+A Yosys step ahead of synthesis (``flow/top/synth_keep.tcl``) now splits these registers to bits and keeps them, and
+T8b's netlist holds ``reset_north``, ``reset_south``, ``reset_east``, ``reset_west`` and ``slice_rst_n[0]`` to
+``[3]``.
+
+Second ECO round (T8a)
+----------------------
+
+The second round (``make top-eco2``) read the first round's route extracted again. It found 100 slew violations (108
+buffers), took setup from 391 endpoints to the 10 output ports by sizing and Vt swaps (96 cells, 31 of them swaps that
+keep their place and wires), and repaired 125 hold endpoints at FF to +15.0 ps with 94 buffers, with the slices' arcs
+taken 5% early. It routed 488 nets again, and the final extraction gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow mode
+     - ECO round 1, before
+     - ECO round 2, before
+     - final
+   * - setup WNS at SS (ps)
+     - -33.0
+     - -56.1
+     - -40.3 (13 endpoints)
+   * - hold WNS at FF (ps)
+     - -19.2
+     - -5.6
+     - +11.4
+
+The final's worst paths run from ``u_distributor.credit_ok[3]`` into the ``send_entry`` copies. Two BUFx2 repeaters
+that the round's slew repair put on that path, timed without wire, take 35.3 and 53.6 ps on their routed wires with
+63 ps of slew at the second. The round now keeps BUFx2 and BUFx3 out of every repair but hold (commit ``7e1a5a7``,
+after T8a). The same path is launched late, at 522.8 ps, through a split and a delay stage of the first round
+(``eco_clock_split_4_2``, ``eco_clock_delay_7``), as T7's worst path was. T8a was not signed off.
+
+Tree stage (T8b)
+----------------
+
+With the reset registers apart, the placement moved, and the tree stage went wrong in two ways that T6 to T8a had
+hidden:
+
+- The slice clock pins were levelled to their latest pin only. T8a's pins had ended at 248 to 260 ps, but T8b's came
+  out at 200 to 209 ps, which set the top's target to 455 ps, below what the regions' trees reach. The region and
+  gate rounds then spread the top's registers from 441 to 945 ps. The pins are now levelled to at least 250 ps.
+- Each tap aimed the mean of its registers with a fixed 21 ps a stage. A chained stage takes about 23.5 ps, so the
+  west bands' taps, 13 and 14 stages deep, stayed 37 to 46 ps late in every round, and the gate group of the west
+  band's north half, whose mean was pulled down by a few early registers, kept 14 stages that left its other gates
+  120 ps late. A late gate moved to its tap's input skipped the levels below the tap as well, and lane 3's entry 4
+  came 95 ps early. Each tap now aims the median, takes the last round's miss off its next aim and stops within half
+  a stage, a late gate gets stages for what it gains beyond its lateness, and the register taps are levelled once
+  more after the gates.
+
+Tree stage of T8b, SS with derates, placement parasitics (``make`` prints these lines in ``logs/cts.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - T8b first tree stage
+     - T8b
+   * - slice clock pins (ps)
+     - 200.4 to 209.1
+     - 246.8 to 256.0
+   * - target (pins' mean plus the slices' mean insertion)
+     - 455.2
+     - 501.8
+   * - top core_clk registers and SRAMs (12,269 sinks)
+     - 441.1 to 944.8
+     - 479.8 to 568.9
+
+Sink histogram of T8b at the tree stage (10 ps bins from 470 ps): 1, 998, 3717, 4483, 1844, 819, 392, 1, 0, 14.
