@@ -90,7 +90,20 @@ The final's worst paths run from ``u_distributor.credit_ok[3]`` into the ``send_
 that the round's slew repair put on that path, timed without wire, take 35.3 and 53.6 ps on their routed wires with
 63 ps of slew at the second. The round now keeps BUFx2 and BUFx3 out of every repair but hold (commit ``7e1a5a7``,
 after T8a). The same path is launched late, at 522.8 ps, through a split and a delay stage of the first round
-(``eco_clock_split_4_2``, ``eco_clock_delay_7``), as T7's worst path was. T8a was not signed off.
+(``eco_clock_split_4_2``, ``eco_clock_delay_7``), as T7's worst path was.
+
+``signoff run signoff/mulberry_ez.toml --out build/signoff/t8a`` (not recorded) passes 26 groups, among them DRC,
+LVS, routing, clocks, IR, equivalence, crossings, bench, coverage and mutants, and leaves three open::
+
+    slack   setup/func/SS -0.04027 ns, u_distributor.credit_ok[3]$_SDFF_PP1_/QN to u_distributor.send_entry[38]$_DFF_P_/D;
+            11 of 27804 endpoints miss
+    slack   output_setup/func/SS -0.009783 ns, reset_west$_DFF_P_/QN to l2_req_valid; 2 of 612 endpoints miss
+    slew    3 pins over at SS; worst u_slice_1/slice_index[1] 0.2924 ns, place16161/A 0.2127 ns
+    SIGNOFF FAIL mulberry_ez (not signed off): 26 passed; failed: record; open: slack, electrical, goals
+
+Hold is met at every corner (+8.6 ps at FF). The record group fails because an unrecorded run's figures differ from
+T7's rows in ``runs/signoff.csv``. ``slice_index[1]`` of slice 1 is a constant that the floorplan's repeater
+``east_slice_repeater_1`` (BUFx4) carries across the vertical channel, and no repair acts on it.
 
 Tree stage (T8b)
 ----------------
@@ -128,3 +141,30 @@ Tree stage of T8b, SS with derates, placement parasitics (``make`` prints these 
      - 479.8 to 568.9
 
 Sink histogram of T8b at the tree stage (10 ps bins from 470 ps): 1, 998, 3717, 4483, 1844, 819, 392, 1, 0, 14.
+
+Route and ECO rounds (T8b)
+--------------------------
+
+T8b's global route ended without overflow, with setup at -11.0 ps in the flow's mode after its repair (input
+``quad_valid[0]`` into a lane buffer's clock gate) and no output port among the misses. The detailed route reached 0
+markers in nine passes (20,655, 3,699, 2,523, 114, 7, 3, 1, 1, 0) in 50 minutes, peak 20.7 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow mode
+     - route, extracted
+     - ECO round 2, before
+   * - setup WNS at SS (ps)
+     - +0.8
+     - -34.3
+   * - hold WNS at FF (ps)
+     - -13.2
+     - -3.3
+
+The first round delayed 76 early clock leaves, split 7 clock nets, put in 904 hold buffers and routed 2,061 nets
+again. It took setup from +0.8 to -34.3 ps: the worst path, ``u_distributor.credit_ok[1]`` into the ``send_entry``
+copies, is launched at 538.0 ps through ``eco_clock_split_0_1`` and ``eco_clock_delay_6``, a leaf that the round
+delayed. T7's and T8a's worst paths were launched the same way. The second round found 128 slew violations (154
+buffers, none of them BUFx2 or BUFx3), took setup from 94 endpoints to +9.6 ps on its estimate by sizing and Vt
+swaps (57 cells, 28 swaps), and repaired 51 hold endpoints with 22 buffers.
