@@ -269,3 +269,14 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck not run
      - die 241.758 x 383.778 um
      - ``r15_top_rebuild.rst``
+   * - T8b
+     - top
+     - the corrected flow (reset registers kept, tree stage fixes, weak buffers out of the second ECO round), routed,
+       both ECO rounds, GDS; sign-off run without record on slack, electrical and clocks
+     - -50.8
+     - -233 (sign-off, 12 endpoints)
+     - met at every corner
+     - 0
+     - 0 router markers; deck not run
+     - die 241.758 x 383.778 um
+     - ``r15_top_rebuild.rst``

@@ -168,3 +168,31 @@ copies, is launched at 538.0 ps through ``eco_clock_split_0_1`` and ``eco_clock_
 delayed. T7's and T8a's worst paths were launched the same way. The second round found 128 slew violations (154
 buffers, none of them BUFx2 or BUFx3), took setup from 94 endpoints to +9.6 ps on its estimate by sizing and Vt
 swaps (57 cells, 28 swaps), and repaired 51 hold endpoints with 22 buffers.
+
+The second round routed 453 nets again (4,297, 155, 57, 1, 1 and 0 markers). The final extraction reads -74.9 ps
+at SS in the flow's mode and hold +13.2 ps at FF. ``signoff run signoff/mulberry_ez.toml --only
+slack,electrical,clocks --out build/signoff/t8b_timing`` (not recorded) on T8b's final database gives::
+
+    OPEN  slack   setup/func/SS: -0.050795 ns, quad_valid[3] to
+                  u_distributor.g_lane[3].u_buffer.g_entry[6].u_gate.u_icg/ENA; 12 of 27825 endpoints miss,
+                  by 0.2334 ns in all
+    OPEN  electrical  slew/func/SS: 5 pins over; worst u_slice_1/slice_index[0] 0.2414 ns,
+                  u_distributor.send_entry[77]$_DFF_P_/D 0.2149 ns (1 pin at TT and at FF)
+
+Every other slack item passes, among them output setup at every corner (the reset registers' fix) and hold at every
+corner and mode. The five worst setup endpoints are clock gate enables of lane 3's buffer entries, fed from the
+input ``quad_valid[3]``, whose budget leaves the input at 1,077.7 ps. Two hold buffers of the first ECO round, BUFx2
+of 66.5 and 46.3 ps (``hold24751``, ``hold24777``), sit on the shared part of that path ahead of the gates' enables,
+and the gate's clock pin sees the capturing edge at 1,527.9 ps with 68.5 ps of setup time. The run's clocks group had not
+finished when this record was written.
+
+What stands open
+----------------
+
+- T8b is not signed off with ``--record``, and the own checks were not run on it.
+- Setup at SS: the ``quad_valid`` inputs into lane 3's clock gate enables (-50.8 ps), through hold buffers that the
+  first ECO round put on a path shared with hold-critical loads. The first round's early-leaf delays also launch
+  the ``credit_ok`` paths late (T8a -40.3 ps, T8b -34.3 ps before the second round).
+- Slew at SS on five pins, the worst the constant ``slice_index`` input of slice 1 carried by the floorplan's
+  repeater.
+- The tree stage's 14 sinks at 560 to 570 ps, and the flat insertion and skew on the routed database, were not read.
