@@ -4,9 +4,9 @@ T8a and T8b: the top rebuilt from the committed files
 The build directory of runs S5, T7 and F1 was lost with its machine, and every database was rebuilt by ``make`` from
 the committed files on a new machine. The slice came back as S5 exactly (``r12_slice_clock_spread.rst``) and the final
 slice as F3 (``r13_final_slice.rst``). The top was rebuilt twice: T8a with the flow of commit ``c4d6aca`` (T7's flow,
-the two-corner detour and the second ECO round), in ``build/flow/top``, and T8b with the reset registers kept apart
-and the tree stage's fixes below (commit ``9f7ccc4``), in ``build/flow_t8b/top`` with the same slice. Every stage ran
-on eight threads.
+the two-corner detour and the second ECO round), in ``build/flow/top``, and T8b with the reset registers kept apart,
+the tree stage's fixes below and the second round's buffer rule (commit ``7e1a5a7``), in ``build/flow_t8b/top`` with
+the same slice, moved to ``build/flow/top`` for its sign-off. Every stage ran on eight threads.
 
 Slice crossings
 ---------------

@@ -13,7 +13,7 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 ## Status
 
 Figures come from the runs named in each row (`runs/index.rst`), made with the flow of commit `8bbf251` (runs S5 and
-T6), `90cefaf` (run T7) or `179d421` (run F3), unless a row says otherwise. The databases of S5, T7 and F1 were lost
+T6), `90cefaf` (run T7), `179d421` (run F3), `c4d6aca` (run T8a) or `7e1a5a7` (run T8b), unless a row says otherwise. The databases of S5, T7 and F1 were lost
 with their machine, and `make` rebuilt them from the committed files: S5 came back with its 16 recorded figures
 unchanged, and the final slice as run F3. The slice's RTL is frozen at commit `bc8b0da`. The top's RTL changed once
 after freeze, at `3836889`, where the distributor's read select and steering registers were replicated to cut the
