@@ -266,17 +266,17 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - -277.5 (flow mode)
      - +11.4 (FF)
      - 0 (171 before the detour fix)
-     - 0 router markers; deck not run
+     - 0 router markers; deck clean; LVS clean
      - die 241.758 x 383.778 um
      - ``r15_top_rebuild.rst``
    * - T8b
      - top
      - the corrected flow (reset registers kept, tree stage fixes, weak buffers out of the second ECO round), routed,
-       both ECO rounds, GDS; sign-off run without record on slack, electrical and clocks
+       both ECO rounds, GDS, full sign-off, recorded, SIGNOFF FAIL on two clock pins
      - -50.8
      - -233 (sign-off, 12 endpoints)
      - met at every corner
      - 0
-     - 0 router markers; deck not run
+     - 0 router markers; deck clean; LVS clean
      - die 241.758 x 383.778 um
      - ``r15_top_rebuild.rst``

@@ -183,13 +183,24 @@ Every other slack item passes, among them output setup at every corner (the rese
 corner and mode. The five worst setup endpoints are clock gate enables of lane 3's buffer entries, fed from the
 input ``quad_valid[3]``, whose budget leaves the input at 1,077.7 ps. Two hold buffers of the first ECO round, BUFx2
 of 66.5 and 46.3 ps (``hold24751``, ``hold24777``), sit on the shared part of that path ahead of the gates' enables,
-and the gate's clock pin sees the capturing edge at 1,527.9 ps with 68.5 ps of setup time. The run's clocks group had not
-finished when this record was written.
+and the gate's clock pin sees the capturing edge at 1,527.9 ps with 68.5 ps of setup time.
+
+The recorded run on the same database, ``signoff run signoff/mulberry_ez.toml --record --out
+build/signoff/mulberry_ez``, then gave::
+
+    FAIL  clocks  port_skew/func/SS/core_clk: 0.077625 ns (at most 0.0588),
+                  u_distributor.g_lane[0].u_buffer.g_entry[2].value[131]$_DFF_P_/CLK at 0.5684, mean 0.4908
+                  slew/func/TT: 101.7 ps (at most 60), u_distributor.slice_quad_data[401]$_DFF_P_/CLK
+    PASS  drc     3 of 3 items passed (195 of 975 windows)
+    SIGNOFF FAIL mulberry_ez (not signed off): 25 passed; failed: clocks; open: slack, electrical, goals
+
+Its figures replace T7's in ``runs/signoff.csv`` (setup -50.8 ps, hold +1.9 ps, 406.1 mW, 806,779 um of wire,
+37,303 synthesized cells). The two clock pins' cause was not traced; T7 met both limits.
 
 What stands open
 ----------------
 
-- T8b is not signed off with ``--record``, and the own checks were not run on it.
+- T8b's recorded sign-off fails on two clock pins, and the own checks were not run on it.
 - Setup at SS: the ``quad_valid`` inputs into lane 3's clock gate enables (-50.8 ps), through hold buffers that the
   first ECO round put on a path shared with hold-critical loads. The first round's early-leaf delays also launch
   the ``credit_ok`` paths late (T8a -40.3 ps, T8b -34.3 ps before the second round).

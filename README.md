@@ -31,7 +31,9 @@ worst path of run T5 (design review DR-34); the bench, coverage and mutants pass
   wires of the first is in the chain. T8b, on the whole corrected flow, routes to 0 markers and meets output setup
   and hold at every corner in a sign-off run without record, and misses setup at SS by 50.8 ps on 12 clock gate
   enables of lane 3 fed from `quad_valid[3]` through two hold buffers of the first ECO round, with 5 pins over the
-  slew limit at SS. It is not signed off with `--record`.
+  slew limit at SS. Its recorded sign-off is SIGNOFF FAIL: 25 groups pass (DRC, LVS, routing, IR, equivalence,
+  function), setup and slew stay open, and clocks fail on one port register 77.6 ps from the port registers' mean
+  at SS (58.8 ps allowed) and one clock pin at 101.7 ps of slew at TT; all three stand in `signoff/pending`.
 - Final revision (D24S8 stencil): the slice, routed in the base outline, pins and SRAM places, gives SIGNOFF PASS
   (run F3, recorded, with the base's clock window stage). Bench, coverage and mutants pass at both levels (F2). The
   final top's flow ran on T5's database as a trial with its repair and route switched off (FT1); it is not built on
@@ -105,7 +107,8 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   slice 1 into the tile engine.
 - The flat block's core_clk meets the 595 ps and 100 ps limits (583.3 ps and 93.5 ps at SS in T7) but not the
   design budgets of 560 ps and 90 ps.
-- The top on the current flow (run T8b, `runs/r15_top_rebuild.rst`) has no recorded sign-off and no own checks. Its
+- The top on the current flow (run T8b, `runs/r15_top_rebuild.rst`) fails its recorded sign-off on two clock pins and
+  has no own checks. Its
   setup misses come from the first ECO round: hold buffers on the `quad_valid` inputs' path to the lane buffers'
   clock gates, and early clock leaves delayed under the `credit_ok` registers. The databases of T7 are gone, so
   T7's figures can no longer be checked again.
