@@ -358,8 +358,8 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
      - high
      - A Yosys step ahead of synthesis (``flow/top/synth_keep.tcl``) splits those registers to bits and keeps them,
        and fails unless it finds all eight.
-     - Run T8b: all eight registers in the netlist, and no output port among the setup misses after the global
-       route's repair.
+     - Run T8b: all eight registers in the netlist, and output setup met at every corner in its recorded sign-off.
+       Closed.
    * - DR-42
      - A net detoured around a slice with one corner buffer keeps a leg with two L-shaped paths, one of them over
        the slice. Slew repair split that leg along the path over the slice in each of four rounds, and run T8a's
@@ -377,4 +377,5 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        round missed, a late gate moved to its tap's input gets stages for what it gains beyond its lateness, and the
        register taps are levelled again after the gates.
      - Run T8b's tree stage: 12,269 top sinks at 479.8 to 568.9 ps at SS on placement parasitics, target 501.8 ps.
-       The flat check on the routed database is open.
+       Its recorded sign-off fails the clock group on one port register 77.6 ps from the port registers' mean and one
+       clock pin at 101.7 ps of slew at TT, and the flat check was not run (open).
