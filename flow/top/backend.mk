@@ -32,7 +32,7 @@ SLICE_GDS      := $(wildcard $(SLICE)/final.gds)
 TOP_GDS_FILES  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
 TOP_GDS_EMPTY  := fake.*$(if $(SLICE_GDS),,|mulberry_slice)
 
-.PHONY: top-scan top-cts top-grt top-route top-eco top-eco2 top-final top-gds top-signoff
+.PHONY: top-scan top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-final top-gds top-signoff
 
 top-scan: $(TOP)/scan.odb
 $(TOP)/scan.odb: $(TOP)/place.odb flow/scripts/top_scan_stitch.tcl
@@ -71,8 +71,24 @@ $(TOP)/eco2.odb: $(TOP)/eco.odb flow/scripts/top_extract.tcl flow/scripts/top_ec
 	$(TOP_ENV) EXTRACT_DB=eco EXTRACT_SPEF=eco2_before $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract2.log
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco2.tcl |& tee $(TOP)/logs/eco2.log
 
+# The third round mends what sign-off of run T8b found after the second, each miss at its cause
+# on the routed database (flow/scripts/top_eco3.tcl lists them).
+top-eco3: $(TOP)/eco3.odb
+$(TOP)/eco3.odb: $(TOP)/eco2.odb flow/scripts/top_extract.tcl flow/scripts/top_eco3.tcl flow/scripts/eco_route.tcl \
+                 flow/scripts/top_nets.tcl flow/scripts/top_clock.tcl
+	$(TOP_ENV) EXTRACT_DB=eco2 EXTRACT_SPEF=eco3_before $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract3.log
+	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco3.tcl |& tee $(TOP)/logs/eco3.log
+
+# The fourth round gives the input ports the hold margin that the flat block's timing asks for
+# (flow/scripts/top_eco4.tcl says why).
+top-eco4: $(TOP)/eco4.odb
+$(TOP)/eco4.odb: $(TOP)/eco3.odb flow/scripts/top_extract.tcl flow/scripts/top_eco4.tcl flow/scripts/eco_route.tcl \
+                 flow/scripts/top_nets.tcl
+	$(TOP_ENV) EXTRACT_DB=eco3 EXTRACT_SPEF=eco4_before $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract4.log
+	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco4.tcl |& tee $(TOP)/logs/eco4.log
+
 top-final: $(TOP)/final.odb
-$(TOP)/final.odb: $(TOP)/eco2.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
+$(TOP)/final.odb: $(TOP)/eco4.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_final.tcl |& tee $(TOP)/logs/final.log
 
 # KLayout streams the final DEF with the technology file that ORFS generates for this design,

@@ -91,6 +91,7 @@ sign-off.
 | `make slice-insertion`, `make slice-eco` | the slice's clock window stage and ECO stage on its routed database (run S5) |
 | `make top-grt`, `make top-route`, `make top-eco` | the top's global route with setup repair, detailed route, and ECO stage on the extracted route; all in the chain (run T6) |
 | `make top-eco2` | the top's second ECO round on the extracted wires of the first round's route, in the chain (runs T8a, T8b) |
+| `make top-eco3`, `make top-eco4` | the top's third round (constant slice pins, far registers, a late gate chain, hold buffers off setup paths) and fourth round (port paths with the budgets' reference chosen on extracted wires, input hold for the flat block), in the chain (run T9) |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, self-contained SDC per mode and clock insertion reports for each level and revision, in `build/handoff` |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
 | `make -f Makefile -f eco/final/final.mk final-slice-signoff` | the final revision's slice from the patched RTL (run F1) |
