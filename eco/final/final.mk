@@ -136,8 +136,8 @@ final-slice-stencil-loop: $(FINAL_SLICE)/final.odb eco/final/stencil_loop.tcl
 # FINAL REVISION OF THE TOP
 # The top is an ECO on the base top's final database, whose outline, pins, macros and routes
 # stay valid because the final slice has the base slice's abstract. The final slice's views
-# time it again, the repairs act on the extracted wires, and only touched nets are routed again.
-# The route's pass count is capped, as in the base top's route. Hold is repaired, because the
+# time it again, the repairs act on the extracted wires, and only touched nets are routed again,
+# to zero markers. Hold is repaired, because the
 # final slice's outputs come about 20 to 30 ps earlier at FF: on run T5's database its views add
 # 293 hold misses at FF, all from slice outputs (worst -51.7 ps on u_slice_2/vis_data). With
 # FINAL_TOP_REPAIR=0 the base top is only timed again with the final slice's views, and its
@@ -148,7 +148,6 @@ FINAL_TOP_SPEF   ?= $(TOP)/final.spef
 FINAL_VIEWS      := $(FINAL_SLICE)/views
 FINAL_TOP_REPAIR ?= 1
 FINAL_TOP_HOLD   ?= 1
-FINAL_TOP_DROUTE_END_ITER ?= 20
 FINAL_TOP_ENV     = SDC_MODE=flow TOP_ROUTING_LAYER=M7 LEGALIZE_REACH_UM=120 DESIGN_DIR=$(FINAL_TOP) \
                     SDC_FILE=constraints/mulberry_ez.sdc PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(DONT_USE)' \
                     LIB_FILES="$(SS_LIBS) $(TOP_SRAMS) $(FINAL_VIEWS)/mulberry_slice_slow.lib" \
@@ -160,10 +159,11 @@ FINAL_TOP_ENV     = SDC_MODE=flow TOP_ROUTING_LAYER=M7 LEGALIZE_REACH_UM=120 DES
 
 final-top-eco: $(FINAL_TOP)/eco.odb
 $(FINAL_TOP)/eco.odb: $(FINAL_TOP_START) $(FINAL_VIEWS)/mulberry_slice_fast.lib eco/final/top_eco.tcl \
-                      flow/scripts/top_corners.tcl flow/scripts/top_nets.tcl flow/scripts/detour.tcl
+                      flow/scripts/top_corners.tcl flow/scripts/top_nets.tcl flow/scripts/detour.tcl \
+                      flow/scripts/eco_route.tcl
 	mkdir -p $(FINAL_TOP)/logs $(FINAL_TOP)/reports
 	$(FINAL_TOP_ENV) START_DB=$(FINAL_TOP_START) START_SPEF=$(FINAL_TOP_SPEF) FINAL_TOP_REPAIR=$(FINAL_TOP_REPAIR) FINAL_TOP_HOLD=$(FINAL_TOP_HOLD) \
-	  FINAL_TOP_DROUTE_END_ITER=$(FINAL_TOP_DROUTE_END_ITER) $(OPENROAD) eco/final/top_eco.tcl |& tee $(FINAL_TOP)/logs/eco.log
+	  $(OPENROAD) eco/final/top_eco.tcl |& tee $(FINAL_TOP)/logs/eco.log
 
 final-top-final: $(FINAL_TOP)/final.odb
 $(FINAL_TOP)/final.odb: $(FINAL_TOP)/eco.odb eco/final/top_finish.tcl

@@ -2,35 +2,43 @@ set flow_scripts [file join [file dirname [info script]] .. .. flow scripts]
 source $flow_scripts/top_corners.tcl
 source $flow_scripts/top_nets.tcl
 source $flow_scripts/detour.tcl
+source $flow_scripts/eco_route.tcl
 set ::clock_tree_built 1
 
 # START
 # The base top's final database is read with the final slice's slow and fast views. Its
-# extracted wires are the base top's final SPEF, written from that database.
-open_corners $::env(START_DB)
+# extracted wires are the base top's final SPEF, written from that database. They are read ahead
+# of the SDC, so that the port budgets' reference register (the SDC's at_mean_arrival) is chosen
+# on them, as in the base top's fourth ECO round (flow/scripts/top_eco4.tcl).
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(START_DB)
 set block [ord::get_db_block]
 rename_repeater_nets
-set reports $::env(DESIGN_DIR)/reports
-
-proc destroy_wires {nets} {
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(START_SPEF)
 }
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set reports $::env(DESIGN_DIR)/reports
 report_corners eco_before
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.rpt
 
 # REPAIR
-# Placement estimates for the changed nets, as the slice's ECO takes them, stopped the setup
-# repair here with GRT-0703 on the base top's final database, so the changed nets keep their
-# extracted wires as in the base top's ECO.
+# The changed nets keep their extracted wires as in the base top's ECO rounds; placement
+# estimates for them stopped the setup repair with GRT-0703 on an earlier base database. As in
+# the base top's rounds, the weakest buffers serve hold only, the slices' arcs are taken 5% early
+# for hold, nets on paths with less than 60 ps of setup slack at SS are held from hold repair, and
+# the core_clk inputs take 10 ps more hold requirement for the flat block's reference.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -40,13 +48,53 @@ set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
 set_macro_extension 0
 global_route -start_incremental
 if {$::env(FINAL_TOP_REPAIR)} {
+  set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+  set_dont_use $weak_buffers
   detour_slice_crossings detour_final_clock CLOCK BUFx12_ASAP7_75t_L
   detour_slice_crossings detour_final
-  repair_design -slew_margin 15
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 10 -skip_pin_swap
   if {$::env(FINAL_TOP_HOLD)} {
-    repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+    set held {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 \
+                        -slack_max 60] {
+      foreach pin [[$path_end path] pins] {
+        set name [get_full_name $pin]
+        set iterm [$block findITerm $name]
+        set net NULL
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        } elseif {[$block findBTerm $name] ne "NULL"} {
+          set net [[$block findBTerm $name] getNet]
+        }
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set held [$net getName] $net }
+      }
+    }
+    foreach net [dict values $held] { $net setDoNotTouch 1 }
+    puts "eco: [dict size $held] nets on paths with less than 60 ps of setup slack held from hold repair"
+    set reference ""
+    foreach {key pin} [array get ::clock_arrival::chosen] {
+      if {[lindex [split $key ,] 0] eq "core_clk"} { set reference $pin }
+    }
+    if {$reference eq ""} { error "eco: no reference register for core_clk" }
+    set inputs [get_ports {quad_valid[*] quad_data[*] vis_ready[*] l2_req_credit l2_rsp_valid l2_rsp_data[*]}]
+    for {set chain 0} {$chain < 19} {incr chain} {
+      lappend inputs [get_ports "scan_in\[$chain\]"]
+    }
+    set_input_delay -clock core_clk -reference_pin $reference -min -10 -add_delay $inputs
+    set slices {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "mulberry_slice"} { lappend slices [get_cells [$inst getName]] }
+    }
+    if {[llength $slices] != 4} { error "eco: [llength $slices] slices found, 4 expected" }
+    set_timing_derate -early -cell_delay 0.95 $slices
+    unset_dont_use $weak_buffers
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+    set_dont_use $weak_buffers
+    unset_timing_derate
+    foreach net [dict values $held] { $net setDoNotTouch 0 }
   }
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_electrical.rpt
 }
 
 # LEGALIZE NEW CELLS
@@ -82,64 +130,12 @@ destroy_wires [dict values $changed_nets]
 global_route -end_incremental
 puts "eco: [llength $changed] new or resized cells, [dict size $changed_nets] nets routed again"
 
-# The detailed route visits every worker of the die and needs about 21 GB on four threads, so it
-# runs only when a net has changed.
+# The detailed route visits every worker of the die and needs about 21 GB, so it runs only when
+# a net has changed. It runs to zero markers, as the base top's rounds do.
 if {[dict size $changed_nets] == 0} {
   puts "eco: no net changed, the base top's route is kept"
 } else {
-  # WIRES ENDING INSIDE A PIN
-  # The router writes a wire in pieces cut at gcell edges. Where such a cut falls inside a pin of
-  # the same net, the first pass of an incremental route finds the pin from the cut end but no
-  # access point of it inside the worker, and stops with DRT-1231. Those nets are routed again.
-  set grid [$block getGCellGrid]
-  foreach x [$grid getGridX] { set gcell_x($x) 1 }
-  foreach y [$grid getGridY] { set gcell_y($y) 1 }
-  set cut_nets [dict create]
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode != $odb::dbWireDecoder_POINT_EXT} continue
-      lassign [$decoder getPoint_ext] x y extension
-      if {$extension != 0 || !([info exists gcell_x($x)] || [info exists gcell_y($y)])} continue
-      foreach box $pins {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          dict set cut_nets [$net getName] $net
-        }
-      }
-    }
-  }
-  destroy_wires [dict values $cut_nets]
-  puts "eco: [dict size $cut_nets] nets with a wire cut inside their own pin routed again"
-
-  # ROUTE
-  # A pin that still has no access point in a worker stops the route with DRT-1231. Its net is
-  # routed again, and the route is repeated, at most twice. The pass count is capped, because
-  # the base top's route ends with markers that later passes do not clear.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $reports/eco_route_drc.rpt \
-        -droute_end_iter $::env(FINAL_TOP_DROUTE_END_ITER) \
-        -verbose 1
-    } failure]
-    set messages [utl::teeStringEnd]
-    if {!$failed} break
-
-    if {$failure ne "DRT-1231" || $attempt == 3} {
-      error $failure
-    }
-    set failed_nets {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
-      lappend failed_nets [[$block findITerm $pin] getNet]
-      puts "eco: attempt $attempt stopped on $pin, its net is routed again"
-    }
-    destroy_wires $failed_nets
-  }
+  route_changed $reports/eco_route_drc.rpt eco
 }
 
 save_design eco
