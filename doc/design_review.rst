@@ -379,3 +379,37 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
      - Run T8b's tree stage: 12,269 top sinks at 479.8 to 568.9 ps at SS on placement parasitics, target 501.8 ps.
        Its recorded sign-off fails the clock group on one port register 77.6 ps from the port registers' mean and one
        clock pin at 101.7 ps of slew at TT, and the flat check was not run (open).
+   * - DR-44
+     - The floorplan gives the east slices' control pins repeaters in the horizontal channel, constant pins too.
+       ``slice_index[0]`` of slice 1 took its tie's level over a 166 um wire up the vertical channel, at 241.4 ps of
+       slew at SS in run T8b (200 ps allowed).
+     - The third ECO round gives each slice pin that a buffer feeds from a tie cell a tie of its own beside the pin,
+       and removes the repeater and the old tie (four pins).
+     - Run T9's recorded sign-off: no pin over the slew limit at any corner.
+   * - DR-45
+     - The tree stage left a register 110 um below its leaf buffer (clock slew 101.7 ps at TT in run T8b) and a lane
+       buffer gate with one register behind ten delay stages, 75 ps after the port registers' mean (port skew 77.6 ps
+       at SS against 58.8 ps).
+     - The third ECO round moves a register more than 40 um from its leaf, with more than 64 ps of clock slew at SS,
+       to the nearest leaf of the same clock whose driver arrives within 20 ps (four registers), and shortens a delay
+       chain whose port registers come more than 40 ps after their mean by the stages that bring them nearest it
+       (3 of 10 stages of 24.6 ps).
+     - Run T9's recorded sign-off: clocks pass at every corner and mode.
+   * - DR-46
+     - The SDC counts the port budgets from the register nearest the mean clock arrival, chosen when the SDC is read.
+       The ECO sessions read it before their extracted wires, so they chose that register on a clock without wire:
+       their input paths began 24 ps later at SS than sign-off's. Hold repair then saw the ``quad_valid`` paths to
+       the lane buffers' gate enables as short and put two buffers on their shared part in the first round (setup
+       -50.8 ps at SS in run T8b) and again in the third (-40.6 ps).
+     - The fourth ECO round and the final top's ECO read the wires ahead of the SDC, remove the hold buffers on the
+       worst paths of endpoints under 10 ps of setup slack, and hold the nets of paths under 60 ps of setup slack
+       from hold repair, so that a short path is delayed beside its own endpoint. The first three rounds keep the
+       old order (a later rebuild may move it there).
+     - Run T9: setup +19.2 ps at SS on the round's view, and met at every corner in its recorded sign-off.
+   * - DR-47
+     - The flat block's check chooses the budgets' reference register among the slices' sinks too. At FF in run T8b
+       it came 5.7 ps before the top's, and input hold paths into the lane buffers missed by up to 3.8 ps in the flat
+       check where the top alone met them.
+     - The fourth ECO round and the final top's ECO give the core_clk data and scan inputs 10 ps more hold
+       requirement and repair hold to a 10 ps margin (92 buffers in run T9).
+     - Run T9's own flat timing check (``make checks``).

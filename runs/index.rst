@@ -280,3 +280,15 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean; LVS clean
      - die 241.758 x 383.778 um
      - ``r15_top_rebuild.rst``
+   * - T9
+     - top
+     - T8b's database through the second ECO round, then the third and fourth rounds (constant slice pins, far
+       registers, a late gate chain, hold buffers off setup paths, the budgets' reference chosen on extracted wires),
+       final, GDS, full sign-off, recorded: every check passes, SIGNOFF OPEN on the in-phase throughput goal only
+     - +19.1
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0 router markers; deck clean; LVS clean
+     - die 241.758 x 383.778 um
+     - ``r16_top_eco_rounds.rst``

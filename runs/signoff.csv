@@ -3,19 +3,19 @@ mulberry_ez,bench_inphase_samples_per_clock,14.8
 mulberry_ez,bench_quad_latency_cycles,10
 mulberry_ez,bench_samples_per_clock,16
 mulberry_ez,bench_tile_swap_cycles,1764
-mulberry_ez,cell_area_um2,9320.29
+mulberry_ez,cell_area_um2,9330
 mulberry_ez,core_area_um2,91409
 mulberry_ez,die_area_um2,92781.4
 mulberry_ez,excepted_endpoints,492
 mulberry_ez,exceptions,8
-mulberry_ez,hold_slack_ns,0.001873
+mulberry_ez,hold_slack_ns,0.01362
 mulberry_ez,max_delays_ns,1.176
 mulberry_ez,period_ns,1.176
-mulberry_ez,power_mw,406.056
-mulberry_ez,setup_slack_ns,-0.050795
+mulberry_ez,power_mw,406.035
+mulberry_ez,setup_slack_ns,0.019145
 mulberry_ez,synth_cells,37303
 mulberry_ez,timed_endpoints,56874
-mulberry_ez,wire_length_um,806779
+mulberry_ez,wire_length_um,805987
 mulberry_slice,bench_inphase_samples_per_clock,14.8
 mulberry_slice,bench_quad_latency_cycles,10
 mulberry_slice,bench_samples_per_clock,16

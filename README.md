@@ -8,7 +8,7 @@ distributor, the visible-quad merge, the tile load/store engine with two staging
 places the hardened slice `mulberry_slice` four times. Each slice holds two ping-pong tiles in 16 SRAMs. The target
 is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
-![Top level of run T8b as placed: four slices in a 2x2 array with their channels, staging SRAMs in the east band, cells coloured by unit](runs/layout_top_place.png)
+![Top level of run T9 as placed: four slices in a 2x2 array with their channels, staging SRAMs in the east band, cells coloured by unit](runs/layout_top_place.png)
 
 ## Status
 
