@@ -32,7 +32,7 @@ SLICE_GDS      := $(wildcard $(SLICE)/final.gds)
 TOP_GDS_FILES  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
 TOP_GDS_EMPTY  := fake.*$(if $(SLICE_GDS),,|mulberry_slice)
 
-.PHONY: top-scan top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-final top-gds top-signoff
+.PHONY: top-scan top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-final top-gds top-signoff
 
 top-scan: $(TOP)/scan.odb
 $(TOP)/scan.odb: $(TOP)/place.odb flow/scripts/top_scan_stitch.tcl
@@ -87,8 +87,13 @@ $(TOP)/eco4.odb: $(TOP)/eco3.odb flow/scripts/top_extract.tcl flow/scripts/top_e
 	$(TOP_ENV) EXTRACT_DB=eco3 EXTRACT_SPEF=eco4_before $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract4.log
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco4.tcl |& tee $(TOP)/logs/eco4.log
 
+# The fifth round moves the third round's ties out of the channels (flow/scripts/top_eco5.tcl).
+top-eco5: $(TOP)/eco5.odb
+$(TOP)/eco5.odb: $(TOP)/eco4.odb flow/scripts/top_eco5.tcl flow/scripts/eco_route.tcl flow/scripts/top_nets.tcl
+	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco5.tcl |& tee $(TOP)/logs/eco5.log
+
 top-final: $(TOP)/final.odb
-$(TOP)/final.odb: $(TOP)/eco4.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
+$(TOP)/final.odb: $(TOP)/eco5.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_final.tcl |& tee $(TOP)/logs/final.log
 
 # KLayout streams the final DEF with the technology file that ORFS generates for this design,
