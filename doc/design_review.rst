@@ -384,8 +384,11 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        ``slice_index[0]`` of slice 1 took its tie's level over a 166 um wire up the vertical channel, at 241.4 ps of
        slew at SS in run T8b (200 ps allowed).
      - The third ECO round gives each slice pin that a buffer feeds from a tie cell a tie of its own beside the pin,
-       and removes the repeater and the old tie (four pins).
-     - Run T9's recorded sign-off: no pin over the slew limit at any corner.
+       and removes the repeater and the old tie (four pins). The placer put those ties in the vertical channel, which
+       carries only wires, clock buffers and repeaters, so the fifth round moves each to the nearest band, behind a
+       repeater beside the pin where the band is more than 30 um away.
+     - Run T9's recorded sign-off: no pin over the slew limit at any corner; its channel check failed on the four
+       ties. Run T10: the channel check passes (only buffers and inverters in the channels).
    * - DR-45
      - The tree stage left a register 110 um below its leaf buffer (clock slew 101.7 ps at TT in run T8b) and a lane
        buffer gate with one register behind ten delay stages, 75 ps after the port registers' mean (port skew 77.6 ps

@@ -1,5 +1,5 @@
-T9: two more ECO rounds on T8b's routed database
-===============================================
+T9 and T10: more ECO rounds on T8b's routed database
+====================================================
 
 Run T9 is T8b's database (``r15_top_rebuild.rst``) through its second ECO round, then a third and a fourth round
 on the routed database (``make top-eco3 top-eco4``, ``flow/scripts/top_eco3.tcl`` and ``top_eco4.tcl``, commits
@@ -142,3 +142,22 @@ nothing left under them; it was stopped, the rows were removed, and
 Every check of the top passes; the verdict stays OPEN on the goal of 16 samples per clock with four lanes in phase,
 which the pending list carries at 14.8 (run B4); the rate is listed as open and is not a closure item. The figures replace
 T8b's in ``runs/signoff.csv``.
+
+The project's own checks on the recorded run's netlist and SPEF (``make checks``): reset X, slice and block scan
+shift (20 chains, 31,299 scan flops, longest 4,089), the flat clock tree (core_clk 489.9 to 570.6 ps at SS, skew
+80.7 ps; 444.7 and 76.7 ps at TT; 374.0 and 78.1 ps at FF), flat timing in both modes at every corner, and the SLVT
+share (6.9% of 191,961 cells) pass. The channel check fails: the third round's four ties stand in the vertical
+channel, which carries only wires, clock buffers and repeaters::
+
+    FAIL: eco3_tie_0 (TIEHIx1_ASAP7_75t_L) in the vertical channel is not a buffer or inverter
+    FAIL check-channels: 4 problems; channels 11.952 and 11.874 um
+
+Fifth round and T10 (``top_eco5.tcl``)
+--------------------------------------
+
+Each tie in a channel moves to the nearest point outside the array, straight out from the array's edge nearest its
+pin, and a tie more than 30 um from its pin drives a BUFx4f repeater beside the pin (commit ``725c307``). Slice 1's
+ties went 4.0 and 5.3 um north of the array, to (111.8, 359.6) and (111.9, 359.6); slice 3's to the east band at
+(197.7, 177.9) and (197.5, 179.6), 83.8 um from the pins, with repeaters at (110.3, 177.9) and (110.3, 179.6) in the
+channel. Six nets (and 18 whose wire ended inside a pin) were routed again to 0 markers in six passes (169, 4, 8, 6,
+6, 0), 29 minutes. T10 is T9 with this round.

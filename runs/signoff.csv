@@ -3,7 +3,7 @@ mulberry_ez,bench_inphase_samples_per_clock,14.8
 mulberry_ez,bench_quad_latency_cycles,10
 mulberry_ez,bench_samples_per_clock,16
 mulberry_ez,bench_tile_swap_cycles,1764
-mulberry_ez,cell_area_um2,9330
+mulberry_ez,cell_area_um2,9330.24
 mulberry_ez,core_area_um2,91409
 mulberry_ez,die_area_um2,92781.4
 mulberry_ez,excepted_endpoints,492
@@ -15,7 +15,7 @@ mulberry_ez,power_mw,406.035
 mulberry_ez,setup_slack_ns,0.019145
 mulberry_ez,synth_cells,37303
 mulberry_ez,timed_endpoints,56874
-mulberry_ez,wire_length_um,805987
+mulberry_ez,wire_length_um,806199
 mulberry_ez_final,bench_inphase_samples_per_clock,14.8
 mulberry_ez_final,bench_quad_latency_cycles,10
 mulberry_ez_final,bench_samples_per_clock,16

@@ -1,0 +1,48 @@
+FT2 and FT3: the final top on a closed base top
+===============================================
+
+The final top is an ECO on the base top's final database (``make final-top-eco final-top-final final-top-gds``,
+``eco/final/top_eco.tcl``, in ``build/flow/final/top``): the final slice's LEF equals the base slice's, so the outline,
+pins, macros and routes stay valid, and the final slice's views (run F3) time it again. Its session now reads the
+base top's extracted wires ahead of the SDC, holds nets on paths with less than 60 ps of setup slack from hold repair,
+gives the core_clk inputs 10 ps more hold requirement and routes to zero markers without a pass cap, as the base
+top's fourth round does (commit ``bf1a83c``, ``runs/r16_top_eco_rounds.rst``).
+
+FT2 (on run T9)
+---------------
+
+On T9's final database and SPEF, on five threads:
+
+- Before repair: setup +19.1 ps at SS, hold -13.9 ps at FF (1,860 ps in all): the final slice's outputs come earlier
+  at FF than the base slice's.
+- Slew: 45 nets, 44 buffers and 14 cells resized. Setup: no violation. 520 nets held from hold repair.
+- Hold: 565 endpoints, 310 buffers. 368 new or resized cells, 610 nets routed again, in six passes (1,648, 92, 73,
+  1, 1, 0 markers), 44 minutes, peak 25.0 GB.
+- The macro-place check: all 6 macros at their base place and orientation.
+
+``signoff run signoff/mulberry_ez_final.toml --record --out build/signoff/mulberry_ez_final`` gave 29 groups passed
+and failed goals alone, on the in-phase rate (14.8 against 16), which had no pending row for the final configuration;
+the row is in ``signoff/pending`` now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - FT2
+   * - setup at SS / hold at FF
+     - +21.6 ps / +7.3 ps
+   * - port register skew at SS
+     - 40.4 ps (58.8 allowed)
+   * - clock slew at TT
+     - 55.1 ps
+   * - top registers' mean clock arrival at SS
+     - 489.5 ps
+   * - IR drop (VDD)
+     - 2.013%
+   * - power at TT from the workload
+     - 407.9 mW
+   * - DRC, LVS, router markers
+     - clean, clean, 0
+
+FT2 holds T9's four tie cells in the vertical channel, so its own channel check would fail as T9's does; it was not
+run. FT3 is the final top on run T10, whose fifth round moved them out.
