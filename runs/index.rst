@@ -292,3 +292,14 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean; LVS clean
      - die 241.758 x 383.778 um
      - ``r16_top_eco_rounds.rst``
+   * - T10
+     - top
+     - T9 with a fifth ECO round (the third round's ties out of the vertical channel), final, GDS, full sign-off,
+       recorded: every check passes, SIGNOFF OPEN on the in-phase throughput goal only; own checks in ``make checks``
+     - +19.1
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0 router markers; deck clean; LVS clean
+     - die 241.758 x 383.778 um
+     - ``r16_top_eco_rounds.rst``

@@ -161,3 +161,13 @@ ties went 4.0 and 5.3 um north of the array, to (111.8, 359.6) and (111.9, 359.6
 (197.7, 177.9) and (197.5, 179.6), 83.8 um from the pins, with repeaters at (110.3, 177.9) and (110.3, 179.6) in the
 channel. Six nets (and 18 whose wire ended inside a pin) were routed again to 0 markers in six passes (169, 4, 8, 6,
 6, 0), 29 minutes. T10 is T9 with this round.
+
+``signoff run signoff/mulberry_ez.toml --record --out build/signoff/mulberry_ez`` on T10 (eight cores) gave the same
+verdict and timing as T9: 28 groups passed, setup +19.1 ps at SS, hold +13.6 ps at FF, port register skew 40.7 ps,
+clock slew 55.1 ps at TT, IR drop 2.003%, 406.0 mW, DRC and LVS clean, and goals open on the in-phase rate alone::
+
+    SIGNOFF OPEN mulberry_ez (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
+Its figures replace T9's in ``runs/signoff.csv``. The layout pictures in ``runs/`` are drawn from T10's final
+database.

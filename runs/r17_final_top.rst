@@ -46,3 +46,12 @@ the row is in ``signoff/pending`` now.
 
 FT2 holds T9's four tie cells in the vertical channel, so its own channel check would fail as T9's does; it was not
 run. FT3 is the final top on run T10, whose fifth round moved them out.
+
+FT3 (on run T10)
+----------------
+
+The same flow on T10's final database and SPEF, on seven threads: before repair setup +19.1 ps at SS and hold
+-13.9 ps at FF (1,860 ps in all); slew on 45 nets (44 buffers, 14 cells resized); no setup violation; 520 nets held
+from hold repair; 565 hold endpoints repaired with 310 buffers; 372 new or resized cells and 616 nets routed again in
+four passes (1,658, 110, 68, 0 markers), 30 minutes, peak 26.3 GB. The final stage's report (flow mode) reads setup
++6.7 ps at SS and hold +7.4 ps at FF. All 6 macros stand at their base place and orientation.
