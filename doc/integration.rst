@@ -8,15 +8,14 @@ resets and scan are on the west edge. Ports, formats, registers and reset behavi
 interface". These notes give what the chip around the block must provide and what it can expect at the pins.
 
 Every figure names the run that made it (the run table is ``runs/index.rst``). The slice figures of the base revision
-come from run S5, which is signed off. The top's tables come from run T6. Run T7 keeps T6's placement and route and
-repeats the ECO stage without the delay stages that T6's tree stage put ahead of the ring clock's gates, so the
-top's pins, layers and grid are T6's. T7's recorded sign-off ends OPEN, with DRC, LVS, clocks and the function checks
-passing. What stays open is on the pending list: setup at SS (12 endpoints, -8.9 ps), hold at FF (11 endpoints,
--3.0 ps), signal slew (9 pins at SS) and the four-lane in-phase throughput. On T7 the project's clock tree check
-passes: ``core_clk`` 489.8 to 583.3 ps with 93.5 ps of skew at SS, ``ring_clk`` 237.1 to 284.8 ps with 47.6 ps.
-The final revision's slice figures come from its
-first layout run (commit ``5776d19``), which has no row in the run table yet, and the final revision's top is not
-built. Figures that pass through an SRAM rest on the SRAMs' typical-only Liberty views and are marked as estimates.
+come from run S5, which is signed off. The top's pin, layer, grid and clock tables come from run T6 and were not
+written again for later runs. The base top as handed off is run T10 (T8b's rebuild with five ECO
+rounds, ``runs/r16_top_eco_rounds.rst``): its recorded sign-off passes every check, setup +19.1 ps at SS, hold
++13.6 ps at FF, port register skew 40.7 ps at SS, clock slew 55.1 ps at TT, and ends OPEN on the four-lane in-phase
+throughput alone. On T10 the project's clock tree check gives ``core_clk`` 489.9 to 570.6 ps with 80.7 ps of skew at
+SS (444.7 and 76.7 ps at TT, 374.0 and 78.1 ps at FF) and ``ring_clk`` 236.8 to 266.2 ps with 29.5 ps; its flat
+timing check passes in both modes at every corner. The final revision's slice figures come from run F3 and its top's from run FT3 (``runs/r17_final_top.rst``).
+Figures that pass through an SRAM rest on the SRAMs' typical-only Liberty views and are marked as estimates.
 
 Revisions
 ---------
@@ -466,9 +465,21 @@ Power
    * - block power (four slices at 95.7 mW each)
      - 405.7 mW, estimate
      - T6
+   * - top IR drop, ``VDD`` / ``VSS``, base top as handed off
+     - 2.003% (14.0 mV) / 1.344%, estimate
+     - T10
+   * - block power, base top as handed off
+     - 406.0 mW, estimate
+     - T10
+   * - top IR drop, ``VDD`` / ``VSS``, final revision
+     - 2.013% (14.1 mV) / 1.351%, estimate
+     - FT3
+   * - block power, final revision
+     - 407.9 mW, estimate
+     - FT3
 
 Power and IR drop count every SRAM at 2 mW on top of its typical-only Liberty power, so they are estimates. The final
-revision's power and IR drop have not been measured.
+slice's own power (96.2 mW) and drop (0.366%) come from run F1.
 
 Hand-off views
 --------------

@@ -303,3 +303,24 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean; LVS clean
      - die 241.758 x 383.778 um
      - ``r16_top_eco_rounds.rst``
+   * - FT2
+     - final top
+     - the final top's ECO on T9 with the final slice's views (wires ahead of the SDC, setup-critical nets held from
+       hold repair), final, GDS, recorded sign-off: every check passes, goals fail (no pending row yet)
+     - +21.6
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 router markers; deck clean; LVS clean
+     - base outline
+     - ``r17_final_top.rst``
+   * - FT3
+     - final top
+     - the same on T10, recorded sign-off: every check passes, SIGNOFF OPEN on the in-phase goal only
+     - +20.8
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 router markers; deck clean; LVS clean
+     - base outline
+     - ``r17_final_top.rst``

@@ -55,3 +55,38 @@ The same flow on T10's final database and SPEF, on seven threads: before repair 
 from hold repair; 565 hold endpoints repaired with 310 buffers; 372 new or resized cells and 616 nets routed again in
 four passes (1,658, 110, 68, 0 markers), 30 minutes, peak 26.3 GB. The final stage's report (flow mode) reads setup
 +6.7 ps at SS and hold +7.4 ps at FF. All 6 macros stand at their base place and orientation.
+
+``signoff run signoff/mulberry_ez_final.toml --record --out build/signoff/mulberry_ez_final`` (seven cores, 44 minutes)
+gave 29 groups passed and goals open on the in-phase rate, now under its pending row::
+
+    SIGNOFF OPEN mulberry_ez_final (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt,
+    faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - FT3
+   * - setup at SS
+     - +20.8 ps, ``g_lane[3].candidate_valid[0]`` into ``send_entry[11]``
+   * - hold at FF
+     - +7.4 ps, ``u_slice_3/tile_req_id_addr[23]`` into ``u_tile_engine.g_request[3].id_value[23]``
+   * - slew at SS
+     - 0 pins over 200 ps, worst 183.4 ps
+   * - port register skew at SS / clock slew at TT
+     - 40.6 ps / 55.1 ps
+   * - top registers' mean clock arrival at SS
+     - 489.4 ps
+   * - IR drop, VDD / VSS
+     - 2.013% / 1.351%
+   * - power at TT from the workload
+     - 407.9 mW
+   * - DRC, LVS, router markers
+     - clean, clean, 0
+   * - frozen outline, ports, pins and pin order; macro places
+     - pass; all 6 macros at their base places
+   * - hold buffers (instances named ``hold*``)
+     - 5,023
+
+Its figures replace FT2's in ``runs/signoff.csv``. The project's own checks on FT3 (``make final-checks``) had not run
+when this record was written.

@@ -13,7 +13,8 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 ## Status
 
 Figures come from the runs named in each row (`runs/index.rst`), made with the flow of commit `8bbf251` (runs S5 and
-T6), `90cefaf` (run T7), `179d421` (run F3), `c4d6aca` (run T8a) or `7e1a5a7` (run T8b), unless a row says otherwise. The databases of S5, T7 and F1 were lost
+T6), `90cefaf` (run T7), `179d421` (run F3), `c4d6aca` (run T8a), `7e1a5a7` (run T8b), `0312bab` (run T9), `725c307`
+(run T10) or `bf1a83c` (the final top's flow, runs FT2 and FT3), unless a row says otherwise. The databases of S5, T7 and F1 were lost
 with their machine, and `make` rebuilt them from the committed files: S5 came back with its 16 recorded figures
 unchanged, and the final slice as run F3. The slice's RTL is frozen at commit `bc8b0da`. The top's RTL changed once
 after freeze, at `3836889`, where the distributor's read select and steering registers were replicated to cut the
@@ -21,43 +22,46 @@ worst path of run T5 (design review DR-34); the bench, coverage and mutants pass
 
 - Base slice: run S5 gives SIGNOFF PASS (recorded in `runs/signoff.csv`). It is run S4's layout with its clock sinks
   brought inside 230 to 290 ps at SS (`runs/r12_slice_clock_spread.rst`).
-- Base top: T7's recorded sign-off is SIGNOFF OPEN (every miss stands in `signoff/pending`). Routing, DRC, LVS, IR,
-  clocks, equivalence, crossings and the function checks pass; setup at SS misses by 8.9 ps on 12 endpoints, hold at
-  FF by 3.0 ps on 11 endpoints, and 9 pins exceed the slew limit at SS (`runs/r14_top_clock_distribution.rst`).
-- The rebuild of the top (runs T8a and T8b, `runs/r15_top_rebuild.rst`) found three faults of the flow, now fixed in
-  it: detours around a slice that slew repair led back over it (171 overflows), the band and slice reset registers
-  merged by synthesis (the L2 and quad output ports 14.6 ps short after both ECO rounds), and a tree stage whose
-  target could fall below what the regions reach (registers from 441 to 945 ps). A second ECO round on the extracted
-  wires of the first is in the chain. T8b, on the whole corrected flow, routes to 0 markers and meets output setup
-  and hold at every corner in a sign-off run without record, and misses setup at SS by 50.8 ps on 12 clock gate
-  enables of lane 3 fed from `quad_valid[3]` through two hold buffers of the first ECO round, with 5 pins over the
-  slew limit at SS. Its recorded sign-off is SIGNOFF FAIL: 25 groups pass (DRC, LVS, routing, IR, equivalence,
-  function), setup and slew stay open, and clocks fail on one port register 77.6 ps from the port registers' mean
-  at SS (58.8 ps allowed) and one clock pin at 101.7 ps of slew at TT; all three stand in `signoff/pending`.
+- Base top: run T10's recorded sign-off passes every check (28 groups: setup +19.1 ps at SS, hold +13.6 ps at FF,
+  no pin over the slew limit, clocks, DRC, LVS, routing, IR, power, equivalence, function), and its verdict is
+  SIGNOFF OPEN on one listed goal: 14.8 samples per clock with all four lanes in phase, against 16 (run B4; the rate
+  with two lanes in phase is 16). The own checks pass on the same run's netlist and SPEF (`make checks`): flat timing
+  in both modes at every corner, the flat clock tree (570.6 ps and 80.7 ps at SS), scan shift through all 20 chains,
+  SLVT share, channels, reset X. T10 is T8b's routed database (`runs/r15_top_rebuild.rst`) through three more ECO
+  rounds that mend each of T8b's misses at its cause on the routed database: a constant slice pin carried by a
+  floorplan repeater, a register 110 um below its leaf, a gate behind too many delay stages, and hold buffers on the
+  `quad_valid` paths to the lane buffers' gate enables, put there because the ECO sessions chose the port budgets'
+  reference register before reading their wires (`runs/r16_top_eco_rounds.rst`).
 - Final revision (D24S8 stencil): the slice, routed in the base outline, pins and SRAM places, gives SIGNOFF PASS
   (run F3, recorded, with the base's clock window stage). Bench, coverage and mutants pass at both levels (F2). The
-  final top's flow ran on T5's database as a trial with its repair and route switched off (FT1); it is not built on
-  a signed-off base top (`runs/r13_final_slice.rst`).
+  final top, an ECO on T10 with the final slice's views (run FT3, `runs/r17_final_top.rst`), passes every check in
+  its recorded sign-off (29 groups: setup +20.8 ps at SS, hold +7.4 ps at FF, frozen outline and pins, all six macros
+  at their base places, DRC, LVS) and ends SIGNOFF OPEN on the same in-phase goal. The own checks have not run on FT3
+  at this commit (`make final-checks`).
+- Release runs (`signoff run --release`, not recorded): the base slice and the final slice give SIGNOFF PASS. The
+  release run of the base top had not ended at this commit, and the final top's was not started; both tops carry the
+  open in-phase goal, which the release bars do not accept.
 
-Nothing is signed off at the top yet, so the block is not signed off.
+The block is not signed off: both tops end OPEN on the in-phase throughput goal, and release 1.0 is not made. The
+figures of this README come from the runs named, as recorded at commit `0ee31d4` and the commit that adds FT3.
 
 | Target | Limit | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
 | Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | B2, B4 | 16.0; 14.8 (open) | F2 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | B4 | 10 | F2 |
-| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup -8.9 ps SS, hold -3.0 ps FF (open) | S5, T7 | slice: setup +14.3 ps SS, hold +12.8 ps FF | F3 |
-| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block 583.3 ps at SS for core_clk (441.8 TT, 367.5 FF), ring_clk 284.8 ps; slice alone 237.3 to 281.4 ps from its pin | T7, S5 | slice alone 222.0 to 264.9 ps (230 ps floor of the design budget open) | F3 |
-| Clock skew | at most 100 ps | flat block core_clk 93.5 ps at SS, 65.4 TT, 56.4 FF; ring_clk 47.6 ps at SS; slice alone 42.0 ps | T7, S5 | slice alone 35.9 ps | F3 |
-| Clock slew | 60 ps at TT | slice 40.0 ps; top 59.3 ps | S5, T7 | slice 29.3 ps | F3 |
-| SLVT share | at most 32% of cells | 6.7% over the 191,782 cells of the whole block | T6, S5 | | |
+| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +19.1 ps SS, hold +13.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | S5, T10 | slice: setup +14.3 ps SS, hold +12.8 ps FF; top: setup +20.8 ps SS, hold +7.4 ps FF | F3, FT3 |
+| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 489.9 to 570.6 ps at SS (444.7 TT, 374.0 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 237.3 to 281.4 ps from its pin | T10, S5 | slice alone 222.0 to 264.9 ps (230 ps floor of the design budget open) | F3 |
+| Clock skew | at most 100 ps | flat block core_clk 80.7 ps at SS, 76.7 TT, 78.1 FF; ring_clk 29.5 ps at SS; top port registers 40.7 ps at SS (58.8 allowed); slice alone 42.0 ps | T10, S5 | slice alone 35.9 ps | F3 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T10 | slice 29.3 ps; top 55.1 ps | F3, FT3 |
+| SLVT share | at most 32% of cells | 6.9% over the 191,963 cells of the whole block | T10, S5 | | |
 | Slice utilization | 50% base, about 54% final | 49.97% at the floorplan | S3 | 54.93% in the base outline | F1 |
-| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T6 | | |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.00% VDD | S5, T7 | slice 0.366% | F1 |
+| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T10 | | |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S5, T10 | slice 0.366%; top 2.013% VDD | F1, FT3 |
 | Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 37,346; logic cells as placed: slice 21,850, top 34,857, block 122,257; 66 SRAMs | S5, T6 | slice 25,577 synthesized, 27,207 routed less hold and clock buffers | F1 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
 | Bench | every run passes | 16 of 16 at the block | S5, T6 | 16 of 16 | F2 |
-| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,293 scan flops, longest 4,087 | S5, T6 | | |
-| Power at TT from the workload | | slice 95.7 mW; block 405.5 mW (SRAMs at 2 mW each) | S5, T7 | slice 96.2 mW | F1 |
+| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T10 | | |
+| Power at TT from the workload | | slice 95.7 mW; block 406.0 mW (SRAMs at 2 mW each) | S5, T10 | slice 96.2 mW; block 407.9 mW | F1, FT3 |
 | Mutants | sign-off bars | met at both levels | S5, T6 | met at both levels | F2 |
 | Coverage | 90% lines and branches | 100% lines and branches at both levels | S5, T6 | at least 90% at both levels | F2 |
 
@@ -102,31 +106,25 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
 
 ## Open items
 
-- Top timing (run T7): setup -8.9 ps at SS on 12 endpoints (candidate registers of the lane buffers into the
-  distributor's select copies) and -2.2 ps on two output ports, hold -3.0 ps at FF on 11 endpoints (L2 response
-  inputs), and 9 pins over the 200 ps slew limit at SS. The flat timing check adds hold -9.0 ps at FF on a path from
-  slice 1 into the tile engine.
-- The flat block's core_clk meets the 595 ps and 100 ps limits (583.3 ps and 93.5 ps at SS in T7) but not the
-  design budgets of 560 ps and 90 ps.
-- The top on the current flow (run T8b, `runs/r15_top_rebuild.rst`) fails its recorded sign-off on two clock pins and
-  has no own checks. Its
-  setup misses come from the first ECO round: hold buffers on the `quad_valid` inputs' path to the lane buffers'
-  clock gates, and early clock leaves delayed under the `credit_ok` registers. The databases of T7 are gone, so
-  T7's figures can no longer be checked again.
-- Hold buffers: 4,337 in T7 (T5 10,181).
-- Throughput with all four lanes in phase is 14.8 to 16 samples per clock, not 16 (run B4). Runs of up to 4 quads
-  per slice reach 15.9 or more, runs of 8 reach 15.5 to 15.8, and runs of 16 are bound by the eight-entry lane
-  buffers to 15.75 at best.
+- Throughput with all four lanes in phase is 14.8 to 16 samples per clock, not 16 (runs B4 and F2), and keeps both
+  tops' sign-off OPEN (a pending row each). Runs of up to 4 quads per slice reach 15.9 or more, runs of 8 reach 15.5
+  to 15.8, and runs of 16 are bound by the eight-entry lane buffers to 15.75 at best.
+- The flat block's core_clk meets the 595 ps and 100 ps limits (570.6 ps and 80.7 ps at SS in T10) and the design
+  budget of 90 ps of skew, but not its 560 ps of insertion.
+- Hold buffers: 4,713 in T10 (T5 10,181, T7 4,337), about half of T5's, not the small fraction aimed at.
+- The first three ECO rounds of the top still read the SDC ahead of their extracted wires, so they choose the port
+  budgets' reference register on a clock without wire (design review DR-46); the fourth round and the final top's
+  ECO read the wires first. A rebuild from `make` runs all five rounds as T10 did.
+- The third round placed four tie cells in the vertical channel and the fifth moved them out; the third round's rule
+  still places them so on a rebuild, and the fifth round mends it in the chain.
 - Mutant survivors that no port sequence can show: the lost resets of s2_valid and s3_valid and of a synchronizer's
   second stage (redundant with the reset length), extra writes to an empty store FIFO entry (proved unreachable), and
   one that shrinks the in-flight window to 4 (changes only the rate under output stalls, which no test measures).
 - The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
   is held at 1, and the tree's cells and wires are the same in both modes.
-- The own checks of T7 read the netlist and SPEF of a sign-off run of the same database without `--record`
-  (`build/signoff/t7_check`), not those of the recorded run.
 - Final revision: the slice's sinks reach 222.0 ps at SS against the 230 ps floor of the design budget, since its
-  clock window stage lifts only the earliest few of the 1,456 sinks under 230 ps (run F3). The final top is to be
-  built on a signed-off base top; its ECO route needs about 21 GB. Release 1.0 is not made.
+  clock window stage lifts only the earliest few of the 1,456 sinks under 230 ps (run F3). The hand-off views and
+  `doc/integration.rst` give the base top's figures of run T6 and have not been written again for T10 or FT3.
 
 The test command is `make ci`. The locked `cells` settings (50,000 and 30,000) are ceilings on the synthesized counts,
 twice the specification's estimates; the project reports against the estimates themselves (`doc/plan.rst`).
