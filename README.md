@@ -39,8 +39,9 @@ worst path of run T5 (design review DR-34); the bench, coverage and mutants pass
   at their base places, DRC, LVS) and ends SIGNOFF OPEN on the same in-phase goal. The own checks have not run on FT3
   at this commit (`make final-checks`).
 - Release runs (`signoff run --release`, not recorded): the base slice and the final slice give SIGNOFF PASS. The
-  release run of the base top had not ended at this commit, and the final top's was not started; both tops carry the
-  open in-phase goal, which the release bars do not accept.
+  base top gives SIGNOFF FAIL: 29 groups pass, and the release bars refuse its listed goal of 16 samples per clock
+  with four lanes in phase (14.8). The final top carries the same goal; its release run had not ended at this
+  commit.
 
 The block is not signed off: both tops end OPEN on the in-phase throughput goal, and release 1.0 is not made. The
 figures of this README come from the runs named, as recorded at commit `0ee31d4` and the commit that adds FT3.
