@@ -88,5 +88,39 @@ gave 29 groups passed and goals open on the in-phase rate, now under its pending
    * - hold buffers (instances named ``hold*``)
      - 5,023
 
-Its figures replace FT2's in ``runs/signoff.csv``. The project's own checks on FT3 (``make final-checks``) had not run
-when this record was written.
+Its figures replace FT2's in ``runs/signoff.csv``.
+
+Own checks of FT3
+-----------------
+
+``make final-checks`` on the recorded run's netlist and SPEF and the final slice's (run F3): reset X on the patched
+RTL, slice scan shift (4 chains of 1,240), block scan shift (20 chains, all 32,899 scan flops, longest 4,089), the flat
+clock tree, SLVT share (5.1% of 200,725 cells) and channels pass. Flat timing passes in shift at every corner and in
+func at SS and TT, and fails in func at FF by 0.5 ps on one path across slice 3's boundary::
+
+    u_slice_3/u_tile_port.tile_req_id_addr[23]/CLK   269.4 ps   (slice 3's leaf clkbuf_leaf_69)
+    u_tile_engine.g_request[3].id_value[23]/D        331.7 ps   clock pin at 330.5 ps, hold 8 ps uncertainty
+    slack -0.5 ps (VIOLATED)
+
+The top alone, timed through the final slice's fast view, reads the same path at +7.4 ps (sign-off's worst hold at
+FF), so flat timing is 7.9 ps shorter than the view; the ECO's 5% early derate of the slice's arcs and 10 ps margin
+left too little for this path. The miss stands (``signoff/pending`` lists it under the project's checks); a further
+round would repair hold on the slice outputs with a wider margin, and then run the sign-off and the checks again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat block, ``core_clk`` (clock tree check)
+     - SS
+     - TT
+     - FF
+   * - insertion, ps
+     - 480.4 to 569.8
+     - 361.0 to 443.6
+     - 293.7 to 373.1
+   * - skew, ps
+     - 89.4
+     - 82.6
+     - 79.5
+
+``ring_clk`` reads 236.8 to 266.2 ps with 29.5 ps of skew at SS, as in the base.

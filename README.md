@@ -36,8 +36,10 @@ worst path of run T5 (design review DR-34); the bench, coverage and mutants pass
   (run F3, recorded, with the base's clock window stage). Bench, coverage and mutants pass at both levels (F2). The
   final top, an ECO on T10 with the final slice's views (run FT3, `runs/r17_final_top.rst`), passes every check in
   its recorded sign-off (29 groups: setup +20.8 ps at SS, hold +7.4 ps at FF, frozen outline and pins, all six macros
-  at their base places, DRC, LVS) and ends SIGNOFF OPEN on the same in-phase goal. The own checks have not run on FT3
-  at this commit (`make final-checks`).
+  at their base places, DRC, LVS) and ends SIGNOFF OPEN on the same in-phase goal. Its own checks (`make
+  final-checks`) pass except flat timing in func at FF, which misses hold by 0.5 ps on one path from slice 3 into the
+  tile engine that the top alone meets at +7.4 ps (listed in `signoff/pending`); the flat clock tree reads 569.8 ps
+  and 89.4 ps at SS.
 - Release runs (`signoff run --release`, not recorded): the base slice and the final slice give SIGNOFF PASS. The
   base top gives SIGNOFF FAIL: 29 groups pass, and the release bars refuse its listed goal of 16 samples per clock
   with four lanes in phase (14.8). The final top carries the same goal; its release run had not ended at this
@@ -51,17 +53,17 @@ figures of this README come from the runs named, as recorded at commit `0ee31d4`
 | Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | B2, B4 | 16.0; 14.8 (open) | F2 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | B4 | 10 | F2 |
 | Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +19.1 ps SS, hold +13.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | S5, T10 | slice: setup +14.3 ps SS, hold +12.8 ps FF; top: setup +20.8 ps SS, hold +7.4 ps FF | F3, FT3 |
-| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 489.9 to 570.6 ps at SS (444.7 TT, 374.0 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 237.3 to 281.4 ps from its pin | T10, S5 | slice alone 222.0 to 264.9 ps (230 ps floor of the design budget open) | F3 |
-| Clock skew | at most 100 ps | flat block core_clk 80.7 ps at SS, 76.7 TT, 78.1 FF; ring_clk 29.5 ps at SS; top port registers 40.7 ps at SS (58.8 allowed); slice alone 42.0 ps | T10, S5 | slice alone 35.9 ps | F3 |
+| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 489.9 to 570.6 ps at SS (444.7 TT, 374.0 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 237.3 to 281.4 ps from its pin | T10, S5 | flat block core_clk 480.4 to 569.8 ps at SS (443.6 TT, 373.1 FF); slice alone 222.0 to 264.9 ps (230 ps floor of the design budget open) | FT3, F3 |
+| Clock skew | at most 100 ps | flat block core_clk 80.7 ps at SS, 76.7 TT, 78.1 FF; ring_clk 29.5 ps at SS; top port registers 40.7 ps at SS (58.8 allowed); slice alone 42.0 ps | T10, S5 | flat block core_clk 89.4 ps at SS, 82.6 TT, 79.5 FF; top port registers 40.6 ps at SS; slice alone 35.9 ps | FT3, F3 |
 | Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T10 | slice 29.3 ps; top 55.1 ps | F3, FT3 |
-| SLVT share | at most 32% of cells | 6.9% over the 191,963 cells of the whole block | T10, S5 | | |
+| SLVT share | at most 32% of cells | 6.9% over the 191,963 cells of the whole block | T10, S5 | 5.1% over the 200,725 cells of the whole block | FT3, F3 |
 | Slice utilization | 50% base, about 54% final | 49.97% at the floorplan | S3 | 54.93% in the base outline | F1 |
-| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T10 | | |
+| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T10 | the same | FT3 |
 | Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S5, T10 | slice 0.366%; top 2.013% VDD | F1, FT3 |
 | Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 37,346; logic cells as placed: slice 21,850, top 34,857, block 122,257; 66 SRAMs | S5, T6 | slice 25,577 synthesized, 27,207 routed less hold and clock buffers | F1 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
 | Bench | every run passes | 16 of 16 at the block | S5, T6 | 16 of 16 | F2 |
-| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T10 | | |
+| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T10 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 | F3, FT3 |
 | Power at TT from the workload | | slice 95.7 mW; block 406.0 mW (SRAMs at 2 mW each) | S5, T10 | slice 96.2 mW; block 407.9 mW | F1, FT3 |
 | Mutants | sign-off bars | met at both levels | S5, T6 | met at both levels | F2 |
 | Coverage | 90% lines and branches | 100% lines and branches at both levels | S5, T6 | at least 90% at both levels | F2 |
@@ -123,6 +125,9 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   one that shrinks the in-flight window to 4 (changes only the rate under output stalls, which no test measures).
 - The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
   is held at 1, and the tree's cells and wires are the same in both modes.
+- Final top (run FT3): flat timing misses hold by 0.5 ps at FF in func on `u_slice_3/tile_req_id_addr[23]` into
+  `u_tile_engine.g_request[3].id_value[23]`; the ECO's 5% early derate of the slice's arcs was 8 ps short of what the
+  flat block reads on this path.
 - Final revision: the slice's sinks reach 222.0 ps at SS against the 230 ps floor of the design budget, since its
   clock window stage lifts only the earliest few of the 1,456 sinks under 230 ps (run F3). The hand-off views and
   `doc/integration.rst` give the base top's figures of run T6 and have not been written again for T10 or FT3.
