@@ -100,6 +100,15 @@ endef
 
 $(foreach r,base final,$(foreach l,slice top,$(eval $(call handoff_level,$(r),$(l)))))
 
+# EXCERPTS
+# The tops' clock pin, port and histogram excerpts in runs/handoff, from the runs named here.
+HANDOFF_RUN_base_top  ?= T10
+HANDOFF_RUN_final_top ?= FT3
+.PHONY: handoff-excerpts
+handoff-excerpts: handoff-base-top handoff-final-top flow/scripts/handoff_excerpts.py
+	python3 flow/scripts/handoff_excerpts.py $(HANDOFF)/base/top base top $(HANDOFF_RUN_base_top) runs/handoff
+	python3 flow/scripts/handoff_excerpts.py $(HANDOFF)/final/top final top $(HANDOFF_RUN_final_top) runs/handoff
+
 .PHONY: handoff handoff-base handoff-final handoff-sdc-check-bad
 handoff: handoff-base handoff-final
 handoff-base: handoff-base-slice handoff-base-top

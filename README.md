@@ -100,6 +100,7 @@ sign-off.
 | `make top-eco2` | the top's second ECO round on the extracted wires of the first round's route, in the chain (runs T8a, T8b) |
 | `make top-eco3`, `make top-eco4` | the top's third round (constant slice pins, far registers, a late gate chain, hold buffers off setup paths) and fourth round (port paths with the budgets' reference chosen on extracted wires, input hold for the flat block), in the chain (run T9) |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, self-contained SDC per mode and clock insertion reports for each level and revision, in `build/handoff` |
+| `make handoff-excerpts` | the tops' clock pin, port and histogram excerpts in `runs/handoff` (runs T10 and FT3) |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
 | `make -f Makefile -f eco/final/final.mk final-slice-signoff` | the final revision's slice from the patched RTL (run F1) |
 | `make checks` | the own checks |
@@ -129,8 +130,9 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   `u_tile_engine.g_request[3].id_value[23]`; the ECO's 5% early derate of the slice's arcs was 8 ps short of what the
   flat block reads on this path.
 - Final revision: the slice's sinks reach 222.0 ps at SS against the 230 ps floor of the design budget, since its
-  clock window stage lifts only the earliest few of the 1,456 sinks under 230 ps (run F3). The hand-off views and
-  `doc/integration.rst` give the base top's figures of run T6 and have not been written again for T10 or FT3.
+  clock window stage lifts only the earliest few of the 1,456 sinks under 230 ps (run F3). The hand-off views of
+  both tops were built from T10 and FT3 (`make handoff-base-top handoff-final-top`), with excerpts in `runs/handoff`
+  (`make handoff-excerpts`); the pin, clock and port tables of `doc/integration.rst` still give run T6's figures.
 
 The test command is `make ci`. The locked `cells` settings (50,000 and 30,000) are ceilings on the synthesized counts,
 twice the specification's estimates; the project reports against the estimates themselves (`doc/plan.rst`).
