@@ -522,6 +522,7 @@ slice's own report adds its insertion inside. Ports held constant in a mode, and
 the base slice, are listed as having no register. The arrivals depend on the clocks alone, so the reports are written
 in ``func``.
 
-We built the views of the base slice (S5), the base top (T6) and the final slice, and excerpts are kept in
-``runs/handoff``. The base views were made with the two final databases and the slice's views marked old
-(``make -o``), so that no flow stage ran. The final top's views come from the same rules once its database exists.
+The views of the base slice (S5) and the final slice were built earlier, and those of the base top (run T10) and the
+final top (run FT3) with ``make handoff-base-top handoff-final-top``; excerpts are kept in ``runs/handoff``
+(``make handoff-excerpts`` writes the tops'). In T10's views the slice clock pins arrive at 242.9 to 250.3 ps late
+at SS and the staging SRAMs' at 526.2 and 543.7 ps.
