@@ -42,8 +42,8 @@ worst path of run T5 (design review DR-34); the bench, coverage and mutants pass
   and 89.4 ps at SS.
 - Release runs (`signoff run --release`, not recorded): the base slice and the final slice give SIGNOFF PASS. The
   base top gives SIGNOFF FAIL: 29 groups pass, and the release bars refuse its listed goal of 16 samples per clock
-  with four lanes in phase (14.8). The final top carries the same goal; its release run had not ended at this
-  commit.
+  with four lanes in phase (14.8). The final top gives SIGNOFF FAIL in the same way: 30 groups pass and the release
+  bars refuse the in-phase goal (14.8).
 
 The block is not signed off: both tops end OPEN on the in-phase throughput goal, and release 1.0 is not made. The
 figures of this README come from the runs named, as recorded at commit `0ee31d4` and the commit that adds FT3.
