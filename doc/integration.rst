@@ -8,13 +8,12 @@ resets and scan are on the west edge. Ports, formats, registers and reset behavi
 interface". These notes give what the chip around the block must provide and what it can expect at the pins.
 
 Every figure names the run that made it (the run table is ``runs/index.rst``). The slice figures of the base revision
-come from run S5, which is signed off. The top's pin, layer, grid and clock tables come from run T6 and were not
-written again for later runs. The base top as handed off is run T10 (T8b's rebuild with five ECO
-rounds, ``runs/r16_top_eco_rounds.rst``): its recorded sign-off passes every check, setup +19.1 ps at SS, hold
-+13.6 ps at FF, port register skew 40.7 ps at SS, clock slew 55.1 ps at TT, and ends OPEN on the four-lane in-phase
-throughput alone. On T10 the project's clock tree check gives ``core_clk`` 489.9 to 570.6 ps with 80.7 ps of skew at
-SS (444.7 and 76.7 ps at TT, 374.0 and 78.1 ps at FF) and ``ring_clk`` 236.8 to 266.2 ps with 29.5 ps; its flat
-timing check passes in both modes at every corner. The final revision's slice figures come from run F3 and its top's from run FT3 (``runs/r17_final_top.rst``).
+come from run S5, which is signed off. The base top as handed off is run T10, which is T8b's rebuild with five ECO
+rounds (run record "T9 and T10: more ECO rounds on T8b's routed database"). Its recorded sign-off passes every check
+(setup +19.1 ps at SS, hold +13.6 ps at FF, clock slew 55.1 ps at TT) and ends OPEN on the four-lane in-phase
+throughput alone. The project's flat timing check passes on T10 in both modes at every corner. The top's pin and
+clock figures below are read from T10's hand-off views and from the project's own checks on T10. The final
+revision's slice figures come from run F3 and its top's from run FT3 (``runs/r17_final_top.rst``).
 Figures that pass through an SRAM rest on the SRAMs' typical-only Liberty views and are marked as estimates.
 
 Revisions
@@ -22,8 +21,9 @@ Revisions
 
 The final revision adds D24S8 stencil inside the slices and changes no port, no ring address and no top-level logic.
 Its slice takes its outline, pins and SRAM places from the base slice's database, and its pin report is the same as
-the base slice's line for line. The final top is to be made from the base top's database in the same way and is not
-built yet. What the chip sees differently is listed below.
+the base slice's line for line. The final top (run FT3) is an ECO on T10's final database. The final slice's abstract
+equals the base slice's, so the outline, pins, macro places and routes carry over, and the final slice's views time
+the top again. What the chip sees differently is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +41,8 @@ built yet. What the chip sees differently is listed below.
      - read as zero, writes ignored
      - read and write; a write sets the slice's ``STATUS[0]``
    * - timing views, netlist, SPEF
-     - from runs S5 and T6
-     - from the final slice run; the top not yet built
+     - from runs S5 and T10
+     - from the final slice run and run FT3
    * - port budgets and clock targets
      - as below
      - the same
@@ -61,27 +61,27 @@ kind of signal, split by bit.
      - Ports
      - Layers
      - Pins
-   * - top (T6)
+   * - top (T10)
      - north
      - ``quad_valid``, ``quad_data``, ``quad_ready``
      - M5, M7
      - 326 + 326
-   * - top (T6)
+   * - top (T10)
      - south
      - ``vis_valid``, ``vis_data``, ``vis_ready``
      - M5, M7
      - 124 + 124
-   * - top (T6)
+   * - top (T10)
      - east
      - ``l2_req_*``, ``l2_rsp_*``
      - M4, M6
      - 275 + 274
-   * - top (T6)
+   * - top (T10)
      - west
      - clocks, resets, ring, ``ring_node``, scan, test controls
      - M4, M6
      - 79 + 79
-   * - top (T6)
+   * - top (T10)
      - over the whole block
      - ``VDD``, ``VSS``
      - M9
@@ -186,109 +186,106 @@ late with the derates, in one session per corner. The summary below is read from
      - 219.8 to 264.9, mean 235.2
      - 165.4 to 197.3, mean 177.7
      - 134.3 to 163.0, mean 145.3
-   * - top's own ``core_clk`` sinks, 12,261 flops and 2 SRAMs (T6)
-     - 487.3 to 574.2, mean 531.4
-     - 377.1 to 443.1, mean 407.6
-     - 308.6 to 369.9, mean 338.6
-   * - slice clock pins ``u_slice_0`` to ``u_slice_3`` (T6)
-     - 263.8 to 276.4
-     - 201.3 to 215.1
-     - 164.8 to 180.6
-   * - top's ``ring_clk`` sinks, 792 flops (T6)
-     - 227.1 to 516.0
-     - 174.3 to 388.9
-     - 144.9 to 318.3
+   * - top's own ``core_clk`` sinks, 12,267 flops and 2 SRAMs (T10)
+     - 478.7 to 559.4, mean 517.0
+     - 362.1 to 437.6, mean 396.8
+     - 290.8 to 368.9, mean 329.5
+   * - slice clock pins ``u_slice_0`` to ``u_slice_3`` (T10)
+     - 242.9 to 250.3
+     - 184.1 to 195.1
+     - 151.0 to 164.0
+   * - top's ``ring_clk`` sinks, 792 flops (T10)
+     - 226.5 to 256.0
+     - 173.3 to 194.1
+     - 143.8 to 160.3
 
 A slice register's insertion in the block is its slice's pin arrival plus its own insertion inside the slice. With
-T6 on the S5 slices this comes to 501.1 ps (263.8 + 237.3) to 557.8 ps (276.4 + 281.4) at SS. The top's tree in T6 is
-built so that the top's own registers meet the slices' mean sink arrival, and all of its ``core_clk`` sinks are inside
-the 595 ps limit at SS. The earliest is the staging SRAM ``u_tile_engine.u_stage_low`` (487.3 ps), and the latest are
-the tile engine's L2 request and response registers (``u_tile_engine.l2_req_addr[1]``, 574.2 ps). Of the 910 sinks at
-550 ps or later, 874 are in the tile engine.
+T10 on the S5 slices this comes to 480.2 ps (242.9 + 237.3) to 531.7 ps (250.3 + 281.4) at SS. All of the top's own
+``core_clk`` sinks are inside the 595 ps limit at SS. The earliest is a register of the ring bridge's core-side queue
+(``u_ring_bridge.u_from_core.g_entry[0].value[34]``, 478.7 ps), and the latest is the tile engine's
+``stage_read_pointer[20]`` (559.4 ps). Of the 210 sinks at 550 ps or later, 62 are in the tile engine (42 of them
+``response_data`` registers) and 148 in the distributor.
 
 .. list-table::
    :header-rows: 1
 
-   * - Top's own ``core_clk`` sinks on T6, SS late arrival, ps
+   * - Top's own ``core_clk`` sinks on T10, SS late arrival, ps
      - Sinks
-   * - 480 to 490
+   * - 470 to 480
      - 1
+   * - 480 to 490
+     - 6
    * - 490 to 500
-     - 0
+     - 1,032
    * - 500 to 510
-     - 423
+     - 2,991
    * - 510 to 520
-     - 1,588
+     - 3,290
    * - 520 to 530
-     - 3,731
+     - 3,345
    * - 530 to 540
-     - 3,679
+     - 595
    * - 540 to 550
-     - 1,931
+     - 799
    * - 550 to 560
-     - 640
-   * - 560 to 570
-     - 265
-   * - 570 to 580
-     - 5
+     - 210
 
 The bins at TT and FF are in ``runs/handoff/base_top_histogram.txt``.
 
 These figures come from sessions of one level each. The project's clock tree check reads both levels' netlists and
-parasitics in one session per corner. On T6 it puts the 30,599 ``core_clk`` sinks of the flat block inside both
-limits at every corner, and the latest is ``u_tile_engine.l2_req_addr[1]`` at each of them.
+parasitics in one session per corner. On T10 it puts the 30,605 ``core_clk`` sinks of the flat block inside both
+limits at every corner, and the latest is ``u_tile_engine.stage_read_pointer[20]`` at each of them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Flat block, ``core_clk`` (T6, clock tree check)
+   * - Flat block, ``core_clk`` (T10, clock tree check)
      - SS, ps
      - TT, ps
      - FF, ps
    * - insertion
-     - 498.5 to 585.4
-     - 384.2 to 450.2
-     - 310.6 to 375.0
+     - 489.9 to 570.6
+     - 368.0 to 444.7
+     - 296.0 to 374.0
    * - skew
-     - 86.9
-     - 66.0
-     - 64.4
+     - 80.7
+     - 76.7
+     - 78.1
 
-The ``ring_clk`` sinks fall into two groups at SS. The ring port registers are at 227.1 to 242.6 ps, and the 624
-registers of ``u_ring_bridge.g_copy`` and ``u_ring_bridge.u_to_core`` are at 490 to 516 ps. The clock tree check
-holds ``ring_clk`` to the same 100 ps of skew and fails on T6 with 288.9 ps at SS, 214.6 ps at TT and 173.3 ps at FF
-(flat insertion 237.9 to 526.8 ps at SS). Run T7 takes the delay stages ahead of the ring gates out, and its ring
-sinks lie at 237.1 to 284.8 ps at SS (47.6 ps of skew, 34.1 ps at TT, 27.0 ps at FF). The ring budgets count from the mean of all 792 sinks (431.9
-ps at SS), so the ring port registers sit about 200 ps ahead of it. The 10 ns period absorbs this, and the sign-off
-limit on the ring's port skew is 500 ps (209.1 ps on T6).
+On T10 the ``ring_clk`` sinks form a single group, with the ring port registers at its early end. The clock tree
+check holds ``ring_clk`` to the same 100 ps of skew and passes with 29.5 ps at SS, 20.8 ps at TT and 16.5 ps at FF
+(flat insertion 236.8 to 266.2 ps at SS). The ring port registers lie within 14.3 ps of the mean ``ring_clk``
+arrival at SS, against the sign-off's limit of 500 ps on the ring.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port registers on T6, late arrival
+   * - Port registers on T10, late arrival
      - SS, ps
      - TT, ps
      - FF, ps
    * - quad lanes (``quad_*``)
-     - 513.0 to 547.9
-     - 391.3 to 423.8
-     - 324.0 to 356.3
+     - 501.5 to 554.4
+     - 382.0 to 426.9
+     - 313.3 to 356.5
    * - visible-quad lanes (``vis_*``)
-     - 519.6 to 544.4
-     - 403.4 to 414.7
-     - 337.8 to 346.9
+     - 489.7 to 518.2
+     - 380.2 to 401.0
+     - 317.9 to 335.2
    * - L2 (``l2_*``)
-     - 507.4 to 574.2
-     - 392.1 to 443.1
-     - 327.3 to 369.9
+     - 492.6 to 557.7
+     - 382.9 to 436.0
+     - 320.6 to 367.1
    * - register ring (``ring_in_*``, ``ring_out_*``)
-     - 227.1 to 242.6
-     - 174.3 to 186.9
-     - 144.9 to 156.3
+     - 226.5 to 238.9
+     - 173.3 to 185.8
+     - 143.8 to 156.9
 
-Early arrival goes down to 343.7 ps at SS on ``quad_valid``, which also meets the enables of the lane buffers' clock
-gates. The ``core_clk`` port registers of T6 lie within 43.1 ps of the mean arrival at SS, against the sign-off's
-limit of 58.8 ps (5% of the period).
+Each range is taken over the ports of the interface, using the latest register of each port. Early arrival goes
+down to 338.5 ps at SS on ``quad_valid``, because it also drives the enables of the lane buffers' clock gates. The
+sign-off measures every port register against the mean arrival at the block's registers. On T10 the 6,364
+``core_clk`` port registers lie within 40.7 ps of it at SS, 38.3 ps at TT and 36.3 ps at FF, against the sign-off's
+limit of 58.8 ps (5% of the period). The farthest is ``u_tile_engine.response_data[151]`` at every corner.
 
 Port budgets
 ------------
@@ -353,8 +350,9 @@ outputs carry 4 fF in both modes.
   from the pin, with no hold check and no clock latency counted.
 - The written SDC of each mode gives every input and output delay against the clock pin of one named register, the
   one nearest the mean arrival at every corner (``-reference_pin``). Its last lines give that register's arrival
-  and the mean at SS, TT and FF. On T6 in ``func`` the mean ``core_clk`` arrival is 504.7 ps at SS, 386.0 ps at TT
-  and 320.3 ps at FF, and the mean ``ring_clk`` arrival 431.9 ps at SS, with the port driver counted.
+  and the mean at SS, TT and FF, each the average of early and late. On T10 in ``func`` the mean ``core_clk``
+  arrival is 490.7 ps at SS, 375.7 ps at TT and 311.7 ps at FF, and the mean ``ring_clk`` arrival 236.1 ps at SS,
+  with the port driver counted.
 
 The slice is handed off as well. Its own constraints give 45% of the period outside on every port except
 ``core_clk`` (529 ps in ``func``, 4.5 ns in ``shift``). Its scan ports take 10% of the period (118 ps) in ``func``.
@@ -422,18 +420,18 @@ Scan and test controls
    * - ``scan_in[18:16]``, ``scan_out[18:16]``
      - ``core_clk``
      - the top's core-domain registers
-     - 4,087 each (T6)
+     - 4,089 each (T10)
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``ring_clk``
      - the top's ring-domain registers
-     - 792 (T6)
+     - 792 (T10)
 
 - ``scan_en`` and ``test_mode`` are 0 in functional operation and both 1 for scan shift, which runs at 100 MHz on
   both clocks. The constraints hold them constant in each mode, so the tester changes them only while the clocks are
   stopped.
 - Clock gates open on ``scan_en``, so every register shifts.
-- The project's scan shift check passed through all 20 chains and 31,293 scan flops of the block on run T6 (longest
-  4,087). It was not run on the final revision.
+- The project's scan shift check passed through all 20 chains and 31,299 scan flops of the block on run T10 (longest
+  4,089). On chains 16 to 18, ``scan_out`` gives the complement of the bit shifted in.
 
 Power
 -----
@@ -456,15 +454,9 @@ Power
    * - slice IR drop, ``VDD``
      - 0.366% (2.56 mV), estimate
      - S5
-   * - top IR drop, ``VDD`` / ``VSS``
-     - 2.00% (14.0 mV) / 1.34%, estimate
-     - T6
    * - slice power
      - 95.7 mW, estimate
      - S5
-   * - block power (four slices at 95.7 mW each)
-     - 405.7 mW, estimate
-     - T6
    * - top IR drop, ``VDD`` / ``VSS``, base top as handed off
      - 2.003% (14.0 mV) / 1.344%, estimate
      - T10
