@@ -36,9 +36,17 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_e
 # REPAIR
 # The changed nets keep their extracted wires as in the base top's ECO rounds; placement
 # estimates for them stopped the setup repair with GRT-0703 on an earlier base database. As in
-# the base top's rounds, the weakest buffers serve hold only, the slices' arcs are taken 5% early
-# for hold, nets on paths with less than 60 ps of setup slack at SS are held from hold repair, and
-# the core_clk inputs take 10 ps more hold requirement for the flat block's reference.
+# the base top's rounds, the weakest buffers serve hold only, nets on paths with less than 60 ps
+# of setup slack at SS are held from hold repair, and the core_clk inputs take 10 ps more hold
+# requirement for the flat block's reference.
+#
+# A path that leaves a slice is timed here through the slice's fast view, which reads the slice's
+# clock-to-output about 8 ps longer than flat timing of both netlists does (run FT3:
+# u_slice_3/tile_req_id_addr[23] into the tile engine, +7.4 ps through the view, -0.5 ps flat).
+# The SDC already derates every cell 0.95 early, so the slices' early derate is lowered to 0.90
+# for hold repair (about 10 ps more at FF on a 195 ps arc) and set back to the SDC's 0.95 after
+# it. In run FT3 and the base top's rounds the slices were given 0.95, the SDC's own value, which
+# changed nothing.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -87,11 +95,11 @@ if {$::env(FINAL_TOP_REPAIR)} {
       if {[[$inst getMaster] getName] eq "mulberry_slice"} { lappend slices [get_cells [$inst getName]] }
     }
     if {[llength $slices] != 4} { error "eco: [llength $slices] slices found, 4 expected" }
-    set_timing_derate -early -cell_delay 0.95 $slices
+    set_timing_derate -early -cell_delay 0.90 $slices
     unset_dont_use $weak_buffers
     repair_timing -hold -hold_margin 10 -max_buffer_percent 10
     set_dont_use $weak_buffers
-    unset_timing_derate
+    set_timing_derate -early -cell_delay 0.95 $slices
     foreach net [dict values $held] { $net setDoNotTouch 0 }
   }
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_electrical.rpt

@@ -48,8 +48,12 @@ repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_bu
 # A path that leaves a slice is timed here through the slice's fast view. Flat timing of run T7
 # (both netlists and their extracted wires) read such a path 6.4 ps shorter than the view did:
 # slice 1's tile_req_id_addr into the tile engine, 194 ps from the slice's clock pin to the top's
-# pin flat against 201 ps in the view. The slices' arcs are therefore taken 5% early here (about
-# 10 ps at FF), for hold repair only; late delays and every later report are not derated.
+# pin flat against 201 ps in the view. The slices' arcs were meant to be taken 5% early here for
+# hold repair. The SDC already derates every cell 0.95 early, so the 0.95 below adds nothing (seen
+# in run FT3's analysis: the view's arc read the same with and without it), and
+# unset_timing_derate then drops the SDC's derates for the rest of this session, in which only
+# slew and capacitance are repaired. The hold margin of 15 ps is what covers the view here; the
+# final revision's ECO (eco/final/top_eco.tcl) takes 0.90.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mulberry_slice"} { lappend slices [get_cells [$inst getName]] }

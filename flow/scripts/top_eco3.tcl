@@ -378,7 +378,8 @@ if {[info exists ::env(ECO3_DRY_RUN)] && $::env(ECO3_DRY_RUN)} { exit }
 
 # REPAIR
 # As in the second round: slew by drivers and buffers other than the weakest, setup by sizing
-# and Vt, hold by buffers with the slices' arcs 5% early.
+# and Vt, hold by buffers. As there, the slices' derate of 0.95 equals the SDC's own and adds
+# nothing, and unset_timing_derate drops the SDC's derates before the slew repair that follows.
 set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
 set_dont_use $weak_buffers
 repair_design -slew_margin 20 -cap_margin 10

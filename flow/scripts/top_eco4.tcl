@@ -122,7 +122,8 @@ set_input_delay -clock core_clk -reference_pin $reference -min -10 -add_delay $i
 report_corners eco4_inputs
 
 # HOLD
-# As in the second round, the slices' arcs are taken 5% early, here with a 10 ps margin.
+# As in the second round, with a 10 ps margin; the slices' derate of 0.95 equals the SDC's own
+# and adds nothing (see flow/scripts/top_eco2.tcl).
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mulberry_slice"} { lappend slices [get_cells [$inst getName]] }
