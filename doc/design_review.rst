@@ -416,3 +416,15 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
      - The fourth ECO round and the final top's ECO give the core_clk data and scan inputs 10 ps more hold
        requirement and repair hold to a 10 ps margin (92 buffers in run T9).
      - Run T9's own flat timing check (``make checks``).
+   * - DR-48
+     - The ECO rounds time a path that leaves a slice through its fast view, which reads the slice's clock-to-output
+       about 8 ps longer than flat timing of both netlists does. The rounds meant to take the slices' arcs 5% early
+       for hold repair, but the SDC already derates every cell 0.95 early, so their 0.95 added nothing. In run FT3
+       the flat check missed hold by 0.5 ps at FF on ``u_slice_3/tile_req_id_addr[23]`` into the tile engine, a path
+       that the top alone met by 7.4 ps.
+     - high
+     - The final top's ECO lowers the slices' early derate to 0.90 for hold repair (about 10 ps at FF on that
+       195 ps arc; 18 endpoints under its 10 ps margin on run FT3's database) and sets it back to 0.95 after it.
+       The base top's rounds are not run again: run T10's flat check passes.
+     - Run FT4: 520 hold buffers in its ECO, hold +11.6 ps at FF in its recorded sign-off, and its own flat timing
+       check passes in both modes at every corner (func hold +4.3 ps at FF, ``make final-checks``). Closed.

@@ -13,7 +13,7 @@ rounds (run record "T9 and T10: more ECO rounds on T8b's routed database"). Its 
 (setup +19.1 ps at SS, hold +13.6 ps at FF, clock slew 55.1 ps at TT) and ends OPEN on the four-lane in-phase
 throughput alone. The project's flat timing check passes on T10 in both modes at every corner. The top's pin and
 clock figures below are read from T10's hand-off views and from the project's own checks on T10. The final
-revision's slice figures come from run F3 and its top's from run FT3 (``runs/r17_final_top.rst``).
+revision's slice figures come from run F3 and its top's from run FT4 (``runs/r17_final_top.rst``).
 Figures that pass through an SRAM rest on the SRAMs' typical-only Liberty views and are marked as estimates.
 
 Revisions
@@ -21,7 +21,7 @@ Revisions
 
 The final revision adds D24S8 stencil inside the slices and changes no port, no ring address and no top-level logic.
 Its slice takes its outline, pins and SRAM places from the base slice's database, and its pin report is the same as
-the base slice's line for line. The final top (run FT3) is an ECO on T10's final database. The final slice's abstract
+the base slice's line for line. The final top (run FT4) is an ECO on T10's final database. The final slice's abstract
 equals the base slice's, so the outline, pins, macro places and routes carry over, and the final slice's views time
 the top again. What the chip sees differently is listed below.
 
@@ -42,7 +42,7 @@ the top again. What the chip sees differently is listed below.
      - read and write; a write sets the slice's ``STATUS[0]``
    * - timing views, netlist, SPEF
      - from runs S5 and T10
-     - from the final slice run and run FT3
+     - from the final slice run and run FT4
    * - port budgets and clock targets
      - as below
      - the same
@@ -465,10 +465,10 @@ Power
      - T10
    * - top IR drop, ``VDD`` / ``VSS``, final revision
      - 2.013% (14.1 mV) / 1.351%, estimate
-     - FT3
+     - FT4
    * - block power, final revision
      - 407.9 mW, estimate
-     - FT3
+     - FT4
 
 Power and IR drop count every SRAM at 2 mW on top of its typical-only Liberty power, so they are estimates. The final
 slice's own power (96.2 mW) and drop (0.366%) come from run F1.
@@ -515,6 +515,6 @@ the base slice, are listed as having no register. The arrivals depend on the clo
 in ``func``.
 
 The views of the base slice (S5) and the final slice were built earlier, and those of the base top (run T10) and the
-final top (run FT3) with ``make handoff-base-top handoff-final-top``; excerpts are kept in ``runs/handoff``
+final top (run FT4) with ``make handoff-base-top handoff-final-top``; excerpts are kept in ``runs/handoff``
 (``make handoff-excerpts`` writes the tops'). In T10's views the slice clock pins arrive at 242.9 to 250.3 ps late
 at SS and the staging SRAMs' at 526.2 and 543.7 ps.

@@ -316,10 +316,22 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - ``r17_final_top.rst``
    * - FT3
      - final top
-     - the same on T10, recorded sign-off: every check passes, SIGNOFF OPEN on the in-phase goal only
+     - the same on T10, recorded sign-off: every check passes, SIGNOFF OPEN on the in-phase goal only; own flat
+       timing misses hold by 0.5 ps at FF
      - +20.8
      - 0
      - +7.4 (FF)
+     - 0
+     - 0 router markers; deck clean; LVS clean
+     - base outline
+     - ``r17_final_top.rst``
+   * - FT4
+     - final top
+     - the final top's ECO on T10 with the slices' early derate at 0.90 for hold repair, recorded sign-off: every
+       check passes, SIGNOFF OPEN on the in-phase goal only; own checks all pass (flat hold +4.3 ps at FF)
+     - +20.8
+     - 0
+     - +11.6 (FF)
      - 0
      - 0 router markers; deck clean; LVS clean
      - base outline

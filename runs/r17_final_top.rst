@@ -1,5 +1,5 @@
-FT2 and FT3: the final top on a closed base top
-===============================================
+FT2 to FT4: the final top on a closed base top
+==============================================
 
 The final top is an ECO on the base top's final database (``make final-top-eco final-top-final final-top-gds``,
 ``eco/final/top_eco.tcl``, in ``build/flow/final/top``): the final slice's LEF equals the base slice's, so the outline,
@@ -103,9 +103,9 @@ func at SS and TT, and fails in func at FF by 0.5 ps on one path across slice 3'
     slack -0.5 ps (VIOLATED)
 
 The top alone, timed through the final slice's fast view, reads the same path at +7.4 ps (sign-off's worst hold at
-FF), so flat timing is 7.9 ps shorter than the view; the ECO's 5% early derate of the slice's arcs and 10 ps margin
-left too little for this path. The miss stands (``signoff/pending`` lists it under the project's checks); a further
-round would repair hold on the slice outputs with a wider margin, and then run the sign-off and the checks again.
+FF), so flat timing is 7.9 ps shorter than the view. The ECO meant to take the slices' arcs 5% early for hold repair,
+but it set them to 0.95, which is the SDC's own early derate on every cell, so only the 10 ps margin stood against
+the view's 7.9 ps. Run FT4 mends this (design review DR-48).
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +124,79 @@ round would repair hold on the slice outputs with a wider margin, and then run t
      - 79.5
 
 ``ring_clk`` reads 236.8 to 266.2 ps with 29.5 ps of skew at SS, as in the base.
+
+FT4 (on run T10, slices' early derate 0.90)
+-------------------------------------------
+
+The same flow on T10's final database (commit ``84da857``), with the slices' early derate at 0.90 during hold repair
+and back at the SDC's 0.95 after it. On run FT3's database this derate puts 18 endpoints under the 10 ps margin, the
+worst at -2.9 ps (``tile_req_id_addr[23]`` of slice 3, +7.4 ps without it). From T10 on seven threads: the same slew
+repair (45 nets) and 520 held nets as FT3, then 611 hold endpoints (worst -23.3 ps) repaired with 520 buffers to
++10.0 ps, 582 new or resized cells and 855 nets routed again in five passes (1,717, 107, 97, 7, 0 markers), 46 minutes,
+peak 25.6 GB. The final stage's report (flow mode) reads setup +6.7 ps at SS and hold +11.6 ps at FF.
+
+``make CPUS=0-13 final-top-signoff`` (27 minutes) gave 29 groups passed and goals open on the in-phase rate::
+
+    SIGNOFF OPEN mulberry_ez_final (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt,
+    faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - FT3
+     - FT4
+   * - setup at SS
+     - +20.8 ps
+     - +20.8 ps, the same path
+   * - hold at FF
+     - +7.4 ps, slice 3 into the tile engine
+     - +11.6 ps, ``u_tile_engine.g_pack[2].value[215]`` into ``l2_req_data[215]``
+   * - slew at SS, worst pin
+     - 183.4 ps
+     - 183.4 ps
+   * - port register skew at SS / clock slew at TT
+     - 40.6 ps / 55.1 ps
+     - 40.6 ps / 55.1 ps
+   * - IR drop, VDD / VSS
+     - 2.013% / 1.351%
+     - 2.013% / 1.351%
+   * - power at TT from the workload
+     - 407.9 mW
+     - 407.9 mW
+   * - DRC, LVS, router markers
+     - clean, clean, 0
+     - clean, clean, 0
+   * - frozen outline, ports, pins and pin order; macro places
+     - pass
+     - pass
+   * - hold buffers (instances named ``hold*``)
+     - 5,023
+     - 5,233
+
+Its figures replace FT3's in ``runs/signoff.csv``.
+
+``make -k CPUS=0-13 final-checks`` on FT4's recorded netlist and SPEF and the final slice's passes all seven checks:
+reset X, slice scan shift (4 chains of 1,240), block scan shift (20 chains, all 32,899 scan flops, longest 4,089), the
+flat clock tree, flat timing, SLVT share (5.0% of 200,935 cells) and channels (1,704 buffers and inverters, no other
+cell).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, worst slack, ps
+     - SS
+     - TT
+     - FF
+   * - func setup / hold
+     - +20.8 / +6.9
+     - +187.3 / +13.7
+     - +256.3 / +4.3
+   * - shift setup / hold
+     - +617.8 / +21.4
+     - +755.8 / +9.9
+     - +832.0 / +3.3
+
+The flat clock tree reads within 0.1 ps of FT3's: ``core_clk`` 480.4 to 569.8 ps with 89.5 ps of skew at SS
+(443.6 and 82.6 ps at TT, 373.1 and 79.4 ps at FF) over 32,205 sinks, ``ring_clk`` 236.8 to 266.2 ps with 29.5 ps at
+SS. The hand-off views of the final top are FT4's (``make handoff-final-top``, excerpts in ``runs/handoff``).

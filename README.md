@@ -14,7 +14,7 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
 Figures come from the runs named in each row (`runs/index.rst`), made with the flow of commit `8bbf251` (runs S5 and
 T6), `90cefaf` (run T7), `179d421` (run F3), `c4d6aca` (run T8a), `7e1a5a7` (run T8b), `0312bab` (run T9), `725c307`
-(run T10) or `bf1a83c` (the final top's flow, runs FT2 and FT3), unless a row says otherwise. The databases of S5, T7 and F1 were lost
+(run T10), `bf1a83c` (the final top's flow, runs FT2 and FT3) or `84da857` (run FT4), unless a row says otherwise. The databases of S5, T7 and F1 were lost
 with their machine, and `make` rebuilt them from the committed files: S5 came back with its 16 recorded figures
 unchanged, and the final slice as run F3. The slice's RTL is frozen at commit `bc8b0da`. The top's RTL changed once
 after freeze, at `3836889`, where the distributor's read select and steering registers were replicated to cut the
@@ -34,37 +34,39 @@ worst path of run T5 (design review DR-34); the bench, coverage and mutants pass
   reference register before reading their wires (`runs/r16_top_eco_rounds.rst`).
 - Final revision (D24S8 stencil): the slice, routed in the base outline, pins and SRAM places, gives SIGNOFF PASS
   (run F3, recorded, with the base's clock window stage). Bench, coverage and mutants pass at both levels (F2). The
-  final top, an ECO on T10 with the final slice's views (run FT3, `runs/r17_final_top.rst`), passes every check in
-  its recorded sign-off (29 groups: setup +20.8 ps at SS, hold +7.4 ps at FF, frozen outline and pins, all six macros
-  at their base places, DRC, LVS) and ends SIGNOFF OPEN on the same in-phase goal. Its own checks (`make
-  final-checks`) pass except flat timing in func at FF, which misses hold by 0.5 ps on one path from slice 3 into the
-  tile engine that the top alone meets at +7.4 ps (listed in `signoff/pending`); the flat clock tree reads 569.8 ps
-  and 89.4 ps at SS.
+  final top, an ECO on T10 with the final slice's views (run FT4, `runs/r17_final_top.rst`), passes every check in
+  its recorded sign-off (29 groups: setup +20.8 ps at SS, hold +11.6 ps at FF, frozen outline and pins, all six
+  macros at their base places, DRC, LVS) and ends SIGNOFF OPEN on the same in-phase goal. Its own checks pass on the
+  same run's netlist and SPEF (`make final-checks`): flat timing in both modes at every corner (hold +4.3 ps at FF),
+  the flat clock tree (569.8 ps and 89.5 ps at SS), scan shift through all 20 chains, SLVT share, channels, reset X.
+  Run FT3 had missed flat hold by 0.5 ps on a path out of slice 3, because its ECO's early derate of the slices'
+  arcs equalled the SDC's own and added nothing (design review DR-48); FT4 takes them at 0.90 for hold repair.
 - Release runs (`signoff run --release`, not recorded): the base slice and the final slice give SIGNOFF PASS. The
   base top gives SIGNOFF FAIL: 29 groups pass, and the release bars refuse its listed goal of 16 samples per clock
   with four lanes in phase (14.8). The final top gives SIGNOFF FAIL in the same way: 30 groups pass and the release
   bars refuse the in-phase goal (14.8).
 
 The block is not signed off: both tops end OPEN on the in-phase throughput goal, and release 1.0 is not made. The
-figures of this README come from the runs named, as recorded at commit `0ee31d4` and the commit that adds FT3.
+figures of this README come from the runs named, as recorded at commit `0ee31d4`, the commit that adds FT3 and the
+commit that adds FT4.
 
 | Target | Limit | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
 | Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | B2, B4 | 16.0; 14.8 (open) | F2 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | B4 | 10 | F2 |
-| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +19.1 ps SS, hold +13.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | S5, T10 | slice: setup +14.3 ps SS, hold +12.8 ps FF; top: setup +20.8 ps SS, hold +7.4 ps FF | F3, FT3 |
-| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 489.9 to 570.6 ps at SS (444.7 TT, 374.0 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 237.3 to 281.4 ps from its pin | T10, S5 | flat block core_clk 480.4 to 569.8 ps at SS (443.6 TT, 373.1 FF); slice alone 222.0 to 264.9 ps (230 ps floor of the design budget open) | FT3, F3 |
-| Clock skew | at most 100 ps | flat block core_clk 80.7 ps at SS, 76.7 TT, 78.1 FF; ring_clk 29.5 ps at SS; top port registers 40.7 ps at SS (58.8 allowed); slice alone 42.0 ps | T10, S5 | flat block core_clk 89.4 ps at SS, 82.6 TT, 79.5 FF; top port registers 40.6 ps at SS; slice alone 35.9 ps | FT3, F3 |
-| Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T10 | slice 29.3 ps; top 55.1 ps | F3, FT3 |
-| SLVT share | at most 32% of cells | 6.9% over the 191,963 cells of the whole block | T10, S5 | 5.1% over the 200,725 cells of the whole block | FT3, F3 |
+| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +19.1 ps SS, hold +13.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | S5, T10 | slice: setup +14.3 ps SS, hold +12.8 ps FF; top: setup +20.8 ps SS, hold +11.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | F3, FT4 |
+| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 489.9 to 570.6 ps at SS (444.7 TT, 374.0 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 237.3 to 281.4 ps from its pin | T10, S5 | flat block core_clk 480.4 to 569.8 ps at SS (443.6 TT, 373.1 FF), ring_clk 266.2 ps; slice alone 222.0 to 264.9 ps (230 ps floor of the design budget open) | FT4, F3 |
+| Clock skew | at most 100 ps | flat block core_clk 80.7 ps at SS, 76.7 TT, 78.1 FF; ring_clk 29.5 ps at SS; top port registers 40.7 ps at SS (58.8 allowed); slice alone 42.0 ps | T10, S5 | flat block core_clk 89.5 ps at SS, 82.6 TT, 79.4 FF; ring_clk 29.5 ps at SS; top port registers 40.6 ps at SS; slice alone 35.9 ps | FT4, F3 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T10 | slice 29.3 ps; top 55.1 ps | F3, FT4 |
+| SLVT share | at most 32% of cells | 6.9% over the 191,963 cells of the whole block | T10, S5 | 5.0% over the 200,935 cells of the whole block | FT4, F3 |
 | Slice utilization | 50% base, about 54% final | 49.97% at the floorplan | S3 | 54.93% in the base outline | F1 |
-| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T10 | the same | FT3 |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S5, T10 | slice 0.366%; top 2.013% VDD | F1, FT3 |
+| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T10 | the same | FT4 |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S5, T10 | slice 0.366%; top 2.013% VDD | F1, FT4 |
 | Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 37,346; logic cells as placed: slice 21,850, top 34,857, block 122,257; 66 SRAMs | S5, T6 | slice 25,577 synthesized, 27,207 routed less hold and clock buffers | F1 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
 | Bench | every run passes | 16 of 16 at the block | S5, T6 | 16 of 16 | F2 |
-| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T10 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 | F3, FT3 |
-| Power at TT from the workload | | slice 95.7 mW; block 406.0 mW (SRAMs at 2 mW each) | S5, T10 | slice 96.2 mW; block 407.9 mW | F1, FT3 |
+| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T10 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 | F3, FT4 |
+| Power at TT from the workload | | slice 95.7 mW; block 406.0 mW (SRAMs at 2 mW each) | S5, T10 | slice 96.2 mW; block 407.9 mW | F1, FT4 |
 | Mutants | sign-off bars | met at both levels | S5, T6 | met at both levels | F2 |
 | Coverage | 90% lines and branches | 100% lines and branches at both levels | S5, T6 | at least 90% at both levels | F2 |
 
@@ -100,7 +102,7 @@ sign-off.
 | `make top-eco2` | the top's second ECO round on the extracted wires of the first round's route, in the chain (runs T8a, T8b) |
 | `make top-eco3`, `make top-eco4` | the top's third round (constant slice pins, far registers, a late gate chain, hold buffers off setup paths) and fourth round (port paths with the budgets' reference chosen on extracted wires, input hold for the flat block), in the chain (run T9) |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, self-contained SDC per mode and clock insertion reports for each level and revision, in `build/handoff` |
-| `make handoff-excerpts` | the tops' clock pin, port and histogram excerpts in `runs/handoff` (runs T10 and FT3) |
+| `make handoff-excerpts` | the tops' clock pin, port and histogram excerpts in `runs/handoff` (runs T10 and FT4) |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
 | `make -f Makefile -f eco/final/final.mk final-slice-signoff` | the final revision's slice from the patched RTL (run F1) |
 | `make checks` | the own checks |
@@ -115,7 +117,8 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   to 15.8, and runs of 16 are bound by the eight-entry lane buffers to 15.75 at best.
 - The flat block's core_clk meets the 595 ps and 100 ps limits (570.6 ps and 80.7 ps at SS in T10) and the design
   budget of 90 ps of skew, but not its 560 ps of insertion.
-- Hold buffers: 4,713 in T10 (T5 10,181, T7 4,337), about half of T5's, not the small fraction aimed at.
+- Hold buffers: 4,713 in T10 and 5,233 in FT4 (T5 10,181, T7 4,337), about half of T5's, not the small fraction
+  aimed at.
 - The first three ECO rounds of the top still read the SDC ahead of their extracted wires, so they choose the port
   budgets' reference register on a clock without wire (design review DR-46); the fourth round and the final top's
   ECO read the wires first. A rebuild from `make` runs all five rounds as T10 did.
@@ -126,13 +129,12 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   one that shrinks the in-flight window to 4 (changes only the rate under output stalls, which no test measures).
 - The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
   is held at 1, and the tree's cells and wires are the same in both modes.
-- Final top (run FT3): flat timing misses hold by 0.5 ps at FF in func on `u_slice_3/tile_req_id_addr[23]` into
-  `u_tile_engine.g_request[3].id_value[23]`; the ECO's 5% early derate of the slice's arcs was 8 ps short of what the
-  flat block reads on this path.
+- The base top's ECO rounds 2 to 4 set the slices' early derate to the SDC's own 0.95, so it added nothing to their
+  hold repair (DR-48). T10's flat timing check passes without it, and the rounds are kept as they ran.
 - Final revision: the slice's sinks reach 222.0 ps at SS against the 230 ps floor of the design budget, since its
   clock window stage lifts only the earliest few of the 1,456 sinks under 230 ps (run F3). The hand-off views of
-  both tops were built from T10 and FT3 (`make handoff-base-top handoff-final-top`), with excerpts in `runs/handoff`
-  (`make handoff-excerpts`); the pin, clock and port tables of `doc/integration.rst` still give run T6's figures.
+  both tops were built from T10 and FT4 (`make handoff-base-top handoff-final-top`), with excerpts in `runs/handoff`
+  (`make handoff-excerpts`).
 
 The test command is `make ci`. The locked `cells` settings (50,000 and 30,000) are ceilings on the synthesized counts,
 twice the specification's estimates; the project reports against the estimates themselves (`doc/plan.rst`).
