@@ -200,3 +200,8 @@ cell).
 The flat clock tree reads within 0.1 ps of FT3's: ``core_clk`` 480.4 to 569.8 ps with 89.5 ps of skew at SS
 (443.6 and 82.6 ps at TT, 373.1 and 79.4 ps at FF) over 32,205 sinks, ``ring_clk`` 236.8 to 266.2 ps with 29.5 ps at
 SS. The hand-off views of the final top are FT4's (``make handoff-final-top``, excerpts in ``runs/handoff``).
+
+The release run on FT4 (``signoff run signoff/mulberry_ez_final.toml --release``, not recorded) passes 30 groups and
+fails on the in-phase goal alone, as on FT3::
+
+    SIGNOFF FAIL mulberry_ez_final (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults

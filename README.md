@@ -44,7 +44,7 @@ worst path of run T5 (design review DR-34); the bench, coverage and mutants pass
 - Release runs (`signoff run --release`, not recorded): the base slice and the final slice give SIGNOFF PASS. The
   base top gives SIGNOFF FAIL: 29 groups pass, and the release bars refuse its listed goal of 16 samples per clock
   with four lanes in phase (14.8). The final top gives SIGNOFF FAIL in the same way: 30 groups pass and the release
-  bars refuse the in-phase goal (14.8).
+  bars refuse the in-phase goal (14.8), on run FT3 and again on run FT4.
 
 The block is not signed off: both tops end OPEN on the in-phase throughput goal, and release 1.0 is not made. The
 figures of this README come from the runs named, as recorded at commit `0ee31d4`, the commit that adds FT3 and the
@@ -96,7 +96,8 @@ sign-off.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at both levels, the slice through placement with its checks, and the early sign-off of both levels (about 10 minutes on 4 cores) |
 | `make place` | both levels through placement |
-| `make signoff` | both levels of the base revision to GDS and hand-off views, `signoff run --record` on each, then the own checks and their bad-input runs (hours) |
+| `make signoff` | both levels of both revisions to GDS (the base slice, the base top, the final slice, the final top), `signoff run --record` on each, then the own checks of both revisions and their bad-input runs (hours) |
+| `make final-top-signoff`, `make final-checks` | the final top from the base top's database and its recorded sign-off (run FT4), and the own checks on it |
 | `make slice-insertion`, `make slice-eco` | the slice's clock window stage and ECO stage on its routed database (run S5) |
 | `make top-grt`, `make top-route`, `make top-eco` | the top's global route with setup repair, detailed route, and ECO stage on the extracted route; all in the chain (run T6) |
 | `make top-eco2` | the top's second ECO round on the extracted wires of the first round's route, in the chain (runs T8a, T8b) |
