@@ -198,6 +198,14 @@ late with the derates, in one session per corner. The summary below is read from
      - 226.5 to 256.0
      - 173.3 to 194.1
      - 143.8 to 160.3
+   * - top's own ``core_clk`` sinks, final revision, 12,267 flops and 2 SRAMs (FT4)
+     - 478.4 to 558.6, mean 515.6
+     - 362.1 to 436.5, mean 395.8
+     - 290.8 to 367.9, mean 328.7
+   * - slice clock pins, final revision (FT4)
+     - 243.0 to 250.4
+     - 184.2 to 190.8
+     - 151.0 to 159.9
 
 A slice register's insertion in the block is its slice's pin arrival plus its own insertion inside the slice. With
 T10 on the S5 slices this comes to 480.2 ps (242.9 + 237.3) to 531.7 ps (250.3 + 281.4) at SS. All of the top's own
