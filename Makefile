@@ -89,6 +89,14 @@ $(TOP)/place.odb: $(TOP)/pdn.odb flow/scripts/place.tcl
 top-check: $(TOP)/place.odb
 	$(TOP_ENV) LEVEL=top $(OPENROAD) scripts/check_floorplan.tcl |& tee $(TOP)/logs/check.log
 
+# IN-PHASE THROUGHPUT AGAINST LANE BUFFER DEPTH
+# Copies of the RTL with other lane buffer depths and match orders, each run on the workload
+# and, for each depth, synthesized with the top's settings (run B5, runs/r18_inphase_depth.rst).
+.PHONY: inphase-sweep
+INPHASE_JOBS ?= 4
+inphase-sweep: $(SLICE)/views/mulberry_slice.lef scripts/inphase_sweep.sh
+	JOBS=$(INPHASE_JOBS) $(RUN) scripts/inphase_sweep.sh build/inphase 1 |& tee build/inphase.log
+
 clean:
 	rm -rf $(BUILD)
 

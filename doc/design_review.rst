@@ -428,3 +428,14 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        The base top's rounds are not run again: run T10's flat check passes.
      - Run FT4: 520 hold buffers in its ECO, hold +11.6 ps at FF in its recorded sign-off, and its own flat timing
        check passes in both modes at every corner (func hold +4.3 ps at FF, ``make final-checks``). Closed.
+   * - DR-49
+     - The plan and the README read the bound 1,024 + 3R - 4E cycles as saying that twelve entries a lane would meet
+       16 samples per clock at runs of 16 in phase with an ideal match. That bound is necessary, not sufficient: a
+       pass at 16 samples per clock has no stall, and then the lane buffers hold at least 6R - 9o quads (o the lane
+       offset), 24 entries a lane at runs of 16.
+     - high
+     - Not fixed in the design. Run B5 measured 8 to 32 entries a lane with two match orders (``make
+       inphase-sweep``): none reaches 16 at runs of 16, and the top synthesizes to 73,046 cells at 24 entries, beyond
+       the locked limit of 45,000 logic cells. The plan and the README now state the bound, and the in-phase goal
+       stays open with it as the reason.
+     - Run B5 (``runs/r18_inphase_depth.rst``); the goal's pending rows.

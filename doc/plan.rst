@@ -948,12 +948,15 @@ offer the same slice at both heads in most cycles and deliver four quads every t
 across two such pairs. With lane buffers each lane can offer its oldest quad for any slice, so both slices are
 served every cycle. The workload run includes these in-phase patterns and measures 16.0 samples per clock (run B2).
 
-Four lanes in phase are harder. When every lane carries runs of R quads per slice in the same order, slice 3's first
-quad is at position 3R on every lane, so that slice starts no earlier than cycle 3R. The ports can run ahead of it
-only by what the four lane buffers hold, so a pass of 1,024 quads per slice takes at least 1,024 + 3R - 4 x 8
-cycles. For R up to 8 this bound is below 1,024, and for R = 16 it is 1,040 cycles (15.75 samples per clock). The
-workload run measures 15.9 or more for runs up to 4 and 14.8 at runs of 16 (run B4). Twelve entries per lane gave
-at most 15.0 at runs of 16, for about 7,000 more cells.
+Four lanes in phase are harder. When every lane carries runs of R quads per slice in the same order, slice s's first
+quad is at position sR on every lane, so that slice is sent nothing before cycle sR. The ports can run ahead of slice
+3 only by what the four lane buffers hold, so a pass of 1,024 quads per slice takes at least 1,024 + 3R - 4 x 8
+cycles: 1,040 cycles at R = 16 (15.75 samples per clock). A pass at 16 samples per clock must also have no stall at
+all, and then slices 1, 2 and 3 lag the ports by R, 2R and 3R quads, so the lane buffers hold at least 6R quads
+(6R - 9 with the lanes offset by one quad): at least 12 entries a lane for runs of 8 and 24 for runs of 16, whatever
+the match. The workload run measures 15.9 or more for runs up to 4 and 14.8 at runs of 16 (run B4). With 24 entries
+a lane the top synthesizes to 73,046 cells, beyond the locked limit of 45,000 logic cells, and still reaches only
+15.5 to 15.6 at runs of 16 (run B5, ``runs/r18_inphase_depth.rst``).
 
 Tile swap
 ~~~~~~~~~

@@ -107,6 +107,16 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - n/a
      - 14.8 to 16.0 samples per clock in phase; distributor 18,582 cells, 623 ps synthesized
      - ``r06_distributor_match.rst``
+   * - B5
+     - bench, RTL copies
+     - workload with 8 to 32 lane buffer entries and two match orders (``make inphase-sweep``), no RTL change
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13.2 to 15.8 samples per clock in phase, none 16 at runs of 16; top 37,309 to 94,947 cells synthesized
+     - ``r18_inphase_depth.rst``
    * - S1
      - slice, window 12
      - routed, full sign-off

@@ -115,11 +115,13 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
 
 - Throughput with all four lanes in phase is 14.8 to 16 samples per clock, not 16 (runs B4 and F2), and keeps both
   tops' sign-off OPEN (a pending row each). Runs of up to 4 quads per slice reach 15.9 or more, runs of 8 reach 15.5
-  to 15.8, and runs of 16 are bound by the eight-entry lane buffers to 15.75 at best. Three designs of the
-  distributor missed it: the wavefront match (12.7, run B3), the maximum match with eight entries a lane (14.8, B4),
-  and the same with twelve or sixteen entries (14.3 to 15.1, `runs/r06_distributor_match.rst`). A pass takes at least
-  1,024 + 3R - 4E cycles for runs of R quads and E entries a lane (`doc/plan.rst`, Throughput), so runs of 16 need 12
-  entries even with an ideal match. The hand-off goes on from T10 and FT4, which are not signed off.
+  to 15.8, and runs of 16 reach 14.8. A pass at 16 samples per clock has no stall at all, and then the lane buffers
+  hold at least 6R quads for runs of R (`doc/plan.rst`, Throughput): 24 entries a lane for runs of 16, three times
+  the present 8, whatever the match. Run B5 (`make inphase-sweep`, `runs/r18_inphase_depth.rst`) measured 8 to 32
+  entries with two match orders: no variant reaches 16 at runs of 16, and the top synthesizes to 73,046 cells at 24
+  entries against the locked limit of 45,000 logic cells. The goal cannot be met inside the locked limits with this
+  distributor; it stays open with that reason. The earlier reading that 12 entries would do with an ideal match was
+  wrong. The hand-off goes on from T10 and the final top's run, which are not signed off.
 - The flat block's core_clk meets the 595 ps and 100 ps limits (570.6 ps and 80.7 ps at SS in T10) and the design
   budget of 90 ps of skew, but not its 560 ps of insertion.
 - Hold buffers: 4,713 in T10 and 5,233 in FT4 (T5 10,181, T7 4,337), about half of T5's, not the small fraction
