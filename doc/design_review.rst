@@ -439,3 +439,13 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        the locked limit of 45,000 logic cells. The plan and the README now state the bound, and the in-phase goal
        stays open with it as the reason.
      - Run B5 (``runs/r18_inphase_depth.rst``); the goal's pending rows.
+   * - DR-50
+     - The final slice's sinks reached 222.0 ps at SS from its clock pin (run F3), under the 230 ps floor of the
+       slice's window, and its mean insertion ran about 14 ps ahead of the base slice's, to which the final top's
+       tree (the base top's) was matched. The window stage swaps single leaf buffers and lifted only the earliest few
+       of the 1,456 sinks under 230 ps.
+     - medium
+     - A stage of the final chain after the window stage (``eco/final/slice_root_shift.tcl``) moves the whole tree
+       later: the buffers nearest the pin take RVT, level by level, while the latest sink stays 5 ps under the
+       ceiling. Six swaps in run F4 gave 239.2 to 279.4 ps at SS, mean 251.5 ps (base 248.8 ps).
+     - Run F4's recorded sign-off (SIGNOFF PASS) and its per-pin insertion reports.

@@ -268,6 +268,17 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean
      - 54.93% at the floorplan; sinks 222.0 to 264.9 ps at SS
      - ``r13_final_slice.rst``
+   * - F4
+     - final slice
+     - F3's route with the root shift of its clock tree (six buffers nearest the pin at RVT), ECO, GDS, full
+       sign-off, recorded, SIGNOFF PASS
+     - +22.6
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 router markers; deck clean
+     - 54.93% at the floorplan; sinks 239.2 to 279.4 ps at SS
+     - ``r13_final_slice.rst``
    * - T8a
      - top
      - rebuilt from an empty build directory with the two-corner detour, routed, both ECO rounds, GDS; not signed

@@ -121,6 +121,65 @@ registers (560), the S2 stencil and primitive ID registers (167) and an input en
 lift so many, and the 230 ps floor stays open. The final slice's tree builder would have to aim at a later insertion. The F3 figures of the stencil loop, utilization and cell counts equal F1's to
 within 0.4 ps and 0.01%, and the tables below are F1's.
 
+F4: the root shift
+------------------
+
+The final slice's tree reached its sinks about 14 ps before the base slice's (mean late insertion at SS 235.2 ps
+against 248.8 ps in run S5, 177.7 against 187.1 ps at TT, 145.3 against 152.3 ps at FF), and the final top keeps the
+base top's tree, which was matched to the base slice. A stage of the final chain now follows the window stage
+(``make final-slice-root-shift``, ``eco/final/slice_root_shift.tcl``): the tree's buffers nearest the pin take RVT in
+place of LVT, level by level from the root, each kept at RVT only while the latest sink stays 5 ps under the
+ceiling. The swaps keep footprints and pins, so no cell moves, no wire changes and the route's extraction stays
+valid. F4 is the chain from that stage on (ECO, finish, GDS, views), on eight threads (``CPUS=2-9``), signed off with
+``make final-slice-signoff`` (recorded)::
+
+    root shift: before: 4984 clock pins, late insertion 221.6 to 263.1 ps, mean 234.6 ps, 1685 under 230 ps
+    root shift: level 0 delaybuf_6_core_clk BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R, 226.4 to 263.1 ps
+    root shift: level 0 clkbuf_0_core_clk BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R, 227.1 to 270.4 ps
+    root shift: level 1 delaybuf_7_core_clk BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R, 233.0 to 270.4 ps
+    root shift: level 1 clkbuf_1_1__f_core_clk BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R, 233.0 to 270.8 ps
+    root shift: level 1 clkbuf_1_0__f_core_clk BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R, 233.0 to 277.8 ps
+    root shift: level 2 clkbuf_regs_0_core_clk BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R, 238.7 to 277.8 ps
+    root shift: after 6 swaps: 4984 clock pins, late insertion 238.7 to 277.8 ps, mean 250.8 ps, 0 under 230 ps
+    SIGNOFF PASS mulberry_slice_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F3
+     - F4
+   * - setup WNS at SS / TT / FF (ps)
+     - +14.3 / +164.9 / +243.6
+     - +22.6 / +163.8 / +243.4
+   * - hold WNS at FF (ps)
+     - +12.8
+     - +10.2
+   * - clock skew / clock slew at TT (ps)
+     - 35.9 / 29.3
+     - 34.9 / 29.4
+   * - insertion at SS, late, from the clock pin (ps)
+     - 222.0 to 264.9, mean 235.3
+     - 239.2 to 279.4, mean 251.5
+   * - insertion at TT / FF, late (ps)
+     - 165.4 to 197.3 / 134.3 to 163.0
+     - 177.7 to 206.9 / 141.7 to 168.6
+   * - power at TT / IR drop
+     - 96.2 mW / 0.366%
+     - 96.2 mW / 0.366%
+   * - SRAM places
+     - all 16 in place
+     - all 16 in place
+
+The insertion figures are the final database's per-pin reports (``reports/clock_insertion_*.rpt``), the others the
+recorded sign-off. The window of 230 to 290 ps and the spread of at most 60 ps are met at SS (40.2 ps), and the mean
+lies within 3 ps of the base slice's at every corner. The ECO met the new setup paths (a ``core_rst_n`` input into an
+input entry's clock gate, whose budget is counted from the mean register arrival, which the shift moved later than
+the gate's own clock pin: -22.0 ps before the ECO, +4.2 ps on the flow's own timing after it). The stencil loop,
+utilization and cell counts are F3's to within 0.6 ps and 0.01% (``make final-slice-stencil-loop
+final-slice-utilization``, run again on F4: stencil byte +135.7 ps and depth bits +109.7 ps at SS; 54.93% at the
+floorplan); the tables below are F1's. The SRAM-place check failed as it should on its moved-macro input again.
+
 Stencil loop
 ------------
 
@@ -356,7 +415,8 @@ Not checked
 - Of the project's own checks, scan shift passed on F1's netlist (4 chains of 1,240, all 4,960 scan flops), the
   four-state reset simulation on the final RTL, and the SLVT share of the slice alone (4.5% of 36,908 cells, S4 7.0%).
   Flat timing and the flat clock tree need a final top and were not run. ``make final-checks`` runs all of them.
-- The final slice was built before the base slice's clock insertion window stage (run S5). Its sinks reach 219.8 to
-  264.9 ps at SS, below the slice's window of 230 to 290 ps, and the final flow does not have that stage yet.
+- F1 was built before the base slice's clock insertion window stage (run S5), and its sinks reached 219.8 to 264.9 ps
+  at SS, below the slice's window of 230 to 290 ps. F3 added that stage (222.0 ps) and F4 the root shift, which
+  meets the window (239.2 to 279.4 ps).
 - The DRC deck ran on 36 of the die's 153 windows. SRAM paths and power rest on typical-only views and are estimates.
 - The stencil loop's figures come from the flow's own extraction (``final.spef``), not sign-off's.

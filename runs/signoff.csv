@@ -53,15 +53,15 @@ mulberry_slice_final,bench_inphase_samples_per_clock,14.8
 mulberry_slice_final,bench_quad_latency_cycles,10
 mulberry_slice_final,bench_samples_per_clock,16
 mulberry_slice_final,bench_tile_swap_cycles,1764
-mulberry_slice_final,cell_area_um2,4754.14
+mulberry_slice_final,cell_area_um2,4754.22
 mulberry_slice_final,core_area_um2,13072.7
 mulberry_slice_final,die_area_um2,13599.5
 mulberry_slice_final,excepted_endpoints,0
 mulberry_slice_final,exceptions,2
-mulberry_slice_final,hold_slack_ns,0.012782
+mulberry_slice_final,hold_slack_ns,0.010177
 mulberry_slice_final,period_ns,1.176
-mulberry_slice_final,power_mw,96.2013
-mulberry_slice_final,setup_slack_ns,0.014253
+mulberry_slice_final,power_mw,96.1971
+mulberry_slice_final,setup_slack_ns,0.022566
 mulberry_slice_final,synth_cells,25577
 mulberry_slice_final,timed_endpoints,23366
-mulberry_slice_final,wire_length_um,283368
+mulberry_slice_final,wire_length_um,283367

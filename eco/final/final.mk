@@ -25,7 +25,7 @@ FINAL_ENV    = SDC_MODE=flow TOP_ROUTING_LAYER=M6 PLACE_DENSITY=0.62 DESIGN_DIR=
 FINAL_CORNERS_ENV = $(FINAL_ENV) SLOW_LIB_FILES="$(SLICE_SLOW_LIBS)" FAST_LIB_FILES="$(SLICE_FAST_LIBS)"
 
 .PHONY: final-slice-synth final-slice-floorplan final-slice-place final-slice-scan final-slice-cts final-slice-grt \
-        final-slice-route final-slice-insertion final-slice-eco final-slice-final final-slice-gds final-slice-views final-slice-signoff \
+        final-slice-route final-slice-insertion final-slice-root-shift final-slice-eco final-slice-final final-slice-gds final-slice-views final-slice-signoff \
         final-slice-check-macros final-slice-check-macros-bad
 
 final-slice-synth: $(FINAL_SYNTH)
@@ -67,8 +67,15 @@ $(FINAL_SLICE)/insertion.odb: $(FINAL_SLICE)/route.odb flow/scripts/slice_extrac
 	$(FINAL_ENV) $(OPENROAD) flow/scripts/slice_extract.tcl |& tee $(FINAL_SLICE)/logs/extract.log
 	$(FINAL_ENV) $(OPENROAD) flow/scripts/slice_insertion.tcl |& tee $(FINAL_SLICE)/logs/insertion.log
 
+# The final slice's own root shift: the tree's buffers nearest the pin take RVT, so that its
+# sinks meet the window's floor and its insertion returns to the base slice's, to which the
+# final top's tree (the base top's) was matched.
+final-slice-root-shift: $(FINAL_SLICE)/root_shift.odb
+$(FINAL_SLICE)/root_shift.odb: $(FINAL_SLICE)/insertion.odb eco/final/slice_root_shift.tcl
+	$(FINAL_ENV) $(OPENROAD) eco/final/slice_root_shift.tcl |& tee $(FINAL_SLICE)/logs/root_shift.log
+
 final-slice-eco: $(FINAL_SLICE)/eco.odb
-$(FINAL_SLICE)/eco.odb: $(FINAL_SLICE)/insertion.odb eco/final/slice_eco.tcl flow/scripts/slice_corners.tcl
+$(FINAL_SLICE)/eco.odb: $(FINAL_SLICE)/root_shift.odb eco/final/slice_eco.tcl flow/scripts/slice_corners.tcl
 	$(FINAL_CORNERS_ENV) $(OPENROAD) eco/final/slice_eco.tcl |& tee $(FINAL_SLICE)/logs/eco.log
 
 final-slice-final: $(FINAL_SLICE)/final.odb
@@ -138,8 +145,9 @@ final-slice-stencil-loop: $(FINAL_SLICE)/final.odb eco/final/stencil_loop.tcl
 # stay valid because the final slice has the base slice's abstract. The final slice's views
 # time it again, the repairs act on the extracted wires, and only touched nets are routed again,
 # to zero markers. Hold is repaired, because the
-# final slice's outputs come about 20 to 30 ps earlier at FF: on run T5's database its views add
-# 293 hold misses at FF, all from slice outputs (worst -51.7 ps on u_slice_2/vis_data). With
+# final slice's outputs came about 20 to 30 ps earlier at FF before its root shift: on run T5's
+# database its views added 293 hold misses at FF, all from slice outputs (worst -51.7 ps on
+# u_slice_2/vis_data). The root shift (run F4) brings its insertion back to the base slice's. With
 # FINAL_TOP_REPAIR=0 the base top is only timed again with the final slice's views, and its
 # route is kept.
 FINAL_TOP        := $(BUILD)/final/top

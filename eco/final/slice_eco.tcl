@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. .. flow scripts slice_corners.tcl]
 set ::clock_tree_built 1
-open_corners $::env(DESIGN_DIR)/insertion.odb
+open_corners $::env(DESIGN_DIR)/root_shift.odb
 set block [ord::get_db_block]
 set reports $::env(DESIGN_DIR)/reports
 

@@ -33,7 +33,10 @@ worst path of run T5 (design review DR-34); the bench, coverage and mutants pass
   `quad_valid` paths to the lane buffers' gate enables, put there because the ECO sessions chose the port budgets'
   reference register before reading their wires (`runs/r16_top_eco_rounds.rst`).
 - Final revision (D24S8 stencil): the slice, routed in the base outline, pins and SRAM places, gives SIGNOFF PASS
-  (run F3, recorded, with the base's clock window stage). Bench, coverage and mutants pass at both levels (F2). The
+  (run F4, recorded: setup +22.6 ps at SS, hold +10.2 ps at FF). F4 is F3's route with a root shift of its clock tree
+  (six buffers nearest the pin at RVT), which brings its sinks to 239.2 to 279.4 ps at SS, inside the 230 to 290 ps
+  window, with a mean within 3 ps of the base slice's at every corner (design review DR-50). The final top figures
+  below (run FT4) were made on F3's views; F4 changes those views, so `make` builds the final top again on them. Bench, coverage and mutants pass at both levels (F2). The
   final top, an ECO on T10 with the final slice's views (run FT4, `runs/r17_final_top.rst`), passes every check in
   its recorded sign-off (29 groups: setup +20.8 ps at SS, hold +11.6 ps at FF, frozen outline and pins, all six
   macros at their base places, DRC, LVS) and ends SIGNOFF OPEN on the same in-phase goal. Its own checks pass on the
@@ -54,10 +57,10 @@ commit that adds FT4.
 |---|---|---|---|---|---|
 | Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | B2, B4 | 16.0; 14.8 (open) | F2 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | B4 | 10 | F2 |
-| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +19.1 ps SS, hold +13.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | S5, T10 | slice: setup +14.3 ps SS, hold +12.8 ps FF; top: setup +20.8 ps SS, hold +11.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | F3, FT4 |
-| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 489.9 to 570.6 ps at SS (444.7 TT, 374.0 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 237.3 to 281.4 ps from its pin | T10, S5 | flat block core_clk 480.4 to 569.8 ps at SS (443.6 TT, 373.1 FF), ring_clk 266.2 ps; slice alone 222.0 to 264.9 ps (230 ps floor of the design budget open) | FT4, F3 |
-| Clock skew | at most 100 ps | flat block core_clk 80.7 ps at SS, 76.7 TT, 78.1 FF; ring_clk 29.5 ps at SS; top port registers 40.7 ps at SS (58.8 allowed); slice alone 42.0 ps | T10, S5 | flat block core_clk 89.5 ps at SS, 82.6 TT, 79.4 FF; ring_clk 29.5 ps at SS; top port registers 40.6 ps at SS; slice alone 35.9 ps | FT4, F3 |
-| Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T10 | slice 29.3 ps; top 55.1 ps | F3, FT4 |
+| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +19.1 ps SS, hold +13.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | S5, T10 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top: setup +20.8 ps SS, hold +11.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | F4, FT4 |
+| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 489.9 to 570.6 ps at SS (444.7 TT, 374.0 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 237.3 to 281.4 ps from its pin | T10, S5 | flat block core_clk 480.4 to 569.8 ps at SS (443.6 TT, 373.1 FF), ring_clk 266.2 ps; slice alone 239.2 to 279.4 ps from its pin (F3's 222.0 to 264.9 ps in FT4) | FT4, F4 |
+| Clock skew | at most 100 ps | flat block core_clk 80.7 ps at SS, 76.7 TT, 78.1 FF; ring_clk 29.5 ps at SS; top port registers 40.7 ps at SS (58.8 allowed); slice alone 42.0 ps | T10, S5 | flat block core_clk 89.5 ps at SS, 82.6 TT, 79.4 FF; ring_clk 29.5 ps at SS; top port registers 40.6 ps at SS; slice alone 34.9 ps | FT4, F4 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T10 | slice 29.4 ps; top 55.1 ps | F4, FT4 |
 | SLVT share | at most 32% of cells | 6.9% over the 191,963 cells of the whole block | T10, S5 | 5.0% over the 200,935 cells of the whole block | FT4, F3 |
 | Slice utilization | 50% base, about 54% final | 49.97% at the floorplan | S3 | 54.93% in the base outline | F1 |
 | Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T10 | the same | FT4 |
@@ -138,10 +141,10 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   is held at 1, and the tree's cells and wires are the same in both modes.
 - The base top's ECO rounds 2 to 4 set the slices' early derate to the SDC's own 0.95, so it added nothing to their
   hold repair (DR-48). T10's flat timing check passes without it, and the rounds are kept as they ran.
-- Final revision: the slice's sinks reach 222.0 ps at SS against the 230 ps floor of the design budget, since its
-  clock window stage lifts only the earliest few of the 1,456 sinks under 230 ps (run F3). The hand-off views of
-  both tops were built from T10 and FT4 (`make handoff-base-top handoff-final-top`), with excerpts in `runs/handoff`
-  (`make handoff-excerpts`).
+- Final revision: the final top of run FT4 was built on run F3's slice views, whose sinks reached 222.0 ps at SS
+  against the 230 ps floor of the slice's window. Run F4 meets the window, and the final top on F4's views has not
+  been recorded at this commit. The hand-off views of both tops were built from T10 and FT4
+  (`make handoff-base-top handoff-final-top`), with excerpts in `runs/handoff` (`make handoff-excerpts`).
 
 The test command is `make ci`. The locked `cells` settings (50,000 and 30,000) are ceilings on the synthesized counts,
 twice the specification's estimates; the project reports against the estimates themselves (`doc/plan.rst`).
