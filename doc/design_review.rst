@@ -436,7 +436,7 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
      - high
      - Not fixed in the design. Run B5 measured 8 to 32 entries a lane with two match orders (``make
        inphase-sweep``): none reaches 16 at runs of 16, and the top synthesizes to 73,046 cells at 24 entries, beyond
-       the locked limit of 45,000 logic cells. The plan and the README now state the bound, and the in-phase goal
+       the 45,000 that sign-off's size check allows (1.5 times the locked 30,000). The plan and the README now state the bound, and the in-phase goal
        stays open with it as the reason.
      - Run B5 (``runs/r18_inphase_depth.rst``); the goal's pending rows.
    * - DR-50

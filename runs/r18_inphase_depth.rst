@@ -73,8 +73,8 @@ Size
 The top synthesizes to 37,309 cells at 8 entries. One more entry in every lane costs 1,800 to 2,400 cells (161 bits
 of storage in each of four lanes, their read path, and age and candidate logic that grows with the square of the
 depth). At 24 entries, the least that runs of
-16 allow, it is 73,046 cells. The locked limits hold the top's logic to at most 45,000 cells (buffers and ties aside,
-30,000 planned), and the top's recorded run T10 counts 34,760. The goal at runs of 16 therefore cannot be met inside
+16 allow, it is 73,046 cells. Sign-off's size check holds the top's synthesized netlist to 1.5 times the locked 30,000
+planned cells, 45,000 (buffers and ties aside), and the top's recorded run T10 counts 34,760. The goal at runs of 16 therefore cannot be met inside
 the locked cell limit with this distributor, and it is not met by the present design. Any design that meets it must
 hold at least 87 quads of 161 bits (14,007 bits) in the top, against 5,152 bits in the present lane buffers.
 

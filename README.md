@@ -122,7 +122,7 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   hold at least 6R quads for runs of R (`doc/plan.rst`, Throughput): 24 entries a lane for runs of 16, three times
   the present 8, whatever the match. Run B5 (`make inphase-sweep`, `runs/r18_inphase_depth.rst`) measured 8 to 32
   entries with two match orders: no variant reaches 16 at runs of 16, and the top synthesizes to 73,046 cells at 24
-  entries against the locked limit of 45,000 logic cells. The goal cannot be met inside the locked limits with this
+  entries, where sign-off's size check allows 45,000 (1.5 times the locked 30,000). The goal cannot be met inside the locked limits with this
   distributor; it stays open with that reason. The earlier reading that 12 entries would do with an ideal match was
   wrong. The hand-off goes on from T10 and the final top's run, which are not signed off.
 - The flat block's core_clk meets the 595 ps and 100 ps limits (570.6 ps and 80.7 ps at SS in T10) and the design
