@@ -448,4 +448,6 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
      - A stage of the final chain after the window stage (``eco/final/slice_root_shift.tcl``) moves the whole tree
        later: the buffers nearest the pin take RVT, level by level, while the latest sink stays 5 ps under the
        ceiling. Six swaps in run F4 gave 239.2 to 279.4 ps at SS, mean 251.5 ps (base 248.8 ps).
-     - Run F4's recorded sign-off (SIGNOFF PASS) and its per-pin insertion reports.
+     - Run F4's recorded sign-off (SIGNOFF PASS) and its per-pin insertion reports; run FT5, the final top on F4's
+       views: flat hold +7.7 ps at FF and flat skew 80.2 ps at SS in its own checks (FT4 on F3: +4.3 ps and 89.5 ps).
+       Closed.

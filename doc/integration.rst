@@ -13,7 +13,8 @@ rounds (run record "T9 and T10: more ECO rounds on T8b's routed database"). Its 
 (setup +19.1 ps at SS, hold +13.6 ps at FF, clock slew 55.1 ps at TT) and ends OPEN on the four-lane in-phase
 throughput alone. The project's flat timing check passes on T10 in both modes at every corner. The top's pin and
 clock figures below are read from T10's hand-off views and from the project's own checks on T10. The final
-revision's slice figures come from run F3 and its top's from run FT4 (``runs/r17_final_top.rst``).
+revision's slice figures come from run F4 and its top's from run FT5 (``runs/r13_final_slice.rst``,
+``runs/r17_final_top.rst``).
 Figures that pass through an SRAM rest on the SRAMs' typical-only Liberty views and are marked as estimates.
 
 Revisions
@@ -21,7 +22,7 @@ Revisions
 
 The final revision adds D24S8 stencil inside the slices and changes no port, no ring address and no top-level logic.
 Its slice takes its outline, pins and SRAM places from the base slice's database, and its pin report is the same as
-the base slice's line for line. The final top (run FT4) is an ECO on T10's final database. The final slice's abstract
+the base slice's line for line. The final top (run FT5) is an ECO on T10's final database. The final slice's abstract
 equals the base slice's, so the outline, pins, macro places and routes carry over, and the final slice's views time
 the top again. What the chip sees differently is listed below.
 
@@ -42,7 +43,7 @@ the top again. What the chip sees differently is listed below.
      - read and write; a write sets the slice's ``STATUS[0]``
    * - timing views, netlist, SPEF
      - from runs S5 and T10
-     - from the final slice run and run FT4
+     - from runs F4 and FT5
    * - port budgets and clock targets
      - as below
      - the same
@@ -182,10 +183,10 @@ late with the derates, in one session per corner. The summary below is read from
      - 237.3 to 281.4, mean 248.8
      - 175.1 to 219.1, mean 187.1
      - 139.7 to 184.7, mean 152.3
-   * - slice, final revision, 4,960 flops and 24 SRAM clock pins (final slice run)
-     - 219.8 to 264.9, mean 235.2
-     - 165.4 to 197.3, mean 177.7
-     - 134.3 to 163.0, mean 145.3
+   * - slice, final revision, 4,960 flops and 24 SRAM clock pins (F4)
+     - 239.2 to 279.4, mean 251.5
+     - 177.7 to 206.9, mean 187.3
+     - 141.7 to 168.6, mean 151.0
    * - top's own ``core_clk`` sinks, 12,267 flops and 2 SRAMs (T10)
      - 478.7 to 559.4, mean 517.0
      - 362.1 to 437.6, mean 396.8
@@ -198,17 +199,18 @@ late with the derates, in one session per corner. The summary below is read from
      - 226.5 to 256.0
      - 173.3 to 194.1
      - 143.8 to 160.3
-   * - top's own ``core_clk`` sinks, final revision, 12,267 flops and 2 SRAMs (FT4)
+   * - top's own ``core_clk`` sinks, final revision, 12,267 flops and 2 SRAMs (FT5)
      - 478.4 to 558.6, mean 515.6
      - 362.1 to 436.5, mean 395.8
      - 290.8 to 367.9, mean 328.7
-   * - slice clock pins, final revision (FT4)
-     - 243.0 to 250.4
-     - 184.2 to 190.8
-     - 151.0 to 159.9
+   * - slice clock pins, final revision (FT5)
+     - 242.8 to 250.2
+     - 184.0 to 190.7
+     - 150.9 to 159.7
 
 A slice register's insertion in the block is its slice's pin arrival plus its own insertion inside the slice. With
-T10 on the S5 slices this comes to 480.2 ps (242.9 + 237.3) to 531.7 ps (250.3 + 281.4) at SS. All of the top's own
+T10 on the S5 slices this comes to 480.2 ps (242.9 + 237.3) to 531.7 ps (250.3 + 281.4) at SS, and with FT5 on the
+F4 slices to 482.0 ps (242.8 + 239.2) to 529.6 ps (250.2 + 279.4). All of the top's own
 ``core_clk`` sinks are inside the 595 ps limit at SS. The earliest is a register of the ring bridge's core-side queue
 (``u_ring_bridge.u_from_core.g_entry[0].value[34]``, 478.7 ps), and the latest is the tile engine's
 ``stage_read_pointer[20]`` (559.4 ps). Of the 210 sinks at 550 ps or later, 62 are in the tile engine (42 of them
@@ -473,13 +475,13 @@ Power
      - T10
    * - top IR drop, ``VDD`` / ``VSS``, final revision
      - 2.013% (14.1 mV) / 1.351%, estimate
-     - FT4
+     - FT5
    * - block power, final revision
      - 407.9 mW, estimate
-     - FT4
+     - FT5
 
 Power and IR drop count every SRAM at 2 mW on top of its typical-only Liberty power, so they are estimates. The final
-slice's own power (96.2 mW) and drop (0.366%) come from run F1.
+slice's own power (96.2 mW) and drop (0.366%) come from run F4.
 
 Hand-off views
 --------------
@@ -522,7 +524,7 @@ slice's own report adds its insertion inside. Ports held constant in a mode, and
 the base slice, are listed as having no register. The arrivals depend on the clocks alone, so the reports are written
 in ``func``.
 
-The views of the base slice (S5) and the final slice were built earlier, and those of the base top (run T10) and the
-final top (run FT4) with ``make handoff-base-top handoff-final-top``; excerpts are kept in ``runs/handoff``
-(``make handoff-excerpts`` writes the tops'). In T10's views the slice clock pins arrive at 242.9 to 250.3 ps late
+The views of the base slice (S5) were built earlier, those of the final slice (run F4) with ``make
+handoff-final-slice``, and those of the base top (run T10) and the final top (run FT5) with ``make handoff-base-top
+handoff-final-top``; excerpts are kept in ``runs/handoff`` (``make handoff-excerpts`` writes the tops'). In T10's views the slice clock pins arrive at 242.9 to 250.3 ps late
 at SS and the staging SRAMs' at 526.2 and 543.7 ps.

@@ -955,8 +955,8 @@ cycles: 1,040 cycles at R = 16 (15.75 samples per clock). A pass at 16 samples p
 all, and then slices 1, 2 and 3 lag the ports by R, 2R and 3R quads, so the lane buffers hold at least 6R quads
 (6R - 9 with the lanes offset by one quad): at least 12 entries a lane for runs of 8 and 24 for runs of 16, whatever
 the match. The workload run measures 15.9 or more for runs up to 4 and 14.8 at runs of 16 (run B4). With 24 entries
-a lane the top synthesizes to 73,046 cells, beyond the 45,000 that sign-off's size check allows (1.5 times the locked 30,000), and still reaches only
-15.5 to 15.6 at runs of 16 (run B5, ``runs/r18_inphase_depth.rst``).
+a lane the top synthesizes to 73,046 cells, beyond the 45,000 that sign-off's size check allows (1.5 times the
+locked 30,000), and still reaches only 15.5 to 15.6 at runs of 16 (run B5, ``runs/r18_inphase_depth.rst``).
 
 Tile swap
 ~~~~~~~~~

@@ -357,3 +357,14 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean; LVS clean
      - base outline
      - ``r17_final_top.rst``
+   * - FT5
+     - final top
+     - FT4's flow on T10 with the views of run F4, recorded sign-off: every check passes, SIGNOFF OPEN on the
+       in-phase goal only; own checks all pass (flat hold +7.7 ps at FF, flat skew 80.2 ps at SS)
+     - +20.8
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0 router markers; deck clean; LVS clean
+     - base outline
+     - ``r17_final_top.rst``

@@ -1,4 +1,4 @@
-FT2 to FT4: the final top on a closed base top
+FT2 to FT5: the final top on a closed base top
 ==============================================
 
 The final top is an ECO on the base top's final database (``make final-top-eco final-top-final final-top-gds``,
@@ -205,3 +205,86 @@ The release run on FT4 (``signoff run signoff/mulberry_ez_final.toml --release``
 fails on the in-phase goal alone, as on FT3::
 
     SIGNOFF FAIL mulberry_ez_final (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+
+FT5 (on run T10, with the final slice of run F4)
+------------------------------------------------
+
+Run F4 moved the final slice's clock tree later at its root, so that its insertion lies within 3 ps of the base
+slice's at every corner (``runs/r13_final_slice.rst``), and ``make`` built the final top again on F4's views with
+FT4's flow unchanged (``make CPUS=8-14 NUM_CORES=7 final-top-eco``, then ``final-top-gds`` and ``make CPUS=0-13
+final-top-signoff``). Before repair, at FF hold was -9.1 ps (TNS -604.1 ps) against FT4's -13.9 ps (TNS -1,860.0
+ps); setup at SS was +19.1 ps in both. With the slices' early derate at 0.90, 598 endpoints were under the 10 ps
+margin, worst -18.8 ps (FT4: 611, -23.3 ps), and 413 hold buffers (FT4: 520) brought them to +10.1 ps. 474 new or
+resized cells and 737 nets were routed again in five passes (1,725, 115, 81, 2, 0 markers), 36 minutes of detailed
+routing, peak 25.6 GB. The final stage's report (flow mode) reads setup +6.7 ps at SS and hold +11.7 ps at FF.
+
+The recorded sign-off passes 29 groups and leaves the in-phase goal open, as on FT4::
+
+    SIGNOFF OPEN mulberry_ez_final (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt,
+    faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - FT4
+     - FT5
+   * - setup at SS
+     - +20.8 ps
+     - +20.8 ps, ``u_distributor.g_lane[3].u_buffer.candidate_valid[0]`` to ``u_distributor.send_entry[11]``
+   * - hold at FF
+     - +11.6 ps
+     - +11.7 ps, ``u_tile_engine.g_pack[2].value[215]`` into ``l2_req_data[215]``
+   * - slew at SS, worst pin
+     - 183.4 ps
+     - 183.4 ps
+   * - port register skew at SS / clock slew at TT
+     - 40.6 ps / 55.1 ps
+     - 40.6 ps / 55.1 ps
+   * - IR drop, VDD / VSS
+     - 2.013% / 1.351%
+     - 2.013% / 1.351%
+   * - power at TT from the workload
+     - 407.9 mW
+     - 407.9 mW
+   * - DRC, LVS, router markers
+     - clean, clean, 0
+     - clean, clean, 0
+   * - frozen outline, ports, pins and pin order; macro places
+     - pass
+     - pass
+   * - hold buffers (instances named ``hold*``)
+     - 5,233
+     - 5,126
+
+Its figures replace FT4's in ``runs/signoff.csv``.
+
+``make -k CPUS=0-13 final-checks`` on FT5's recorded netlist and SPEF and F4's passes all seven checks: reset X,
+slice scan shift (4 chains of 1,240), block scan shift (20 chains, all 32,899 scan flops, longest 4,089), the flat
+clock tree, flat timing, SLVT share (5.1% of 200,832 cells) and channels (1,704 buffers and inverters, no other
+cell).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, worst slack, ps
+     - SS
+     - TT
+     - FF
+   * - func setup / hold
+     - +20.8 / +18.0
+     - +176.8 / +15.2
+     - +252.5 / +7.7
+   * - shift setup / hold
+     - +603.7 / +34.2
+     - +748.0 / +18.3
+     - +827.3 / +7.9
+
+Flat hold at FF gains 3.4 ps in func and 4.6 ps in shift over FT4, since the slices' sinks again lie where the
+top's tree was matched to them. The flat clock tree of ``core_clk`` reads 489.6 to 569.8 ps with 80.2 ps of skew at
+SS (FT4: 480.4 to 569.8 ps, 89.5 ps), 369.2 to 443.6 ps and 74.4 ps at TT, 296.0 to 373.1 ps and 77.2 ps at FF, over
+32,205 sinks. Its earliest sink is now the top's own (``u_ring_bridge.u_from_core.g_entry[0].value[34]``), no longer
+a slice register, and its latest is ``u_distributor.send_entry[107]`` at SS. ``ring_clk`` is unchanged.
+
+The hand-off views of the final revision are F4's and FT5's (``make handoff-final-slice handoff-final-top``, excerpts
+in ``runs/handoff``).

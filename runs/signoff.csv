@@ -20,19 +20,19 @@ mulberry_ez_final,bench_inphase_samples_per_clock,14.8
 mulberry_ez_final,bench_quad_latency_cycles,10
 mulberry_ez_final,bench_samples_per_clock,16
 mulberry_ez_final,bench_tile_swap_cycles,1764
-mulberry_ez_final,cell_area_um2,9374.65
+mulberry_ez_final,cell_area_um2,9366.82
 mulberry_ez_final,core_area_um2,91409
 mulberry_ez_final,die_area_um2,92781.4
 mulberry_ez_final,excepted_endpoints,492
 mulberry_ez_final,exceptions,8
-mulberry_ez_final,hold_slack_ns,0.011631
+mulberry_ez_final,hold_slack_ns,0.011697
 mulberry_ez_final,max_delays_ns,1.176
 mulberry_ez_final,period_ns,1.176
-mulberry_ez_final,power_mw,407.92
-mulberry_ez_final,setup_slack_ns,0.020766
+mulberry_ez_final,power_mw,407.902
+mulberry_ez_final,setup_slack_ns,0.020765
 mulberry_ez_final,synth_cells,37303
 mulberry_ez_final,timed_endpoints,56882
-mulberry_ez_final,wire_length_um,806639
+mulberry_ez_final,wire_length_um,806471
 mulberry_slice,bench_inphase_samples_per_clock,14.8
 mulberry_slice,bench_quad_latency_cycles,10
 mulberry_slice,bench_samples_per_clock,16

@@ -14,11 +14,12 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
 Figures come from the runs named in each row (`runs/index.rst`), made with the flow of commit `8bbf251` (runs S5 and
 T6), `90cefaf` (run T7), `179d421` (run F3), `c4d6aca` (run T8a), `7e1a5a7` (run T8b), `0312bab` (run T9), `725c307`
-(run T10), `bf1a83c` (the final top's flow, runs FT2 and FT3) or `84da857` (run FT4), unless a row says otherwise. The databases of S5, T7 and F1 were lost
-with their machine, and `make` rebuilt them from the committed files: S5 came back with its 16 recorded figures
-unchanged, and the final slice as run F3. The slice's RTL is frozen at commit `bc8b0da`. The top's RTL changed once
-after freeze, at `3836889`, where the distributor's read select and steering registers were replicated to cut the
-worst path of run T5 (design review DR-34); the bench, coverage and mutants pass on it.
+(run T10), `bf1a83c` (the final top's flow, runs FT2 and FT3), `84da857` (run FT4) or `0173d5e` (runs F4 and FT5),
+unless a row says otherwise. The databases of S5, T7 and F1 were lost with their machine, and `make` rebuilt them from
+the committed files: S5 came back with its 16 recorded figures unchanged, and the final slice as run F3. The slice's
+RTL is frozen at commit `bc8b0da`. The top's RTL changed once after freeze, at `3836889`, where the distributor's read
+select and steering registers were replicated to cut the worst path of run T5 (design review DR-34); the bench,
+coverage and mutants pass on it.
 
 - Base slice: run S5 gives SIGNOFF PASS (recorded in `runs/signoff.csv`). It is run S4's layout with its clock sinks
   brought inside 230 to 290 ps at SS (`runs/r12_slice_clock_spread.rst`).
@@ -35,41 +36,41 @@ worst path of run T5 (design review DR-34); the bench, coverage and mutants pass
 - Final revision (D24S8 stencil): the slice, routed in the base outline, pins and SRAM places, gives SIGNOFF PASS
   (run F4, recorded: setup +22.6 ps at SS, hold +10.2 ps at FF). F4 is F3's route with a root shift of its clock tree
   (six buffers nearest the pin at RVT), which brings its sinks to 239.2 to 279.4 ps at SS, inside the 230 to 290 ps
-  window, with a mean within 3 ps of the base slice's at every corner (design review DR-50). The final top figures
-  below (run FT4) were made on F3's views; F4 changes those views, so `make` builds the final top again on them. Bench, coverage and mutants pass at both levels (F2). The
-  final top, an ECO on T10 with the final slice's views (run FT4, `runs/r17_final_top.rst`), passes every check in
-  its recorded sign-off (29 groups: setup +20.8 ps at SS, hold +11.6 ps at FF, frozen outline and pins, all six
-  macros at their base places, DRC, LVS) and ends SIGNOFF OPEN on the same in-phase goal. Its own checks pass on the
-  same run's netlist and SPEF (`make final-checks`): flat timing in both modes at every corner (hold +4.3 ps at FF),
-  the flat clock tree (569.8 ps and 89.5 ps at SS), scan shift through all 20 chains, SLVT share, channels, reset X.
-  Run FT3 had missed flat hold by 0.5 ps on a path out of slice 3, because its ECO's early derate of the slices'
-  arcs equalled the SDC's own and added nothing (design review DR-48); FT4 takes them at 0.90 for hold repair.
+  window, with a mean within 3 ps of the base slice's at every corner (design review DR-50). Bench, coverage and
+  mutants pass at both levels (F2). The final top, an ECO on T10 with F4's views (run FT5,
+  `runs/r17_final_top.rst`), passes every check in its recorded sign-off (29 groups: setup +20.8 ps at SS, hold
+  +11.7 ps at FF, frozen outline and pins, all six macros at their base places, DRC, LVS) and ends SIGNOFF OPEN on
+  the same in-phase goal. Its own checks pass on the same run's netlist and SPEF (`make final-checks`): flat timing
+  in both modes at every corner (hold +7.7 ps at FF), the flat clock tree (569.8 ps and 80.2 ps at SS), scan shift
+  through all 20 chains, SLVT share, channels, reset X. The runs before it: FT3 missed flat hold by 0.5 ps, because
+  its ECO's early derate of the slices' arcs equalled the SDC's own (design review DR-48); FT4 took them at 0.90 and
+  passed on F3's slice, whose tree ran 14 ps early (flat hold +4.3 ps at FF, skew 89.5 ps).
 - Release runs (`signoff run --release`, not recorded): the base slice and the final slice give SIGNOFF PASS. The
   base top gives SIGNOFF FAIL: 29 groups pass, and the release bars refuse its listed goal of 16 samples per clock
   with four lanes in phase (14.8). The final top gives SIGNOFF FAIL in the same way: 30 groups pass and the release
-  bars refuse the in-phase goal (14.8), on run FT3 and again on run FT4.
+  bars refuse the in-phase goal (14.8), on runs FT3 and FT4. The final slice's release run on F4 passes.
 
 The block is not signed off: both tops end OPEN on the in-phase throughput goal, and release 1.0 is not made. The
-figures of this README come from the runs named, as recorded at commit `0ee31d4`, the commit that adds FT3 and the
-commit that adds FT4.
+figures of this README come from the runs named, as recorded at commit `0ee31d4`, the commit that adds FT3, the
+commit that adds FT4, and commits `0173d5e` (run F4) and the one that adds FT5.
 
 | Target | Limit | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
 | Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | B2, B4 | 16.0; 14.8 (open) | F2 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | B4 | 10 | F2 |
-| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +19.1 ps SS, hold +13.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | S5, T10 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top: setup +20.8 ps SS, hold +11.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | F4, FT4 |
-| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 489.9 to 570.6 ps at SS (444.7 TT, 374.0 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 237.3 to 281.4 ps from its pin | T10, S5 | flat block core_clk 480.4 to 569.8 ps at SS (443.6 TT, 373.1 FF), ring_clk 266.2 ps; slice alone 239.2 to 279.4 ps from its pin (F3's 222.0 to 264.9 ps in FT4) | FT4, F4 |
-| Clock skew | at most 100 ps | flat block core_clk 80.7 ps at SS, 76.7 TT, 78.1 FF; ring_clk 29.5 ps at SS; top port registers 40.7 ps at SS (58.8 allowed); slice alone 42.0 ps | T10, S5 | flat block core_clk 89.5 ps at SS, 82.6 TT, 79.4 FF; ring_clk 29.5 ps at SS; top port registers 40.6 ps at SS; slice alone 34.9 ps | FT4, F4 |
-| Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T10 | slice 29.4 ps; top 55.1 ps | F4, FT4 |
-| SLVT share | at most 32% of cells | 6.9% over the 191,963 cells of the whole block | T10, S5 | 5.0% over the 200,935 cells of the whole block | FT4, F3 |
+| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +19.1 ps SS, hold +13.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | S5, T10 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top: setup +20.8 ps SS, hold +11.7 ps FF; flat block met in both modes at SS, TT and FF (own check) | F4, FT5 |
+| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 489.9 to 570.6 ps at SS (444.7 TT, 374.0 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 237.3 to 281.4 ps from its pin | T10, S5 | flat block core_clk 489.6 to 569.8 ps at SS (443.6 TT, 373.1 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 239.2 to 279.4 ps from its pin | FT5, F4 |
+| Clock skew | at most 100 ps | flat block core_clk 80.7 ps at SS, 76.7 TT, 78.1 FF; ring_clk 29.5 ps at SS; top port registers 40.7 ps at SS (58.8 allowed); slice alone 42.0 ps | T10, S5 | flat block core_clk 80.2 ps at SS, 74.4 TT, 77.2 FF; ring_clk 29.5 ps at SS; top port registers 40.6 ps at SS; slice alone 34.9 ps | FT5, F4 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T10 | slice 29.4 ps; top 55.1 ps | F4, FT5 |
+| SLVT share | at most 32% of cells | 6.9% over the 191,963 cells of the whole block | T10, S5 | 5.1% over the 200,832 cells of the whole block | FT5, F4 |
 | Slice utilization | 50% base, about 54% final | 49.97% at the floorplan | S3 | 54.93% in the base outline | F1 |
-| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T10 | the same | FT4 |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S5, T10 | slice 0.366%; top 2.013% VDD | F1, FT4 |
+| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T10 | the same | FT5 |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S5, T10 | slice 0.366%; top 2.013% VDD | F4, FT5 |
 | Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 37,346; logic cells as placed: slice 21,850, top 34,857, block 122,257; 66 SRAMs | S5, T6 | slice 25,577 synthesized, 27,207 routed less hold and clock buffers | F1 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
 | Bench | every run passes | 16 of 16 at the block | S5, T6 | 16 of 16 | F2 |
 | Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T10 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 | F3, FT4 |
-| Power at TT from the workload | | slice 95.7 mW; block 406.0 mW (SRAMs at 2 mW each) | S5, T10 | slice 96.2 mW; block 407.9 mW | F1, FT4 |
+| Power at TT from the workload | | slice 95.7 mW; block 406.0 mW (SRAMs at 2 mW each) | S5, T10 | slice 96.2 mW; block 407.9 mW | F4, FT5 |
 | Mutants | sign-off bars | met at both levels | S5, T6 | met at both levels | F2 |
 | Coverage | 90% lines and branches | 100% lines and branches at both levels | S5, T6 | at least 90% at both levels | F2 |
 
@@ -100,13 +101,13 @@ sign-off.
 | `make ci` | the test command: bench, coverage and mutants at both levels, the slice through placement with its checks, and the early sign-off of both levels (about 10 minutes on 4 cores) |
 | `make place` | both levels through placement |
 | `make signoff` | both levels of both revisions to GDS (the base slice, the base top, the final slice, the final top), `signoff run --record` on each, then the own checks of both revisions and their bad-input runs (hours) |
-| `make final-top-signoff`, `make final-checks` | the final top from the base top's database and its recorded sign-off (run FT4), and the own checks on it |
+| `make final-top-signoff`, `make final-checks` | the final top from the base top's database and its recorded sign-off (run FT5), and the own checks on it |
 | `make slice-insertion`, `make slice-eco` | the slice's clock window stage and ECO stage on its routed database (run S5) |
 | `make top-grt`, `make top-route`, `make top-eco` | the top's global route with setup repair, detailed route, and ECO stage on the extracted route; all in the chain (run T6) |
 | `make top-eco2` | the top's second ECO round on the extracted wires of the first round's route, in the chain (runs T8a, T8b) |
 | `make top-eco3`, `make top-eco4` | the top's third round (constant slice pins, far registers, a late gate chain, hold buffers off setup paths) and fourth round (port paths with the budgets' reference chosen on extracted wires, input hold for the flat block), in the chain (run T9) |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, self-contained SDC per mode and clock insertion reports for each level and revision, in `build/handoff` |
-| `make handoff-excerpts` | the tops' clock pin, port and histogram excerpts in `runs/handoff` (runs T10 and FT4) |
+| `make handoff-excerpts` | the tops' clock pin, port and histogram excerpts in `runs/handoff` (runs T10 and FT5) |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
 | `make -f Makefile -f eco/final/final.mk final-slice-signoff` | the final revision's slice from the patched RTL (run F1) |
 | `make checks` | the own checks |
@@ -122,12 +123,12 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   hold at least 6R quads for runs of R (`doc/plan.rst`, Throughput): 24 entries a lane for runs of 16, three times
   the present 8, whatever the match. Run B5 (`make inphase-sweep`, `runs/r18_inphase_depth.rst`) measured 8 to 32
   entries with two match orders: no variant reaches 16 at runs of 16, and the top synthesizes to 73,046 cells at 24
-  entries, where sign-off's size check allows 45,000 (1.5 times the locked 30,000). The goal cannot be met inside the locked limits with this
-  distributor; it stays open with that reason. The earlier reading that 12 entries would do with an ideal match was
-  wrong. The hand-off goes on from T10 and the final top's run, which are not signed off.
+  entries, where sign-off's size check allows 45,000 (1.5 times the locked 30,000). The goal cannot be met inside
+  the locked limits with this distributor; it stays open with that reason. The earlier reading that 12 entries would
+  do with an ideal match was wrong. The hand-off goes on from T10 and FT5, which are not signed off.
 - The flat block's core_clk meets the 595 ps and 100 ps limits (570.6 ps and 80.7 ps at SS in T10) and the design
   budget of 90 ps of skew, but not its 560 ps of insertion.
-- Hold buffers: 4,713 in T10 and 5,233 in FT4 (T5 10,181, T7 4,337), about half of T5's, not the small fraction
+- Hold buffers: 4,713 in T10 and 5,126 in FT5 (T5 10,181, T7 4,337), about half of T5's, not the small fraction
   aimed at.
 - The first three ECO rounds of the top still read the SDC ahead of their extracted wires, so they choose the port
   budgets' reference register on a clock without wire (design review DR-46); the fourth round and the final top's
@@ -141,10 +142,10 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   is held at 1, and the tree's cells and wires are the same in both modes.
 - The base top's ECO rounds 2 to 4 set the slices' early derate to the SDC's own 0.95, so it added nothing to their
   hold repair (DR-48). T10's flat timing check passes without it, and the rounds are kept as they ran.
-- Final revision: the final top of run FT4 was built on run F3's slice views, whose sinks reached 222.0 ps at SS
-  against the 230 ps floor of the slice's window. Run F4 meets the window, and the final top on F4's views has not
-  been recorded at this commit. The hand-off views of both tops were built from T10 and FT4
-  (`make handoff-base-top handoff-final-top`), with excerpts in `runs/handoff` (`make handoff-excerpts`).
+- Final revision: the hand-off views of both tops were built from T10 and FT5 (`make handoff-base-top
+  handoff-final-top`), with excerpts in `runs/handoff` (`make handoff-excerpts`), and those of the final slice from
+  F4. The flat block's core_clk insertion (569.8 ps at SS) is over the design budget of 560 ps here too.
 
-The test command is `make ci`. The locked `cells` settings (50,000 and 30,000) are ceilings on the synthesized counts,
-twice the specification's estimates; the project reports against the estimates themselves (`doc/plan.rst`).
+The test command is `make ci`. The locked `cells` settings (50,000 and 30,000) are the planned synthesized counts that
+sign-off's size check reads, and it passes up to 1.5 times them. They are twice the specification's estimates; the
+project reports against the estimates themselves (`doc/plan.rst`).
