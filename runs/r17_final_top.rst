@@ -288,3 +288,12 @@ a slice register, and its latest is ``u_distributor.send_entry[107]`` at SS. ``r
 
 The hand-off views of the final revision are F4's and FT5's (``make handoff-final-slice handoff-final-top``, excerpts
 in ``runs/handoff``).
+
+The release run on FT5 (``signoff run signoff/mulberry_ez_final.toml --release``, not recorded) passes 30 groups and
+fails on the in-phase goal alone, as on FT3 and FT4::
+
+    SIGNOFF FAIL mulberry_ez_final (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+
+The final slice's release run on F4 passes::
+
+    SIGNOFF PASS mulberry_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -48,7 +48,7 @@ coverage and mutants pass on it.
 - Release runs (`signoff run --release`, not recorded): the base slice and the final slice give SIGNOFF PASS. The
   base top gives SIGNOFF FAIL: 29 groups pass, and the release bars refuse its listed goal of 16 samples per clock
   with four lanes in phase (14.8). The final top gives SIGNOFF FAIL in the same way: 30 groups pass and the release
-  bars refuse the in-phase goal (14.8), on runs FT3 and FT4. The final slice's release run on F4 passes.
+  bars refuse the in-phase goal (14.8), on runs FT3, FT4 and FT5. The final slice's release run on F4 passes.
 
 The block is not signed off: both tops end OPEN on the in-phase throughput goal, and release 1.0 is not made. The
 figures of this README come from the runs named, as recorded at commit `0ee31d4`, the commit that adds FT3, the
