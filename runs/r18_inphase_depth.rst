@@ -62,7 +62,8 @@ clock, and the synthesized cell count of the top (``build/inphase/summary.txt``,
     kept     32        16.000   16.000   15.724   15.724      94947
     rotated  32        16.000   16.000   15.845   15.845          -
 
-Every variant's runs end in BENCH PASS. The rates follow the bound. Runs of 8 reach 16.000 in every pattern only
+Every variant's runs end in BENCH PASS. The script fails when a variant's bench does not pass or an edit does not
+apply: on a copy whose distributor's match order line had been changed it stopped with "match order edit failed". The rates follow the bound. Runs of 8 reach 16.000 in every pattern only
 with 24 entries and the rotated order, or with 32 (the bound asks 12, where no tried match reaches it). At runs of 16 no variant reaches 16.000, not even at 32
 entries a lane, four times the present buffers; at 32 entries with the rotated order the first pass reaches 16.000
 aligned and 15.984 offset, and the second pass 15.845.
