@@ -110,6 +110,7 @@ sign-off.
 | `make handoff-excerpts` | the tops' clock pin, port and histogram excerpts in `runs/handoff` (runs T10 and FT5) |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
 | `make -f Makefile -f eco/final/final.mk final-slice-signoff` | the final revision's slice from the patched RTL (run F1) |
+| `make inphase-sweep` | run B5: the in-phase rate and the top's synthesized size for 8 to 32 lane buffer entries and two match orders, on copies of the RTL (`runs/r18_inphase_depth.rst`) |
 | `make checks` | the own checks |
 | `make checks-bad-inputs` | each own check shown failing on its bad input |
 
