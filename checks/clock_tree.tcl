@@ -124,6 +124,54 @@ foreach clock [all_clocks] {
     incr failures
   }
 
+  # DESIGN BUDGETS
+  # The clock distribution's budgets keep a margin under the limits above (doc/design_review.rst,
+  # DR-31): each slice clock pin at most 260 ps from the block's pin, the four within 15 ps; the
+  # top's registers and SRAMs within 30 ps of the mean over the slices' sinks; the flat block at
+  # most 560 ps at SS and 90 ps of skew at every corner. They are reported here, not judged; the
+  # limits are. A slice's pin is read at the earliest clock cell input inside the slice.
+  set slice_sinks {}
+  set top_sinks {}
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+    set arrival [expr {$arrival - $port_arrival}]
+    if {[regexp {^u_slice_\d/} [get_full_name $pin]]} { lappend slice_sinks $arrival } else { lappend top_sinks $arrival }
+  }
+  if {[llength $slice_sinks] > 0 && [llength $top_sinks] > 0} {
+    set slice_inputs {}
+    set first [dict create]
+    foreach pin $tree_pins {
+      if {[get_property $pin direction] ne "input" || ![regexp {^(u_slice_\d)/} [get_full_name $pin] all slice]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+      if {![dict exists $first $slice] || $arrival < [dict get $first $slice]} { dict set first $slice $arrival }
+    }
+    set slice_labels {}
+    foreach slice [lsort [dict keys $first]] {
+      set arrival [expr {[dict get $first $slice] - $port_arrival}]
+      lappend slice_inputs $arrival
+      lappend slice_labels [format "%s %.1f" $slice $arrival]
+    }
+    set slice_mean [expr {[tcl::mathop::+ {*}$slice_sinks] / double([llength $slice_sinks])}]
+    set top_mean [expr {[tcl::mathop::+ {*}$top_sinks] / double([llength $top_sinks])}]
+    set outside 0
+    foreach arrival $top_sinks {
+      if {abs($arrival - $slice_mean) > 30} { incr outside }
+    }
+    if {[llength $slice_inputs] > 0} {
+      puts [format "check: %s budgets: slice clock pins %s ps (at most 260, within 15)" $clock_name \
+        [join $slice_labels ", "]]
+      puts [format "FIGURE slice_pin_spread_ps %s %.1f" $clock_name \
+        [expr {[tcl::mathfunc::max {*}$slice_inputs] - [tcl::mathfunc::min {*}$slice_inputs]}]]
+    }
+    puts [format "check: %s budgets: %d slice sinks, mean %.1f ps; %d top sinks %.1f to %.1f ps, mean %.1f ps, %d more than 30 ps from the slices' mean" \
+      $clock_name [llength $slice_sinks] $slice_mean [llength $top_sinks] [tcl::mathfunc::min {*}$top_sinks] \
+      [tcl::mathfunc::max {*}$top_sinks] $top_mean $outside]
+    puts [format "FIGURE slice_sink_mean_ps %s %.1f" $clock_name $slice_mean]
+    puts [format "FIGURE top_sinks_outside_window %s %d" $clock_name $outside]
+  }
+
   # CLOCK SLEW
   if {[info exists clock_slew_limit($clock_name)]} {
     set limit $clock_slew_limit($clock_name)
