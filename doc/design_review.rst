@@ -278,7 +278,7 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        - slice clock pin to its sinks 230 to 290 ps, with a spread of at most 60 ps;
        - top flops and staging SRAMs within 30 ps of the mean over the slices' sinks;
        - flat block insertion at most 560 ps and skew at most 90 ps, at every corner.
-     - Runs T6 and T7: core_clk over the flat block 583.3 ps and 93.5 ps at SS in T7 (T6 585.4 and 86.9), within 595 ps and 100 ps, not within the 560 ps and 90 ps budgets (open); ring_clk skew 47.6 ps in T7 (T6 288.9).
+     - Runs T6 and T7: core_clk over the flat block 583.3 ps and 93.5 ps at SS in T7 (T6 585.4 and 86.9), within 595 ps and 100 ps, not within the 560 ps and 90 ps budgets; ring_clk skew 47.6 ps in T7 (T6 288.9). Run T11 (DR-51): 547.0 ps and 73.7 ps at SS, slice pins 254.6 to 255.7 ps, budgets met but for the window (522 top sinks more than 30 ps from the slices' mean at SS); the window stays open.
    * - DR-32
      - The slice spends most of the skew budget. Its late insertion spans 214 to 325 ps in run S1, and the timing
        views of run S4 give 228.6 to 289.8 ps at SS, a spread of 61.2 ps.
@@ -451,3 +451,26 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
      - Run F4's recorded sign-off (SIGNOFF PASS) and its per-pin insertion reports; run FT5, the final top on F4's
        views: flat hold +7.7 ps at FF and flat skew 80.2 ps at SS in its own checks (FT4 on F3: +4.3 ps and 89.5 ps).
        Closed.
+   * - DR-51
+     - On run T10's routed wires the top's core_clk registers came 528.1 ps on average at SS against the tree
+       stage's target of about 502 ps, and up to 570.6 ps behind the first ECO round's clock split buffers, over the
+       design budget of 560 ps; 1,665 top sinks lay more than 30 ps from the slices' mean, and slices 0 and 3's clock
+       pins at 262.0 ps were over their 260 ps (the flat clock check's budget lines, which it now reports).
+     - medium
+     - A sixth ECO round on the routed database (``flow/scripts/top_eco6.tcl``): the slice pins over 256 ps take
+       SLVT on the buffers of their branch nearest the pin; each tap, and then each clock gate, whose registers are
+       later than the target by more than half a stage loses the levelling stage or split buffer ahead of it; the
+       SDC is read again on the new tree before repair.
+     - Run T11 (``runs/r19_top_sink_window.rst``): flat core_clk 473.3 to 547.0 ps and 73.7 ps of skew at SS
+       (67.7 TT, 64.8 FF), slice pins 254.6 to 255.7 ps, SIGNOFF OPEN on the in-phase goal alone. Closed for the
+       insertion, skew and pin budgets; the window is open with 522 top sinks outside it at SS.
+   * - DR-52
+     - Hold repair times its buffers without wire, and an input port's hold paths take 10 ps for the flat block on
+       top of the margin. In the first trials of run T11 it gave the ``vis_ready[1]`` input two BUFx2 hold buffers
+       (46 and 58 ps at SS on the routed wires) on a path with about 73 ps of setup slack, which the final database
+       then missed by 31 to 43 ps at SS; without them its func hold slack at FF was about +8 ps.
+     - high
+     - Nets on paths from an input port with less than 120 ps of setup slack at SS are held from hold repair, in
+       the base top's sixth round and in the final top's ECO; the 60 ps rule for other paths stays.
+     - Run T11: setup +20.7 ps at SS and hold +7.7 ps at FF in its recorded sign-off, flat func hold +2.3 ps at FF
+       in its own check. FT6 (the final top's ECO with the same rule): see ``runs/r19_top_sink_window.rst``.

@@ -324,6 +324,18 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean; LVS clean
      - die 241.758 x 383.778 um
      - ``r16_top_eco_rounds.rst``
+   * - T11
+     - top
+     - T10's fifth-round database through a sixth ECO round (slice pins to SLVT, clock stages out ahead of late taps
+       and gates, hold repair on the new tree), final, GDS, recorded sign-off: every check passes, SIGNOFF OPEN on the
+       in-phase goal only; own checks: flat core_clk 547.0 ps and 73.7 ps at SS
+     - +20.7
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers; deck clean; LVS clean
+     - die 241.758 x 383.778 um
+     - ``r19_top_sink_window.rst``
    * - FT2
      - final top
      - the final top's ECO on T9 with the final slice's views (wires ahead of the SDC, setup-critical nets held from

@@ -3,36 +3,36 @@ mulberry_ez,bench_inphase_samples_per_clock,14.8
 mulberry_ez,bench_quad_latency_cycles,10
 mulberry_ez,bench_samples_per_clock,16
 mulberry_ez,bench_tile_swap_cycles,1764
-mulberry_ez,cell_area_um2,9330.24
+mulberry_ez,cell_area_um2,9323.17
 mulberry_ez,core_area_um2,91409
 mulberry_ez,die_area_um2,92781.4
 mulberry_ez,excepted_endpoints,492
 mulberry_ez,exceptions,8
-mulberry_ez,hold_slack_ns,0.01362
+mulberry_ez,hold_slack_ns,0.007671
 mulberry_ez,max_delays_ns,1.176
 mulberry_ez,period_ns,1.176
-mulberry_ez,power_mw,406.035
-mulberry_ez,setup_slack_ns,0.019145
+mulberry_ez,power_mw,405.437
+mulberry_ez,setup_slack_ns,0.020735
 mulberry_ez,synth_cells,37303
 mulberry_ez,timed_endpoints,56874
-mulberry_ez,wire_length_um,806199
+mulberry_ez,wire_length_um,806260
 mulberry_ez_final,bench_inphase_samples_per_clock,14.8
 mulberry_ez_final,bench_quad_latency_cycles,10
 mulberry_ez_final,bench_samples_per_clock,16
 mulberry_ez_final,bench_tile_swap_cycles,1764
-mulberry_ez_final,cell_area_um2,9366.82
+mulberry_ez_final,cell_area_um2,9349.76
 mulberry_ez_final,core_area_um2,91409
 mulberry_ez_final,die_area_um2,92781.4
 mulberry_ez_final,excepted_endpoints,492
 mulberry_ez_final,exceptions,8
-mulberry_ez_final,hold_slack_ns,0.011697
+mulberry_ez_final,hold_slack_ns,0.009702
 mulberry_ez_final,max_delays_ns,1.176
 mulberry_ez_final,period_ns,1.176
-mulberry_ez_final,power_mw,407.902
-mulberry_ez_final,setup_slack_ns,0.020765
+mulberry_ez_final,power_mw,407.302
+mulberry_ez_final,setup_slack_ns,0.018429
 mulberry_ez_final,synth_cells,37303
 mulberry_ez_final,timed_endpoints,56882
-mulberry_ez_final,wire_length_um,806471
+mulberry_ez_final,wire_length_um,806558
 mulberry_slice,bench_inphase_samples_per_clock,14.8
 mulberry_slice,bench_quad_latency_cycles,10
 mulberry_slice,bench_samples_per_clock,16

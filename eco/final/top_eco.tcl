@@ -78,8 +78,28 @@ if {$::env(FINAL_TOP_REPAIR)} {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set held [$net getName] $net }
       }
     }
+    # An input port's hold paths take the flat block's 10 ps on top of the margin below, so hold
+    # repair gives them two buffers where others take one, and it times its buffers without wire: in
+    # the first trials of the sixth round two BUFx2 on the vis_ready[1] input (46 and 58 ps at SS on the
+    # routed wires) turned +73 ps of setup slack into -31 ps, whose hold slack in func at FF without
+    # them was about +8 ps. Nets on paths from an input port with less than 120 ps of setup slack at
+    # SS are held as well.
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -from [all_inputs] -group_path_count 5000 \
+                        -endpoint_path_count 1 -slack_max 120] {
+      foreach pin [[$path_end path] pins] {
+        set name [get_full_name $pin]
+        set iterm [$block findITerm $name]
+        set net NULL
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        } elseif {[$block findBTerm $name] ne "NULL"} {
+          set net [[$block findBTerm $name] getNet]
+        }
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set held [$net getName] $net }
+      }
+    }
     foreach net [dict values $held] { $net setDoNotTouch 1 }
-    puts "eco: [dict size $held] nets on paths with less than 60 ps of setup slack held from hold repair"
+    puts "eco: [dict size $held] nets on paths with less than 60 ps of setup slack, or 120 ps from an input port, held from hold repair"
     set reference ""
     foreach {key pin} [array get ::clock_arrival::chosen] {
       if {[lindex [split $key ,] 0] eq "core_clk"} { set reference $pin }

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/top_corners.tcl
 source [file dirname [info script]]/top_nets.tcl
 set ::clock_tree_built 1
-open_corners $::env(DESIGN_DIR)/eco5.odb
+open_corners $::env(DESIGN_DIR)/eco6.odb
 set block [ord::get_db_block]
 rename_repeater_nets
 

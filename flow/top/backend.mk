@@ -32,7 +32,7 @@ SLICE_GDS      := $(wildcard $(SLICE)/final.gds)
 TOP_GDS_FILES  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
 TOP_GDS_EMPTY  := fake.*$(if $(SLICE_GDS),,|mulberry_slice)
 
-.PHONY: top-scan top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-final top-gds top-signoff
+.PHONY: top-scan top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-final top-gds top-signoff
 
 top-scan: $(TOP)/scan.odb
 $(TOP)/scan.odb: $(TOP)/place.odb flow/scripts/top_scan_stitch.tcl
@@ -92,8 +92,19 @@ top-eco5: $(TOP)/eco5.odb
 $(TOP)/eco5.odb: $(TOP)/eco4.odb flow/scripts/top_eco5.tcl flow/scripts/eco_route.tcl flow/scripts/top_nets.tcl
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco5.tcl |& tee $(TOP)/logs/eco5.log
 
+# The sixth round brings the top's registers to the slices' sink window by taking clock stages out
+# ahead of the taps that came late on the routed wires (flow/scripts/top_eco6.tcl).
+$(TOP)/eco6_before.spef: $(TOP)/eco5.odb flow/scripts/top_extract.tcl
+	$(TOP_ENV) EXTRACT_DB=eco5 EXTRACT_SPEF=eco6_before $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract6.log
+
+top-eco6: $(TOP)/eco6.odb
+$(TOP)/eco6.odb: $(TOP)/eco5.odb $(TOP)/eco6_before.spef flow/scripts/top_eco6.tcl flow/scripts/eco_route.tcl \
+                 flow/scripts/top_nets.tcl $(SLICE)/reports/clock_insertion_slow.rpt
+	$(TOP_CORNERS_ENV) SLICE_INSERTION_REPORT=$(SLICE)/reports/clock_insertion_slow.rpt $(OPENROAD) flow/scripts/top_eco6.tcl \
+	  |& tee $(TOP)/logs/eco6.log
+
 top-final: $(TOP)/final.odb
-$(TOP)/final.odb: $(TOP)/eco5.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
+$(TOP)/final.odb: $(TOP)/eco6.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_final.tcl |& tee $(TOP)/logs/final.log
 
 # KLayout streams the final DEF with the technology file that ORFS generates for this design,

@@ -14,8 +14,8 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
 Figures come from the runs named in each row (`runs/index.rst`), made with the flow of commit `8bbf251` (runs S5 and
 T6), `90cefaf` (run T7), `179d421` (run F3), `c4d6aca` (run T8a), `7e1a5a7` (run T8b), `0312bab` (run T9), `725c307`
-(run T10), `bf1a83c` (the final top's flow, runs FT2 and FT3), `84da857` (run FT4) or `0173d5e` (runs F4 and FT5),
-unless a row says otherwise. The databases of S5, T7 and F1 were lost with their machine, and `make` rebuilt them from
+(run T10), `bf1a83c` (the final top's flow, runs FT2 and FT3), `84da857` (run FT4), `0173d5e` (runs F4 and FT5) or the commit that adds run T11's
+record (runs T11 and FT6), unless a row says otherwise. The databases of S5, T7 and F1 were lost with their machine, and `make` rebuilt them from
 the committed files: S5 came back with its 16 recorded figures unchanged, and the final slice as run F3. The slice's
 RTL is frozen at commit `bc8b0da`. The top's RTL changed once after freeze, at `3836889`, where the distributor's read
 select and steering registers were replicated to cut the worst path of run T5 (design review DR-34); the bench,
@@ -23,16 +23,16 @@ coverage and mutants pass on it.
 
 - Base slice: run S5 gives SIGNOFF PASS (recorded in `runs/signoff.csv`). It is run S4's layout with its clock sinks
   brought inside 230 to 290 ps at SS (`runs/r12_slice_clock_spread.rst`).
-- Base top: run T10's recorded sign-off passes every check (28 groups: setup +19.1 ps at SS, hold +13.6 ps at FF,
+- Base top: run T11's recorded sign-off passes every check (28 groups: setup +20.7 ps at SS, hold +7.7 ps at FF,
   no pin over the slew limit, clocks, DRC, LVS, routing, IR, power, equivalence, function), and its verdict is
   SIGNOFF OPEN on one listed goal: 14.8 samples per clock with all four lanes in phase, against 16 (run B4; the rate
   with two lanes in phase is 16). The own checks pass on the same run's netlist and SPEF (`make checks`): flat timing
-  in both modes at every corner, the flat clock tree (570.6 ps and 80.7 ps at SS), scan shift through all 20 chains,
-  SLVT share, channels, reset X. T10 is T8b's routed database (`runs/r15_top_rebuild.rst`) through three more ECO
-  rounds that mend each of T8b's misses at its cause on the routed database: a constant slice pin carried by a
-  floorplan repeater, a register 110 um below its leaf, a gate behind too many delay stages, and hold buffers on the
-  `quad_valid` paths to the lane buffers' gate enables, put there because the ECO sessions chose the port budgets'
-  reference register before reading their wires (`runs/r16_top_eco_rounds.rst`).
+  in both modes at every corner, the flat clock tree (547.0 ps and 73.7 ps at SS, inside the design budgets of
+  560 ps and 90 ps), scan shift through all 20 chains, SLVT share, channels, reset X. T11 is run T10 through a sixth
+  ECO round that takes clock stages out ahead of the taps and gates whose registers came late on the routed wires,
+  and moves slices 0 and 3's clock pins under their 260 ps budget (`runs/r19_top_sink_window.rst`). T10 is T8b's
+  routed database (`runs/r15_top_rebuild.rst`) through three more ECO rounds that mend each of T8b's misses at its
+  cause on the routed database (`runs/r16_top_eco_rounds.rst`).
 - Final revision (D24S8 stencil): the slice, routed in the base outline, pins and SRAM places, gives SIGNOFF PASS
   (run F4, recorded: setup +22.6 ps at SS, hold +10.2 ps at FF). F4 is F3's route with a root shift of its clock tree
   (six buffers nearest the pin at RVT), which brings its sinks to 239.2 to 279.4 ps at SS, inside the 230 to 290 ps
@@ -58,19 +58,19 @@ commit that adds FT4, and commits `0173d5e` (run F4) and the one that adds FT5.
 |---|---|---|---|---|---|
 | Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | B2, B4 | 16.0; 14.8 (open) | F2 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | B4 | 10 | F2 |
-| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +19.1 ps SS, hold +13.6 ps FF; flat block met in both modes at SS, TT and FF (own check) | S5, T10 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top: setup +20.8 ps SS, hold +11.7 ps FF; flat block met in both modes at SS, TT and FF (own check) | F4, FT5 |
-| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 489.9 to 570.6 ps at SS (444.7 TT, 374.0 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 237.3 to 281.4 ps from its pin | T10, S5 | flat block core_clk 489.6 to 569.8 ps at SS (443.6 TT, 373.1 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 239.2 to 279.4 ps from its pin | FT5, F4 |
-| Clock skew | at most 100 ps | flat block core_clk 80.7 ps at SS, 76.7 TT, 78.1 FF; ring_clk 29.5 ps at SS; top port registers 40.7 ps at SS (58.8 allowed); slice alone 42.0 ps | T10, S5 | flat block core_clk 80.2 ps at SS, 74.4 TT, 77.2 FF; ring_clk 29.5 ps at SS; top port registers 40.6 ps at SS; slice alone 34.9 ps | FT5, F4 |
-| Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T10 | slice 29.4 ps; top 55.1 ps | F4, FT5 |
-| SLVT share | at most 32% of cells | 6.9% over the 191,963 cells of the whole block | T10, S5 | 5.1% over the 200,832 cells of the whole block | FT5, F4 |
+| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +20.7 ps SS, hold +7.7 ps FF; flat block met in both modes at SS, TT and FF (own check; func hold +2.3 ps at FF) | S5, T11 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top: setup +20.8 ps SS, hold +11.7 ps FF; flat block met in both modes at SS, TT and FF (own check) | F4, FT5 |
+| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 473.3 to 547.0 ps at SS (426.8 TT, 360.2 FF; inside the design budget of 560 ps), ring_clk 266.2 ps; slice clock pins 254.6 to 255.7 ps; slice alone 237.3 to 281.4 ps from its pin | T11, S5 | flat block core_clk 489.6 to 569.8 ps at SS (443.6 TT, 373.1 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 239.2 to 279.4 ps from its pin | FT5, F4 |
+| Clock skew | at most 100 ps | flat block core_clk 73.7 ps at SS, 67.7 TT, 64.8 FF; ring_clk 29.5 ps at SS; top port registers 34.8 ps at SS (58.8 allowed); slice alone 42.0 ps | T11, S5 | flat block core_clk 80.2 ps at SS, 74.4 TT, 77.2 FF; ring_clk 29.5 ps at SS; top port registers 40.6 ps at SS; slice alone 34.9 ps | FT5, F4 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T11 | slice 29.4 ps; top 55.1 ps | F4, FT5 |
+| SLVT share | at most 32% of cells | 6.9% over the 192,098 cells of the whole block | T11, S5 | 5.1% over the 200,832 cells of the whole block | FT5, F4 |
 | Slice utilization | 50% base, about 54% final | 49.97% at the floorplan | S3 | 54.93% in the base outline | F1 |
-| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T10 | the same | FT5 |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S5, T10 | slice 0.366%; top 2.013% VDD | F4, FT5 |
+| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T11 | the same | FT5 |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S5, T11 | slice 0.366%; top 2.013% VDD | F4, FT5 |
 | Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 37,346; logic cells as placed: slice 21,850, top 34,857, block 122,257; 66 SRAMs | S5, T6 | slice 25,577 synthesized, 27,207 routed less hold and clock buffers | F1 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
 | Bench | every run passes | 16 of 16 at the block | S5, T6 | 16 of 16 | F2 |
-| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T10 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 | F3, FT4 |
-| Power at TT from the workload | | slice 95.7 mW; block 406.0 mW (SRAMs at 2 mW each) | S5, T10 | slice 96.2 mW; block 407.9 mW | F4, FT5 |
+| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T11 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 | F3, FT4 |
+| Power at TT from the workload | | slice 95.7 mW; block 405.4 mW (SRAMs at 2 mW each) | S5, T11 | slice 96.2 mW; block 407.9 mW | F4, FT5 |
 | Mutants | sign-off bars | met at both levels | S5, T6 | met at both levels | F2 |
 | Coverage | 90% lines and branches | 100% lines and branches at both levels | S5, T6 | at least 90% at both levels | F2 |
 
@@ -106,6 +106,7 @@ sign-off.
 | `make top-grt`, `make top-route`, `make top-eco` | the top's global route with setup repair, detailed route, and ECO stage on the extracted route; all in the chain (run T6) |
 | `make top-eco2` | the top's second ECO round on the extracted wires of the first round's route, in the chain (runs T8a, T8b) |
 | `make top-eco3`, `make top-eco4` | the top's third round (constant slice pins, far registers, a late gate chain, hold buffers off setup paths) and fourth round (port paths with the budgets' reference chosen on extracted wires, input hold for the flat block), in the chain (run T9) |
+| `make top-eco6` | the top's sixth round: slice clock pins under their budget, clock stages taken out ahead of late taps and gates so that the top's registers come into the slices' sink window, hold repair on the new tree, in the chain (run T11) |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, self-contained SDC per mode and clock insertion reports for each level and revision, in `build/handoff` |
 | `make handoff-excerpts` | the tops' clock pin, port and histogram excerpts in `runs/handoff` (runs T10 and FT5) |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
@@ -126,14 +127,17 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   entries with two match orders: no variant reaches 16 at runs of 16, and the top synthesizes to 73,046 cells at 24
   entries, where sign-off's size check allows 45,000 (1.5 times the locked 30,000). The goal cannot be met inside
   the locked limits with this distributor; it stays open with that reason. The earlier reading that 12 entries would
-  do with an ideal match was wrong. The hand-off goes on from T10 and FT5, which are not signed off.
-- The flat block's core_clk meets the 595 ps and 100 ps limits (570.6 ps and 80.7 ps at SS in T10) and the design
-  budget of 90 ps of skew, but not its 560 ps of insertion.
-- Hold buffers: 4,713 in T10 and 5,126 in FT5 (T5 10,181, T7 4,337), about half of T5's, not the small fraction
-  aimed at.
+  do with an ideal match was wrong. The hand-off goes on from T11 and FT6, which are not signed off.
+- The flat block's core_clk meets the 595 ps and 100 ps limits and the design budgets of 560 ps of insertion and
+  90 ps of skew at every corner (547.0 ps and 73.7 ps at SS in T11; T10 read 570.6 ps), and the slice clock pins
+  their 260 ps. The budget that holds the top's registers within 30 ps of the slices' mean sink arrival is not met:
+  522 of the top's 12,269 sinks at SS lie outside it in T11 (T10 1,665), most of them in the tails of two gate taps
+  that have no stage ahead of them to take out (`runs/r19_top_sink_window.rst`).
+- Hold buffers: 4,952 in T11 (T5 10,181, T7 4,337, T10 4,713), about half of T5's, not the small fraction aimed
+  at. The flat block's func hold margin at FF is +2.3 ps in T11 (T10 +4.1 ps).
 - The first three ECO rounds of the top still read the SDC ahead of their extracted wires, so they choose the port
   budgets' reference register on a clock without wire (design review DR-46); the fourth round and the final top's
-  ECO read the wires first. A rebuild from `make` runs all five rounds as T10 did.
+  ECO read the wires first. A rebuild from `make` runs all six rounds as T11 did.
 - The third round placed four tie cells in the vertical channel and the fifth moved them out; the third round's rule
   still places them so on a rebuild, and the fifth round mends it in the chain.
 - Mutant survivors that no port sequence can show: the lost resets of s2_valid and s3_valid and of a synchronizer's
@@ -142,7 +146,7 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
 - The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
   is held at 1, and the tree's cells and wires are the same in both modes.
 - The base top's ECO rounds 2 to 4 set the slices' early derate to the SDC's own 0.95, so it added nothing to their
-  hold repair (DR-48). T10's flat timing check passes without it, and the rounds are kept as they ran.
+  hold repair (DR-48). T10's and T11's flat timing checks pass without it, and the rounds are kept as they ran.
 - Final revision: the hand-off views of both tops were built from T10 and FT5 (`make handoff-base-top
   handoff-final-top`), with excerpts in `runs/handoff` (`make handoff-excerpts`), and those of the final slice from
   F4. The flat block's core_clk insertion (569.8 ps at SS) is over the design budget of 560 ps here too.
