@@ -383,6 +383,7 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
      - The floorplan gives the east slices' control pins repeaters in the horizontal channel, constant pins too.
        ``slice_index[0]`` of slice 1 took its tie's level over a 166 um wire up the vertical channel, at 241.4 ps of
        slew at SS in run T8b (200 ps allowed).
+     - medium
      - The third ECO round gives each slice pin that a buffer feeds from a tie cell a tie of its own beside the pin,
        and removes the repeater and the old tie (four pins). The placer put those ties in the vertical channel, which
        carries only wires, clock buffers and repeaters, so the fifth round moves each to the nearest band, behind a
@@ -393,6 +394,7 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
      - The tree stage left a register 110 um below its leaf buffer (clock slew 101.7 ps at TT in run T8b) and a lane
        buffer gate with one register behind ten delay stages, 75 ps after the port registers' mean (port skew 77.6 ps
        at SS against 58.8 ps).
+     - medium
      - The third ECO round moves a register more than 40 um from its leaf, with more than 64 ps of clock slew at SS,
        to the nearest leaf of the same clock whose driver arrives within 20 ps (four registers), and shortens a delay
        chain whose port registers come more than 40 ps after their mean by the stages that bring them nearest it
@@ -404,6 +406,7 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        their input paths began 24 ps later at SS than sign-off's. Hold repair then saw the ``quad_valid`` paths to
        the lane buffers' gate enables as short and put two buffers on their shared part in the first round (setup
        -50.8 ps at SS in run T8b) and again in the third (-40.6 ps).
+     - high
      - The fourth ECO round and the final top's ECO read the wires ahead of the SDC, remove the hold buffers on the
        worst paths of endpoints under 10 ps of setup slack, and hold the nets of paths under 60 ps of setup slack
        from hold repair, so that a short path is delayed beside its own endpoint. The first three rounds keep the
@@ -413,6 +416,7 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
      - The flat block's check chooses the budgets' reference register among the slices' sinks too. At FF in run T8b
        it came 5.7 ps before the top's, and input hold paths into the lane buffers missed by up to 3.8 ps in the flat
        check where the top alone met them.
+     - medium
      - The fourth ECO round and the final top's ECO give the core_clk data and scan inputs 10 ps more hold
        requirement and repair hold to a 10 ps margin (92 buffers in run T9).
      - Run T9's own flat timing check (``make checks``).
@@ -473,4 +477,4 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
      - Nets on paths from an input port with less than 120 ps of setup slack at SS are held from hold repair, in
        the base top's sixth round and in the final top's ECO; the 60 ps rule for other paths stays.
      - Run T11: setup +20.7 ps at SS and hold +7.7 ps at FF in its recorded sign-off, flat func hold +2.3 ps at FF
-       in its own check. FT6 (the final top's ECO with the same rule): see ``runs/r19_top_sink_window.rst``.
+       in its own check. Run FT6, the final top's ECO with the same rule: setup +18.4 ps at SS and hold +9.7 ps at FF in its recorded sign-off, flat func hold +9.7 ps at FF. Closed.

@@ -8,13 +8,13 @@ resets and scan are on the west edge. Ports, formats, registers and reset behavi
 interface". These notes give what the chip around the block must provide and what it can expect at the pins.
 
 Every figure names the run that made it (the run table is ``runs/index.rst``). The slice figures of the base revision
-come from run S5, which is signed off. The base top as handed off is run T10, which is T8b's rebuild with five ECO
-rounds (run record "T9 and T10: more ECO rounds on T8b's routed database"). Its recorded sign-off passes every check
-(setup +19.1 ps at SS, hold +13.6 ps at FF, clock slew 55.1 ps at TT) and ends OPEN on the four-lane in-phase
-throughput alone. The project's flat timing check passes on T10 in both modes at every corner. The top's pin and
-clock figures below are read from T10's hand-off views and from the project's own checks on T10. The final
-revision's slice figures come from run F4 and its top's from run FT5 (``runs/r13_final_slice.rst``,
-``runs/r17_final_top.rst``).
+come from run S5, which is signed off. The base top as handed off is run T11, which is T8b's rebuild with six ECO
+rounds (run records "T9 and T10: more ECO rounds on T8b's routed database" and "T11 and FT6: the top's registers into
+the slices' sink window"). Its recorded sign-off passes every check (setup +20.7 ps at SS, hold +7.7 ps at FF, clock
+slew 55.1 ps at TT) and ends OPEN on the four-lane in-phase throughput alone. The project's flat timing check passes
+on T11 in both modes at every corner. The top's pin and clock figures below are read from T11's hand-off views and
+from the project's own checks on T11. The final revision's slice figures come from run F4 and its top's from run FT6
+(``runs/r13_final_slice.rst``, ``runs/r19_top_sink_window.rst``).
 Figures that pass through an SRAM rest on the SRAMs' typical-only Liberty views and are marked as estimates.
 
 Revisions
@@ -22,7 +22,7 @@ Revisions
 
 The final revision adds D24S8 stencil inside the slices and changes no port, no ring address and no top-level logic.
 Its slice takes its outline, pins and SRAM places from the base slice's database, and its pin report is the same as
-the base slice's line for line. The final top (run FT5) is an ECO on T10's final database. The final slice's abstract
+the base slice's line for line. The final top (run FT6) is an ECO on T11's final database. The final slice's abstract
 equals the base slice's, so the outline, pins, macro places and routes carry over, and the final slice's views time
 the top again. What the chip sees differently is listed below.
 
@@ -42,8 +42,8 @@ the top again. What the chip sees differently is listed below.
      - read as zero, writes ignored
      - read and write; a write sets the slice's ``STATUS[0]``
    * - timing views, netlist, SPEF
-     - from runs S5 and T10
-     - from runs F4 and FT5
+     - from runs S5 and T11
+     - from runs F4 and FT6
    * - port budgets and clock targets
      - as below
      - the same
@@ -62,27 +62,27 @@ kind of signal, split by bit.
      - Ports
      - Layers
      - Pins
-   * - top (T10)
+   * - top (T11)
      - north
      - ``quad_valid``, ``quad_data``, ``quad_ready``
      - M5, M7
      - 326 + 326
-   * - top (T10)
+   * - top (T11)
      - south
      - ``vis_valid``, ``vis_data``, ``vis_ready``
      - M5, M7
      - 124 + 124
-   * - top (T10)
+   * - top (T11)
      - east
      - ``l2_req_*``, ``l2_rsp_*``
      - M4, M6
      - 275 + 274
-   * - top (T10)
+   * - top (T11)
      - west
      - clocks, resets, ring, ``ring_node``, scan, test controls
      - M4, M6
      - 79 + 79
-   * - top (T10)
+   * - top (T11)
      - over the whole block
      - ``VDD``, ``VSS``
      - M9
@@ -187,82 +187,82 @@ late with the derates, in one session per corner. The summary below is read from
      - 239.2 to 279.4, mean 251.5
      - 177.7 to 206.9, mean 187.3
      - 141.7 to 168.6, mean 151.0
-   * - top's own ``core_clk`` sinks, 12,267 flops and 2 SRAMs (T10)
-     - 478.7 to 559.4, mean 517.0
-     - 362.1 to 437.6, mean 396.8
-     - 290.8 to 368.9, mean 329.5
-   * - slice clock pins ``u_slice_0`` to ``u_slice_3`` (T10)
-     - 242.9 to 250.3
-     - 184.1 to 195.1
-     - 151.0 to 164.0
-   * - top's ``ring_clk`` sinks, 792 flops (T10)
+   * - top's own ``core_clk`` sinks, 12,267 flops and 2 SRAMs (T11)
+     - 462.1 to 535.8, mean 502.8
+     - 352.0 to 419.7, mean 386.3
+     - 290.2 to 355.0, mean 321.1
+   * - slice clock pins ``u_slice_0`` to ``u_slice_3`` (T11)
+     - 242.9 to 244.1
+     - 184.1 to 191.4
+     - 151.0 to 162.1
+   * - top's ``ring_clk`` sinks, 792 flops (T11)
      - 226.5 to 256.0
      - 173.3 to 194.1
      - 143.8 to 160.3
-   * - top's own ``core_clk`` sinks, final revision, 12,267 flops and 2 SRAMs (FT5)
-     - 478.4 to 558.6, mean 515.6
-     - 362.1 to 436.5, mean 395.8
-     - 290.8 to 367.9, mean 328.7
-   * - slice clock pins, final revision (FT5)
-     - 242.8 to 250.2
-     - 184.0 to 190.7
-     - 150.9 to 159.7
+   * - top's own ``core_clk`` sinks, final revision, 12,267 flops and 2 SRAMs (FT6)
+     - 460.9 to 534.9, mean 501.1
+     - 352.0 to 418.6, mean 385.0
+     - 290.1 to 354.1, mean 320.0
+   * - slice clock pins, final revision (FT6)
+     - 238.2 to 243.5
+     - 184.0 to 188.8
+     - 150.9 to 158.2
 
 A slice register's insertion in the block is its slice's pin arrival plus its own insertion inside the slice. With
-T10 on the S5 slices this comes to 480.2 ps (242.9 + 237.3) to 531.7 ps (250.3 + 281.4) at SS, and with FT5 on the
-F4 slices to 482.0 ps (242.8 + 239.2) to 529.6 ps (250.2 + 279.4). All of the top's own
-``core_clk`` sinks are inside the 595 ps limit at SS. The earliest is a register of the ring bridge's core-side queue
-(``u_ring_bridge.u_from_core.g_entry[0].value[34]``, 478.7 ps), and the latest is the tile engine's
-``stage_read_pointer[20]`` (559.4 ps). Of the 210 sinks at 550 ps or later, 62 are in the tile engine (42 of them
-``response_data`` registers) and 148 in the distributor.
+T11 on the S5 slices this comes to 480.2 ps (242.9 + 237.3) to 525.5 ps (244.1 + 281.4) at SS, and with FT6 on the
+F4 slices to 477.4 ps (238.2 + 239.2) to 522.9 ps (243.5 + 279.4). All of the top's own
+``core_clk`` sinks are inside the 595 ps limit at SS. The earliest is a register of the top's register block
+(``u_top_registers.packet[34]``, 462.1 ps), and the latest is the distributor's ``send_entry[107]`` (535.8 ps).
 
 .. list-table::
    :header-rows: 1
 
-   * - Top's own ``core_clk`` sinks on T10, SS late arrival, ps
+   * - Top's own ``core_clk`` sinks on T11, SS late arrival, ps
      - Sinks
+   * - 460 to 470
+     - 47
    * - 470 to 480
-     - 1
+     - 1,149
    * - 480 to 490
-     - 6
+     - 1,480
    * - 490 to 500
-     - 1,032
+     - 2,456
    * - 500 to 510
-     - 2,991
+     - 2,872
    * - 510 to 520
-     - 3,290
+     - 2,156
    * - 520 to 530
-     - 3,345
+     - 1,986
    * - 530 to 540
-     - 595
-   * - 540 to 550
-     - 799
-   * - 550 to 560
-     - 210
+     - 123
 
 The bins at TT and FF are in ``runs/handoff/base_top_histogram.txt``.
 
 These figures come from sessions of one level each. The project's clock tree check reads both levels' netlists and
-parasitics in one session per corner. On T10 it puts the 30,605 ``core_clk`` sinks of the flat block inside both
-limits at every corner, and the latest is ``u_tile_engine.stage_read_pointer[20]`` at each of them.
+parasitics in one session per corner, with the SDC's port driver, and reads later than the single-level views. On
+T11 it puts the 30,605 ``core_clk`` sinks of the flat block inside both limits and inside the design budgets of
+560 ps and 90 ps at every corner; the latest is ``u_distributor.send_entry[107]`` at SS and
+``u_tile_engine.stage_read_pointer[20]`` at TT and FF. It reads the four slice clock pins at 254.6 to 255.7 ps at SS,
+and 522 of the top's sinks more than 30 ps from the slices' mean sink arrival (507.3 ps), where the design budget
+allows none; FT6 reads 546.1 ps, 74.1 ps and 253 sinks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Flat block, ``core_clk`` (T10, clock tree check)
+   * - Flat block, ``core_clk`` (T11, clock tree check)
      - SS, ps
      - TT, ps
      - FF, ps
    * - insertion
-     - 489.9 to 570.6
-     - 368.0 to 444.7
-     - 296.0 to 374.0
+     - 473.3 to 547.0
+     - 359.0 to 426.8
+     - 295.3 to 360.2
    * - skew
-     - 80.7
-     - 76.7
-     - 78.1
+     - 73.7
+     - 67.7
+     - 64.8
 
-On T10 the ``ring_clk`` sinks form a single group, with the ring port registers at its early end. The clock tree
+On T11 the ``ring_clk`` sinks form a single group, with the ring port registers at its early end. The clock tree
 check holds ``ring_clk`` to the same 100 ps of skew and passes with 29.5 ps at SS, 20.8 ps at TT and 16.5 ps at FF
 (flat insertion 236.8 to 266.2 ps at SS). The ring port registers lie within 14.3 ps of the mean ``ring_clk``
 arrival at SS, against the sign-off's limit of 500 ps on the ring.
@@ -270,32 +270,33 @@ arrival at SS, against the sign-off's limit of 500 ps on the ring.
 .. list-table::
    :header-rows: 1
 
-   * - Port registers on T10, late arrival
+   * - Port registers on T11, late arrival
      - SS, ps
      - TT, ps
      - FF, ps
    * - quad lanes (``quad_*``)
-     - 501.5 to 554.4
-     - 382.0 to 426.9
-     - 313.3 to 356.5
+     - 478.0 to 533.8
+     - 364.5 to 410.7
+     - 299.3 to 342.6
    * - visible-quad lanes (``vis_*``)
-     - 489.7 to 518.2
-     - 380.2 to 401.0
-     - 317.9 to 335.2
+     - 488.5 to 505.4
+     - 377.6 to 393.7
+     - 315.3 to 330.8
    * - L2 (``l2_*``)
-     - 492.6 to 557.7
-     - 382.9 to 436.0
-     - 320.6 to 367.1
+     - 489.2 to 532.6
+     - 377.1 to 418.1
+     - 313.8 to 353.2
    * - register ring (``ring_in_*``, ``ring_out_*``)
      - 226.5 to 238.9
      - 173.3 to 185.8
      - 143.8 to 156.9
 
 Each range is taken over the ports of the interface, using the latest register of each port. Early arrival goes
-down to 338.5 ps at SS on ``quad_valid``, because it also drives the enables of the lane buffers' clock gates. The
-sign-off measures every port register against the mean arrival at the block's registers. On T10 the 6,364
-``core_clk`` port registers lie within 40.7 ps of it at SS, 38.3 ps at TT and 36.3 ps at FF, against the sign-off's
-limit of 58.8 ps (5% of the period). The farthest is ``u_tile_engine.response_data[151]`` at every corner.
+down to 317.5 ps at SS on ``quad_valid``, because it also drives the enables of the lane buffers' clock gates. The
+sign-off measures every port register against the mean arrival at the block's registers. On T11 the 6,364
+``core_clk`` port registers lie within 34.8 ps of it at SS, 31.3 ps at TT and 31.1 ps at FF, against the sign-off's
+limit of 58.8 ps (5% of the period). The farthest is ``u_distributor.g_lane[2].u_buffer.g_entry[4].value[10]`` at SS
+and ``u_tile_engine.response_data[151]`` at TT and FF.
 
 Port budgets
 ------------
@@ -360,8 +361,8 @@ outputs carry 4 fF in both modes.
   from the pin, with no hold check and no clock latency counted.
 - The written SDC of each mode gives every input and output delay against the clock pin of one named register, the
   one nearest the mean arrival at every corner (``-reference_pin``). Its last lines give that register's arrival
-  and the mean at SS, TT and FF, each the average of early and late. On T10 in ``func`` the mean ``core_clk``
-  arrival is 490.7 ps at SS, 375.7 ps at TT and 311.7 ps at FF, and the mean ``ring_clk`` arrival 236.1 ps at SS,
+  and the mean at SS, TT and FF, each the average of early and late. On T11 in ``func`` the mean ``core_clk``
+  arrival is 477.2 ps at SS, 365.6 ps at TT and 303.7 ps at FF, and the mean ``ring_clk`` arrival 236.1 ps at SS,
   with the port driver counted.
 
 The slice is handed off as well. Its own constraints give 45% of the period outside on every port except
@@ -430,17 +431,17 @@ Scan and test controls
    * - ``scan_in[18:16]``, ``scan_out[18:16]``
      - ``core_clk``
      - the top's core-domain registers
-     - 4,089 each (T10)
+     - 4,089 each (T11)
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``ring_clk``
      - the top's ring-domain registers
-     - 792 (T10)
+     - 792 (T11)
 
 - ``scan_en`` and ``test_mode`` are 0 in functional operation and both 1 for scan shift, which runs at 100 MHz on
   both clocks. The constraints hold them constant in each mode, so the tester changes them only while the clocks are
   stopped.
 - Clock gates open on ``scan_en``, so every register shifts.
-- The project's scan shift check passed through all 20 chains and 31,299 scan flops of the block on run T10 (longest
+- The project's scan shift check passed through all 20 chains and 31,299 scan flops of the block on run T11 (longest
   4,089). On chains 16 to 18, ``scan_out`` gives the complement of the bit shifted in.
 
 Power
@@ -469,16 +470,16 @@ Power
      - S5
    * - top IR drop, ``VDD`` / ``VSS``, base top as handed off
      - 2.003% (14.0 mV) / 1.344%, estimate
-     - T10
+     - T11
    * - block power, base top as handed off
-     - 406.0 mW, estimate
-     - T10
+     - 405.4 mW, estimate
+     - T11
    * - top IR drop, ``VDD`` / ``VSS``, final revision
      - 2.013% (14.1 mV) / 1.351%, estimate
-     - FT5
+     - FT6
    * - block power, final revision
-     - 407.9 mW, estimate
-     - FT5
+     - 407.3 mW, estimate
+     - FT6
 
 Power and IR drop count every SRAM at 2 mW on top of its typical-only Liberty power, so they are estimates. The final
 slice's own power (96.2 mW) and drop (0.366%) come from run F4.
@@ -525,6 +526,6 @@ the base slice, are listed as having no register. The arrivals depend on the clo
 in ``func``.
 
 The views of the base slice (S5) were built earlier, those of the final slice (run F4) with ``make
-handoff-final-slice``, and those of the base top (run T10) and the final top (run FT5) with ``make handoff-base-top
-handoff-final-top``; excerpts are kept in ``runs/handoff`` (``make handoff-excerpts`` writes the tops'). In T10's views the slice clock pins arrive at 242.9 to 250.3 ps late
-at SS and the staging SRAMs' at 526.2 and 543.7 ps.
+handoff-final-slice``, and those of the base top (run T11) and the final top (run FT6) with ``make handoff-base-top
+handoff-final-top``; excerpts are kept in ``runs/handoff`` (``make handoff-excerpts`` writes the tops'). In T11's
+views the slice clock pins arrive at 242.9 to 244.1 ps late at SS and the staging SRAMs' at 502.5 and 518.5 ps.

@@ -102,8 +102,8 @@ $(foreach r,base final,$(foreach l,slice top,$(eval $(call handoff_level,$(r),$(
 
 # EXCERPTS
 # The tops' clock pin, port and histogram excerpts in runs/handoff, from the runs named here.
-HANDOFF_RUN_base_top  ?= T10
-HANDOFF_RUN_final_top ?= FT5
+HANDOFF_RUN_base_top  ?= T11
+HANDOFF_RUN_final_top ?= FT6
 .PHONY: handoff-excerpts
 handoff-excerpts: handoff-base-top handoff-final-top flow/scripts/handoff_excerpts.py
 	python3 flow/scripts/handoff_excerpts.py $(HANDOFF)/base/top base top $(HANDOFF_RUN_base_top) runs/handoff

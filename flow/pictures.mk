@@ -3,7 +3,7 @@
 # PICTURE_SLICE_RUN must change with every new run recorded in runs/index.rst.
 # A final database older than its flow scripts is rebuilt before it is drawn. To draw the one at
 # hand, give it to make as old, e.g. make -o build/flow/top/final.odb pictures-top.
-PICTURE_TOP_RUN   ?= T10
+PICTURE_TOP_RUN   ?= T11
 PICTURE_SLICE_RUN ?= S4
 PICTURE           = taskset -c $(CPUS) openroad -python -no_splash -threads 1 -exit scripts/layout_picture.py
 

@@ -380,3 +380,15 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean; LVS clean
      - base outline
      - ``r17_final_top.rst``
+   * - FT6
+     - final top
+     - FT5's flow on T11 with the views of run F4 and the hold rule for input port paths, recorded sign-off: every
+       check passes, SIGNOFF OPEN on the in-phase goal only; own checks all pass (flat core_clk 546.1 ps and 74.1 ps
+       at SS, flat hold +9.7 ps at FF)
+     - +18.4
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 router markers; deck clean; LVS clean
+     - base outline
+     - ``r19_top_sink_window.rst``

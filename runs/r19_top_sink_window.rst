@@ -39,7 +39,7 @@ On T10's fifth-round database and its extracted wires (``eco6_before.spef``):
    120 ps from an input port, held from hold repair; legalization of the new cells and a route of the changed nets to
    zero markers.
 
-Run T11 (commit of this record, fourteen threads) made these changes:
+Run T11 (the flow of commit ``e30ec46``, fourteen threads for the round and the final stage) made these changes:
 
 - Slices 0 and 3: ``u_slice_N_clock_1`` (BUFx16f) and the level stage beside it (BUFx12) to SLVT, 261.5 to
   254.8 ps on the flow's wires; slices 1 and 2 stay at 255.3 and 254.1 ps. Target 503.5 ps.
@@ -160,4 +160,59 @@ top registers; in shift it rose from +6.1 to +15.0 ps.
 FT6
 ---
 
-FIGURES_FT6
+FT6 is the final top's ECO (``make final-top-signoff``, seven threads) on T11's final database with run F4's slice
+views, with the same hold rule for input port paths:
+
+- Before repair: setup +18.3 ps at SS, hold -8.2 ps at FF (253.1 ps in all).
+- Slew: 44 violations, 46 buffers, 12 cells resized. Setup: no violation. 2,129 nets held from hold repair.
+- Hold: 497 endpoints, 273 buffers (5,225 in the block; FT5 5,126). 335 new or resized cells and 541 nets routed
+  again in five passes (1,404, 79, 66, 1, 0 markers). All 6 macros at their base place and orientation.
+
+Sign-off, recorded (``build/signoff/mulberry_ez_final``)::
+
+    SIGNOFF OPEN mulberry_ez_final (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt,
+    faults, record
+
+The own checks on the recorded run (the targets of ``make final-checks``, run side by side with its settings, into
+``build/flow/final/checks``) read, for core_clk at SS::
+
+    func/SS core_clk: 32205 sinks, insertion 472.1 to 546.1 ps (u_tile_engine.g_request[2].id_value[0]$_DFF_P_/CLK, u_distributor.send_entry[107]$_DFF_P_/CLK), skew 74.1 ps
+    func/SS core_clk budgets: slice clock pins u_slice_0 255.6, u_slice_1 255.0, u_slice_2 254.7, u_slice_3 250.2 ps (at most 260, within 15)
+    func/SS core_clk budgets: 19936 slice sinks, mean 509.5 ps; 12269 top sinks 472.1 to 546.1 ps, mean 512.3 ps, 253 more than 30 ps from the slices' mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - FT5 (on T10)
+     - FT6 (on T11)
+   * - setup at SS / hold at FF, sign-off (ps)
+     - +20.8 / +11.7
+     - +18.4 / +9.7
+   * - flat block core_clk insertion at SS / TT / FF (ps)
+     - 569.8 / 443.6 / 373.1
+     - 546.1 / 425.7 / 359.3
+   * - flat block core_clk skew at SS / TT / FF (ps)
+     - 80.2 / 74.4 / 77.2
+     - 74.1 / 66.6 / 63.9
+   * - top sinks more than 30 ps from the slices' mean, SS / TT / FF
+     - not reported
+     - 253 / 286 / 456
+   * - flat timing, worst hold at FF, func / shift (ps)
+     - +7.7 / +7.9
+     - +9.7 / +15.0
+   * - port register skew at SS (ps)
+     - 40.6
+     - 34.1
+   * - clock slew at TT (ps)
+     - 55.1
+     - 55.1
+   * - IR drop VDD / VSS, power at TT
+     - 2.013% / 1.351%, 407.9 mW
+     - 2.013% / 1.351%, 407.3 mW
+   * - SLVT share
+     - 5.1% of 200,832 cells
+     - 5.1% of 200,829 cells
+
+The insertion, skew and slice pin budgets are met at every corner on FT6 as on T11, and the window is not (253 top
+sinks at SS). The release runs (``signoff run --release``) were made on T10 and FT5 and not again on T11 and FT6.

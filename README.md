@@ -8,15 +8,15 @@ distributor, the visible-quad merge, the tile load/store engine with two staging
 places the hardened slice `mulberry_slice` four times. Each slice holds two ping-pong tiles in 16 SRAMs. The target
 is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
-![Top level of run T9 as placed: four slices in a 2x2 array with their channels, staging SRAMs in the east band, cells coloured by unit](runs/layout_top_place.png)
+![Top level of run T11 as placed: four slices in a 2x2 array with their channels, staging SRAMs in the east band, cells coloured by unit](runs/layout_top_place.png)
 
 ## Status
 
 Figures come from the runs named in each row (`runs/index.rst`), made with the flow of commit `8bbf251` (runs S5 and
 T6), `90cefaf` (run T7), `179d421` (run F3), `c4d6aca` (run T8a), `7e1a5a7` (run T8b), `0312bab` (run T9), `725c307`
-(run T10), `bf1a83c` (the final top's flow, runs FT2 and FT3), `84da857` (run FT4), `0173d5e` (runs F4 and FT5) or the commit that adds run T11's
-record (runs T11 and FT6), unless a row says otherwise. The databases of S5, T7 and F1 were lost with their machine, and `make` rebuilt them from
-the committed files: S5 came back with its 16 recorded figures unchanged, and the final slice as run F3. The slice's
+(run T10), `bf1a83c` (the final top's flow, runs FT2 and FT3), `84da857` (run FT4), `0173d5e` (runs F4 and FT5) or
+`e30ec46` (runs T11 and FT6), unless a row says otherwise. The databases of S5, T7 and F1 were lost with their
+machine, and `make` rebuilt them from the committed files: S5 came back with its 16 recorded figures unchanged, and the final slice as run F3. The slice's
 RTL is frozen at commit `bc8b0da`. The top's RTL changed once after freeze, at `3836889`, where the distributor's read
 select and steering registers were replicated to cut the worst path of run T5 (design review DR-34); the bench,
 coverage and mutants pass on it.
@@ -26,7 +26,7 @@ coverage and mutants pass on it.
 - Base top: run T11's recorded sign-off passes every check (28 groups: setup +20.7 ps at SS, hold +7.7 ps at FF,
   no pin over the slew limit, clocks, DRC, LVS, routing, IR, power, equivalence, function), and its verdict is
   SIGNOFF OPEN on one listed goal: 14.8 samples per clock with all four lanes in phase, against 16 (run B4; the rate
-  with two lanes in phase is 16). The own checks pass on the same run's netlist and SPEF (`make checks`): flat timing
+  with two lanes in phase is 16). The own checks pass on the same run's netlist and SPEF (the targets of `make checks`): flat timing
   in both modes at every corner, the flat clock tree (547.0 ps and 73.7 ps at SS, inside the design budgets of
   560 ps and 90 ps), scan shift through all 20 chains, SLVT share, channels, reset X. T11 is run T10 through a sixth
   ECO round that takes clock stages out ahead of the taps and gates whose registers came late on the routed wires,
@@ -37,40 +37,43 @@ coverage and mutants pass on it.
   (run F4, recorded: setup +22.6 ps at SS, hold +10.2 ps at FF). F4 is F3's route with a root shift of its clock tree
   (six buffers nearest the pin at RVT), which brings its sinks to 239.2 to 279.4 ps at SS, inside the 230 to 290 ps
   window, with a mean within 3 ps of the base slice's at every corner (design review DR-50). Bench, coverage and
-  mutants pass at both levels (F2). The final top, an ECO on T10 with F4's views (run FT5,
-  `runs/r17_final_top.rst`), passes every check in its recorded sign-off (29 groups: setup +20.8 ps at SS, hold
-  +11.7 ps at FF, frozen outline and pins, all six macros at their base places, DRC, LVS) and ends SIGNOFF OPEN on
-  the same in-phase goal. Its own checks pass on the same run's netlist and SPEF (`make final-checks`): flat timing
-  in both modes at every corner (hold +7.7 ps at FF), the flat clock tree (569.8 ps and 80.2 ps at SS), scan shift
-  through all 20 chains, SLVT share, channels, reset X. The runs before it: FT3 missed flat hold by 0.5 ps, because
-  its ECO's early derate of the slices' arcs equalled the SDC's own (design review DR-48); FT4 took them at 0.90 and
-  passed on F3's slice, whose tree ran 14 ps early (flat hold +4.3 ps at FF, skew 89.5 ps).
+  mutants pass at both levels (F2). The final top, an ECO on T11 with F4's views (run FT6,
+  `runs/r19_top_sink_window.rst`), passes every check in its recorded sign-off (29 groups: setup +18.4 ps at SS, hold
+  +9.7 ps at FF, frozen outline and pins, all six macros at their base places, DRC, LVS) and ends SIGNOFF OPEN on
+  the same in-phase goal. Its own checks pass on the same run's netlist and SPEF (the targets of `make
+  final-checks`): flat timing in both modes at every corner (hold +9.7 ps at FF), the flat clock tree (546.1 ps and
+  74.1 ps at SS, inside the design budgets), scan shift through all 20 chains, SLVT share, channels, reset X. The
+  runs before it on T10: FT3 missed flat hold by 0.5 ps, because its ECO's early derate of the slices' arcs equalled
+  the SDC's own (design review DR-48); FT4 took them at 0.90 and passed on F3's slice, whose tree ran 14 ps early;
+  FT5 on F4's slice passed with 569.8 ps of flat insertion (`runs/r17_final_top.rst`).
 - Release runs (`signoff run --release`, not recorded): the base slice and the final slice give SIGNOFF PASS. The
   base top gives SIGNOFF FAIL: 29 groups pass, and the release bars refuse its listed goal of 16 samples per clock
   with four lanes in phase (14.8). The final top gives SIGNOFF FAIL in the same way: 30 groups pass and the release
-  bars refuse the in-phase goal (14.8), on runs FT3, FT4 and FT5. The final slice's release run on F4 passes.
+  bars refuse the in-phase goal (14.8), on runs FT3, FT4 and FT5. The final slice's release run on F4 passes. The
+  release runs were made on T10 and FT5 and not again on T11 and FT6.
 
 The block is not signed off: both tops end OPEN on the in-phase throughput goal, and release 1.0 is not made. The
 figures of this README come from the runs named, as recorded at commit `0ee31d4`, the commit that adds FT3, the
-commit that adds FT4, and commits `0173d5e` (run F4) and the one that adds FT5.
+commit that adds FT4, commits `0173d5e` (run F4) and the one that adds FT5, and the commits that add runs T11 and
+FT6.
 
 | Target | Limit | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
 | Throughput | 16 samples per clock | 16.0 with two lanes in phase; 14.8 with four lanes in phase (open) | B2, B4 | 16.0; 14.8 (open) | F2 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | B4 | 10 | F2 |
-| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +20.7 ps SS, hold +7.7 ps FF; flat block met in both modes at SS, TT and FF (own check; func hold +2.3 ps at FF) | S5, T11 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top: setup +20.8 ps SS, hold +11.7 ps FF; flat block met in both modes at SS, TT and FF (own check) | F4, FT5 |
-| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 473.3 to 547.0 ps at SS (426.8 TT, 360.2 FF; inside the design budget of 560 ps), ring_clk 266.2 ps; slice clock pins 254.6 to 255.7 ps; slice alone 237.3 to 281.4 ps from its pin | T11, S5 | flat block core_clk 489.6 to 569.8 ps at SS (443.6 TT, 373.1 FF; the design budget of 560 ps is open), ring_clk 266.2 ps; slice alone 239.2 to 279.4 ps from its pin | FT5, F4 |
-| Clock skew | at most 100 ps | flat block core_clk 73.7 ps at SS, 67.7 TT, 64.8 FF; ring_clk 29.5 ps at SS; top port registers 34.8 ps at SS (58.8 allowed); slice alone 42.0 ps | T11, S5 | flat block core_clk 80.2 ps at SS, 74.4 TT, 77.2 FF; ring_clk 29.5 ps at SS; top port registers 40.6 ps at SS; slice alone 34.9 ps | FT5, F4 |
-| Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T11 | slice 29.4 ps; top 55.1 ps | F4, FT5 |
-| SLVT share | at most 32% of cells | 6.9% over the 192,098 cells of the whole block | T11, S5 | 5.1% over the 200,832 cells of the whole block | FT5, F4 |
+| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +20.7 ps SS, hold +7.7 ps FF; flat block met in both modes at SS, TT and FF (own check; func hold +2.3 ps at FF) | S5, T11 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top: setup +18.4 ps SS, hold +9.7 ps FF; flat block met in both modes at SS, TT and FF (own check) | F4, FT6 |
+| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 473.3 to 547.0 ps at SS (426.8 TT, 360.2 FF; inside the design budget of 560 ps), ring_clk 266.2 ps; slice clock pins 254.6 to 255.7 ps; slice alone 237.3 to 281.4 ps from its pin | T11, S5 | flat block core_clk 472.1 to 546.1 ps at SS (425.7 TT, 359.3 FF; inside the design budget of 560 ps), ring_clk 266.2 ps; slice clock pins 250.2 to 255.6 ps; slice alone 239.2 to 279.4 ps from its pin | FT6, F4 |
+| Clock skew | at most 100 ps | flat block core_clk 73.7 ps at SS, 67.7 TT, 64.8 FF; ring_clk 29.5 ps at SS; top port registers 34.8 ps at SS (58.8 allowed); slice alone 42.0 ps | T11, S5 | flat block core_clk 74.1 ps at SS, 66.6 TT, 63.9 FF; ring_clk 29.5 ps at SS; top port registers 34.1 ps at SS; slice alone 34.9 ps | FT6, F4 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T11 | slice 29.4 ps; top 55.1 ps | F4, FT6 |
+| SLVT share | at most 32% of cells | 6.9% over the 192,098 cells of the whole block | T11, S5 | 5.1% over the 200,829 cells of the whole block | FT6, F4 |
 | Slice utilization | 50% base, about 54% final | 49.97% at the floorplan | S3 | 54.93% in the base outline | F1 |
-| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T11 | the same | FT5 |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S5, T11 | slice 0.366%; top 2.013% VDD | F4, FT5 |
+| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T11 | the same | FT6 |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S5, T11 | slice 0.366%; top 2.013% VDD | F4, FT6 |
 | Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 37,346; logic cells as placed: slice 21,850, top 34,857, block 122,257; 66 SRAMs | S5, T6 | slice 25,577 synthesized, 27,207 routed less hold and clock buffers | F1 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
 | Bench | every run passes | 16 of 16 at the block | S5, T6 | 16 of 16 | F2 |
-| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T11 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 | F3, FT4 |
-| Power at TT from the workload | | slice 95.7 mW; block 405.4 mW (SRAMs at 2 mW each) | S5, T11 | slice 96.2 mW; block 407.9 mW | F4, FT5 |
+| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T11 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 | F3, FT6 |
+| Power at TT from the workload | | slice 95.7 mW; block 405.4 mW (SRAMs at 2 mW each) | S5, T11 | slice 96.2 mW; block 407.3 mW | F4, FT6 |
 | Mutants | sign-off bars | met at both levels | S5, T6 | met at both levels | F2 |
 | Coverage | 90% lines and branches | 100% lines and branches at both levels | S5, T6 | at least 90% at both levels | F2 |
 
@@ -101,14 +104,14 @@ sign-off.
 | `make ci` | the test command: bench, coverage and mutants at both levels, the slice through placement with its checks, and the early sign-off of both levels (about 10 minutes on 4 cores) |
 | `make place` | both levels through placement |
 | `make signoff` | both levels of both revisions to GDS (the base slice, the base top, the final slice, the final top), `signoff run --record` on each, then the own checks of both revisions and their bad-input runs (hours) |
-| `make final-top-signoff`, `make final-checks` | the final top from the base top's database and its recorded sign-off (run FT5), and the own checks on it |
+| `make final-top-signoff`, `make final-checks` | the final top from the base top's database and its recorded sign-off (run FT6), and the own checks on it |
 | `make slice-insertion`, `make slice-eco` | the slice's clock window stage and ECO stage on its routed database (run S5) |
 | `make top-grt`, `make top-route`, `make top-eco` | the top's global route with setup repair, detailed route, and ECO stage on the extracted route; all in the chain (run T6) |
 | `make top-eco2` | the top's second ECO round on the extracted wires of the first round's route, in the chain (runs T8a, T8b) |
 | `make top-eco3`, `make top-eco4` | the top's third round (constant slice pins, far registers, a late gate chain, hold buffers off setup paths) and fourth round (port paths with the budgets' reference chosen on extracted wires, input hold for the flat block), in the chain (run T9) |
 | `make top-eco6` | the top's sixth round: slice clock pins under their budget, clock stages taken out ahead of late taps and gates so that the top's registers come into the slices' sink window, hold repair on the new tree, in the chain (run T11) |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, self-contained SDC per mode and clock insertion reports for each level and revision, in `build/handoff` |
-| `make handoff-excerpts` | the tops' clock pin, port and histogram excerpts in `runs/handoff` (runs T10 and FT5) |
+| `make handoff-excerpts` | the tops' clock pin, port and histogram excerpts in `runs/handoff` (runs T11 and FT6) |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
 | `make -f Makefile -f eco/final/final.mk final-slice-signoff` | the final revision's slice from the patched RTL (run F1) |
 | `make inphase-sweep` | run B5: the in-phase rate and the top's synthesized size for 8 to 32 lane buffer entries and two match orders, on copies of the RTL (`runs/r18_inphase_depth.rst`) |
@@ -133,7 +136,7 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   their 260 ps. The budget that holds the top's registers within 30 ps of the slices' mean sink arrival is not met:
   522 of the top's 12,269 sinks at SS lie outside it in T11 (T10 1,665), most of them in the tails of two gate taps
   that have no stage ahead of them to take out (`runs/r19_top_sink_window.rst`).
-- Hold buffers: 4,952 in T11 (T5 10,181, T7 4,337, T10 4,713), about half of T5's, not the small fraction aimed
+- Hold buffers: 4,952 in T11 and 5,225 in FT6 (T5 10,181, T7 4,337, T10 4,713, FT5 5,126), about half of T5's, not the small fraction aimed
   at. The flat block's func hold margin at FF is +2.3 ps in T11 (T10 +4.1 ps).
 - The first three ECO rounds of the top still read the SDC ahead of their extracted wires, so they choose the port
   budgets' reference register on a clock without wire (design review DR-46); the fourth round and the final top's
@@ -147,9 +150,9 @@ Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a f
   is held at 1, and the tree's cells and wires are the same in both modes.
 - The base top's ECO rounds 2 to 4 set the slices' early derate to the SDC's own 0.95, so it added nothing to their
   hold repair (DR-48). T10's and T11's flat timing checks pass without it, and the rounds are kept as they ran.
-- Final revision: the hand-off views of both tops were built from T10 and FT5 (`make handoff-base-top
+- Final revision: the hand-off views of both tops were built from T11 and FT6 (`make handoff-base-top
   handoff-final-top`), with excerpts in `runs/handoff` (`make handoff-excerpts`), and those of the final slice from
-  F4. The flat block's core_clk insertion (569.8 ps at SS) is over the design budget of 560 ps here too.
+  F4. FT6 holds 5,225 hold buffers and 253 top sinks at SS outside the window budget.
 
 The test command is `make ci`. The locked `cells` settings (50,000 and 30,000) are the planned synthesized counts that
 sign-off's size check reads, and it passes up to 1.5 times them. They are twice the specification's estimates; the
