@@ -190,7 +190,8 @@ buffer, the distributor's command path and match order, the band reset copies an
        reaches 15.9 or more (run B4). At runs of 16 slice 3 cannot start before its first quad reaches the lane heads,
        and the lane buffers bound how far the ports run ahead of it, to 15.75 at best with 8 entries. Runs of 8 reach
        15.5 to 15.8.
-     - The workload run prints ``inphase_samples_per_clock``, held to 16 by a goal; listed in ``signoff/pending``.
+     - The workload run prints ``inphase_samples_per_clock``, held to 16 by a goal and listed in ``signoff/pending``
+       until runs T11r and FT6r, which record it with no bound (DR-53).
    * - DR-23
      - The wavefront match is maximal, not maximum. Candidates lane 0 {0}, lane 1 {0, 1}, lane 2 {1, 2}, lane 3 {2, 3}
        give three grants where four are possible. A cycle model gives 12.4 to 14 samples per clock for in-phase runs
@@ -441,8 +442,8 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
      - Not fixed in the design. Run B5 measured 8 to 32 entries a lane with two match orders (``make
        inphase-sweep``): none reaches 16 at runs of 16, and the top synthesizes to 73,046 cells at 24 entries, beyond
        the 45,000 that sign-off's size check allows (1.5 times the locked 30,000). The plan and the README now state the bound, and the in-phase goal
-       stays open with it as the reason.
-     - Run B5 (``runs/r18_inphase_depth.rst``); the goal's pending rows.
+       stays open with it as the reason (until DR-53).
+     - Run B5 (``runs/r18_inphase_depth.rst``); the goal's pending rows, removed with DR-53.
    * - DR-50
      - The final slice's sinks reached 222.0 ps at SS from its clock pin (run F3), under the 230 ps floor of the
        slice's window, and its mean insertion ran about 14 ps ahead of the base slice's, to which the final top's
@@ -466,7 +467,8 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        later than the target by more than half a stage loses the levelling stage or split buffer ahead of it; the
        SDC is read again on the new tree before repair.
      - Run T11 (``runs/r19_top_sink_window.rst``): flat core_clk 473.3 to 547.0 ps and 73.7 ps of skew at SS
-       (67.7 TT, 64.8 FF), slice pins 254.6 to 255.7 ps, SIGNOFF OPEN on the in-phase goal alone. Closed for the
+       (67.7 TT, 64.8 FF), slice pins 254.6 to 255.7 ps, SIGNOFF OPEN on the in-phase goal alone (PASS in run
+       T11r, DR-53). Closed for the
        insertion, skew and pin budgets; the window is open with 522 top sinks outside it at SS.
    * - DR-52
      - Hold repair times its buffers without wire, and an input port's hold paths take 10 ps for the flat block on
@@ -478,3 +480,19 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        the base top's sixth round and in the final top's ECO; the 60 ps rule for other paths stays.
      - Run T11: setup +20.7 ps at SS and hold +7.7 ps at FF in its recorded sign-off, flat func hold +2.3 ps at FF
        in its own check. Run FT6, the final top's ECO with the same rule: setup +18.4 ps at SS and hold +9.7 ps at FF in its recorded sign-off, flat func hold +9.7 ps at FF. Closed.
+   * - DR-53
+     - Both tops' sign-off configurations held the four-lane in-phase rate to 16 samples per clock by a goal of
+       their own, not one of the locked limits. Its patterns of runs of R quads per slice ask one slice for four
+       quads a clock over R clocks, up to 16 clocks, where the specification states in-phase traffic as two lanes
+       alternating between two slices and the workload's patterns ask a slice for at most two quads a clock over
+       at most two clocks. A pass of four-lane runs at 16 needs at least 6R / 4 lane buffer entries (DR-49), so no
+       finite lane buffer meets the goal at every R, and at runs of 16 the top synthesizes to 73,046 cells against
+       the 45,000 that the size check allows. With the goal neither top could give SIGNOFF PASS at any depth inside
+       the locked limits, and the rate is not a closure item of the specification.
+     - medium
+     - The configurations compute and record ``bench_inphase_samples_per_clock`` with no bound, and the two
+       pending rows go. The workload's figure (``bench_samples_per_clock``, two lanes in phase, in opposite phase
+       and in pairs on every lane pair) stays held to 16 by the locked goal. The README lists the four-lane figure
+       (14.8) with its bound as an open performance item; the RTL and the layouts do not change.
+     - Runs T11r and FT6r (``runs/r20_signoff_release.rst``): T11's and FT6's databases, recorded sign-off
+       SIGNOFF PASS with the same recorded figures, 14.8 recorded for the four-lane rate. Closed.

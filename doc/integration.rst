@@ -11,7 +11,8 @@ Every figure names the run that made it (the run table is ``runs/index.rst``). T
 come from run S5, which is signed off. The base top as handed off is run T11, which is T8b's rebuild with six ECO
 rounds (run records "T9 and T10: more ECO rounds on T8b's routed database" and "T11 and FT6: the top's registers into
 the slices' sink window"). Its recorded sign-off passes every check (setup +20.7 ps at SS, hold +7.7 ps at FF, clock
-slew 55.1 ps at TT) and ends OPEN on the four-lane in-phase throughput alone. The project's flat timing check passes
+slew 55.1 ps at TT) and gives SIGNOFF PASS in run T11r, which records the four-lane in-phase rate with no bound
+(``runs/r20_signoff_release.rst``); FT6's sign-off, run FT6r, passes too. The project's flat timing check passes
 on T11 in both modes at every corner. The top's pin and clock figures below are read from T11's hand-off views and
 from the project's own checks on T11. The final revision's slice figures come from run F4 and its top's from run FT6
 (``runs/r13_final_slice.rst``, ``runs/r19_top_sink_window.rst``).

@@ -958,6 +958,14 @@ the match. The workload run measures 15.9 or more for runs up to 4 and 14.8 at r
 a lane the top synthesizes to 73,046 cells, beyond the 45,000 that sign-off's size check allows (1.5 times the
 locked 30,000), and still reaches only 15.5 to 15.6 at runs of 16 (run B5, ``runs/r18_inphase_depth.rst``).
 
+Four lanes in phase on runs of R ask one slice for four quads a clock over R clocks. The in-phase traffic that the
+throughput is stated for is two lanes alternating between two slices, and the workload's patterns ask a slice for at
+most two quads a clock over at most two clocks, which the lane buffers ride out. No finite lane buffer meets the
+four-lane patterns at every R, since a pass of them at 16 holds 6R quads. Sign-off therefore holds the workload's
+figure (``bench_samples_per_clock``) to 16 by the locked goal, and computes and records the four-lane figure
+(``bench_inphase_samples_per_clock``, 14.8) with no bound (runs T11r and FT6r, ``runs/r20_signoff_release.rst``).
+The README lists the four-lane figure with the bound above.
+
 Tile swap
 ~~~~~~~~~
 

@@ -392,3 +392,34 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers; deck clean; LVS clean
      - base outline
      - ``r19_top_sink_window.rst``
+   * - T11r
+     - top
+     - T11's database, recorded sign-off with the four-lane in-phase rate computed and recorded with no bound (design
+       review DR-53): SIGNOFF PASS, 29 groups, the same recorded figures as T11
+     - +20.7
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers; deck clean; LVS clean
+     - die 241.758 x 383.778 um
+     - ``r20_signoff_release.rst``
+   * - FT6r
+     - final top
+     - FT6's database, recorded sign-off as T11r: SIGNOFF PASS, 30 groups, the same recorded figures as FT6
+     - +18.4
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 router markers; deck clean; LVS clean
+     - base outline
+     - ``r20_signoff_release.rst``
+   * - RL
+     - all four
+     - release runs (``signoff run --release``, not recorded) on S5, T11, F4 and FT6: SIGNOFF PASS on all four (29, 30, 30 and 31 groups)
+     - as S5, T11r, F4, FT6r
+     - 0
+     - as S5, T11r, F4, FT6r
+     - 0
+     - as their recorded runs
+     - as their recorded runs
+     - ``r20_signoff_release.rst``
