@@ -496,3 +496,13 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        (14.8) with its bound as an open performance item; the RTL and the layouts do not change.
      - Runs T11r and FT6r (``runs/r20_signoff_release.rst``): T11's and FT6's databases, recorded sign-off
        SIGNOFF PASS with the same recorded figures, 14.8 recorded for the four-lane rate. Closed.
+   * - DR-54
+     - A mutant that holds bit 26 of the tile port's beat offset at 0 in the ID address survived at both slices in
+       the release runs of run RL: every bench run drew tiles in rows 0 to 2 of a surface 8 tiles wide, so bit 19 of
+       the tile offset ``(tile_y << pitch_log2) + tile_x`` was never set, although the interface allows rows up to
+       255 and ``pitch_log2`` up to 15.
+     - medium
+     - The tiles test ends with one tile on each slice at rows 128 and 129 of a surface 4,096 tiles wide, two loaded
+       and two cleared, all four stored, so that every load and store address carries that bit.
+     - Run B6 (``runs/r21_far_tiles.rst``): the tiles test passes on the RTL and fails on a copy with that bit held
+       at 0 ("L2 write to 00480000 that no store expects"); the mutant is caught in B6's draw. Closed.

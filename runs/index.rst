@@ -423,3 +423,14 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - as their recorded runs
      - as their recorded runs
      - ``r20_signoff_release.rst``
+   * - B6
+     - block, bench
+     - the tiles test with tiles at rows 128 and 129 of a surface 4,096 tiles wide; function groups of all four
+       configurations on the new bench: pass
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - no change
+     - ``r21_far_tiles.rst``

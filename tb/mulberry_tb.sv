@@ -268,11 +268,11 @@ module mulberry_tb;
     end
   endtask
 
-  task automatic program_surfaces(logic [31:0] clear_value = 32'h00FF_FFFF);
+  task automatic program_surfaces(logic [31:0] clear_value = 32'h00FF_FFFF, logic [3:0] pitch_log2 = SURFACE_PITCH);
     void'(u_ring.send(bench.ring_packet(1'b1, SEGMENT_TOP, REG_TOP_CLEAR_VALUE, clear_value)));
     void'(u_ring.send(bench.ring_packet(1'b1, SEGMENT_TOP, REG_TOP_DEPTH_BASE, SURFACE_DEPTH)));
     void'(u_ring.send(bench.ring_packet(1'b1, SEGMENT_TOP, REG_TOP_ID_BASE, SURFACE_ID)));
-    void'(u_ring.send(bench.ring_packet(1'b1, SEGMENT_TOP, REG_TOP_PITCH, {28'd0, SURFACE_PITCH})));
+    void'(u_ring.send(bench.ring_packet(1'b1, SEGMENT_TOP, REG_TOP_PITCH, {28'd0, pitch_log2})));
     ring_drain();
   endtask
 
@@ -682,8 +682,21 @@ module mulberry_tb;
     wait_idle();
     if (bench.loads_behind_stores < 2)
       report_error($sformatf("only %0d loads began while their tile's store was due", bench.loads_behind_stores));
+
+    // Tiles far down a wide surface: at 4,096 tiles a row, rows 128 and 129 set bit 19 of the tile offset, and so
+    // bit 26 of the beat offset, in every load and store address of all four slices
+    program_surfaces(32'h00FF_FFFF, 4'd12);
+    for (int s = 0; s < 4; s++) begin
+      params = bench.default_params();
+      params.quads     = 4 + int'($urandom_range(20));
+      params.positions = 1 + int'($urandom_range(16));
+      bench.add_tile(s % 2, 128 + s / 2, s < 2 ? CMD_BEGIN_LOAD : CMD_BEGIN_CLEAR, params);
+    end
+    bench.issue_streams();
+    wait_idle();
+    program_surfaces();
     min_visible = 100;
-    min_stores  = 37;
+    min_stores  = 41;
   endtask
 
   // Skewed lanes around pass changes and ends of two slices at once

@@ -13,6 +13,14 @@ $(FINAL_PATCHED): $(wildcard rtl/*.sv rtl/*/*.sv model/* tb/* models/*) eco/fina
 	patch -p1 -s --no-backup-if-mismatch -d $(FINAL_SRC) < eco/final/bench.patch
 	touch $@
 
+# The synthesized sources' digest, rewritten only when their content changes, so that a change of
+# the bench alone leaves the final slice's synthesis and every later stage as they are. A dry run
+# (make -n) cannot tell that the digest stays, and lists those stages; make itself does not run them.
+FINAL_RTL_DIGEST := build/eco/final/rtl.md5
+$(FINAL_RTL_DIGEST): $(FINAL_PATCHED)
+	cd $(FINAL_SRC) && find rtl -type f -name '*.sv' | LC_ALL=C sort | xargs md5sum > $(CURDIR)/$@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # FINAL REVISION OF THE SLICE
 # The floorplan is taken from the base slice's database, and the ECO stage buffers every long
 # net, not only the output ports. Every other stage is the base's script with the base settings,
@@ -29,7 +37,7 @@ FINAL_CORNERS_ENV = $(FINAL_ENV) SLOW_LIB_FILES="$(SLICE_SLOW_LIBS)" FAST_LIB_FI
         final-slice-check-macros final-slice-check-macros-bad
 
 final-slice-synth: $(FINAL_SYNTH)
-$(FINAL_SYNTH): $(FINAL_PATCHED) constraints/mulberry_slice.sdc flow/slice/config.mk eco/final/slice_config.mk
+$(FINAL_SYNTH): $(FINAL_RTL_DIGEST) constraints/mulberry_slice.sdc flow/slice/config.mk eco/final/slice_config.mk
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/eco/final/slice_config.mk synth
 
 final-slice-floorplan: $(FINAL_SLICE)/pdn.odb

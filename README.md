@@ -158,13 +158,13 @@ clean clone: each stage was built by `make` in one build folder, and the databas
   second stage (redundant with the reset length), extra writes to an empty store FIFO entry (proved unreachable), and
   one that shrinks the in-flight window to 4 (changes only the rate under output stalls, which no test measures).
 - Mutant survivors that no test catches, drawn in the release runs of run RL (`runs/r20_signoff_release.rst`), whose
-  reachability has not been analysed except where stated: bit 26 of the tile port's offset into the ID address stuck
-  at 0 (both slices; it needs a tile offset of 2^19 tiles or more, `(tile_y << pitch_log2) + tile_x`, which no bench
-  run programs, so it is a gap in the bench); the tile port's `request_staged` load condition stuck at 1 (both
-  slices); the lane's `writer` term stuck at 1 in its write enable (both slices, control); bit 33 of output entry 7
-  stuck at 1 (final slice); the pipeline's `s2_reader` stuck at 1 (final top, control). The sign-off bars are met
-  with them (base top 90% and 95%, final top 90% and 90%, base slice 90% and 95%, final slice 86.7% and 95%); no
-  better test has been written for them yet.
+  reachability has not been analysed: the tile port's `request_staged` load condition stuck at 1 (both slices); the
+  lane's `writer` term stuck at 1 in its write enable (both slices, control); in RL also bit 33 of output entry 7 stuck
+  at 1 (final slice) and the pipeline's `s2_reader` stuck at 1 (final top, control), which the function runs of run
+  B6 caught in their draw. No better test has been written for these yet. Bit 26 of the tile port's offset into the
+  ID address stuck at 0 (both slices in RL) needed a tile offset of 2^19 tiles or more, which no bench run programmed;
+  since run B6 the tiles test ends with tiles at rows 128 and 129 of a surface 4,096 tiles wide, and a copy of the
+  RTL with that bit stuck fails it (`runs/r21_far_tiles.rst`).
 - The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
   is held at 1, and the tree's cells and wires are the same in both modes.
 - The base top's ECO rounds 2 to 4 set the slices' early derate to the SDC's own 0.95, so it added nothing to their
