@@ -51,15 +51,16 @@ final-sources``):
      - ``request_staged`` stuck at 1, the lost reset of ``s3_valid``, the lane's ``writer`` stuck at 1
    * - ``mulberry_ez``
      - gatesim 24 of 24: pass; bench, coverage and mutants in the test command (below)
-     - BASE_TOP_MUTANTS
-     - BASE_TOP_SURVIVORS
+     - 90.0% / 95.0% (RL 90.0% / 95.0%)
+     - the lost reset of ``s2_valid``, the window limit, the synchronizer stage, the tile port FIFO select
    * - ``mulberry_slice``
      - gatesim 24 of 24: pass; bench and mutants in the test command (below)
-     - BASE_SLICE_MUTANTS
-     - BASE_SLICE_SURVIVORS
+     - 93.3% / 95.0% (RL 90.0% / 95.0%)
+     - ``request_staged`` stuck at 1, the lost reset of ``s3_valid``, the lane's ``writer`` stuck at 1
 
-The base levels' bench, coverage and mutants are those of the test command (``make ci``) on a clean clone of the
-commit that adds this run. The recorded sign-off runs (S5, T11r, F4, FT6r) and the release runs of run RL ran the
+The base levels' bench, coverage and mutants are those of the test command (``.ci/run``, which runs ``make ci``) on a
+clean clone of commit ``885381f``, which adds this run: bench 16 of 16 at the block and 15 of 15 at the slice,
+coverage 100% lines and branches at the block. The recorded sign-off runs (S5, T11r, F4, FT6r) and the release runs of run RL ran the
 bench before this change; their layout groups do not read the bench, and their function groups were not run again
 in full.
 

@@ -40,7 +40,7 @@ coverage and mutants pass on it.
   (run F4, recorded: setup +22.6 ps at SS, hold +10.2 ps at FF). F4 is F3's route with a root shift of its clock tree
   (six buffers nearest the pin at RVT), which brings its sinks to 239.2 to 279.4 ps at SS, inside the 230 to 290 ps
   window, with a mean within 3 ps of the base slice's at every corner (design review DR-50). Bench, coverage and
-  mutants pass at both levels (F2). The final top, an ECO on T11 with F4's views (run FT6,
+  mutants pass at both levels (F2, and B6 on the bench with far tile rows). The final top, an ECO on T11 with F4's views (run FT6,
   `runs/r19_top_sink_window.rst`), gives SIGNOFF PASS in its recorded sign-off, run FT6r (30 groups: setup +18.4 ps
   at SS, hold +9.7 ps at FF, frozen outline and pins, all six macros at their base places, DRC, LVS, goals). Its own
   checks pass on the same run's netlist and SPEF (the targets of `make final-checks`): flat timing in both modes at
@@ -79,7 +79,7 @@ mutant survivors, and the other items below.
 | Bench | every run passes | 16 of 16 at the block | S5, T6 | 16 of 16 | F2 |
 | Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T11 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 | F3, FT6 |
 | Power at TT from the workload | | slice 95.7 mW; block 405.4 mW (SRAMs at 2 mW each) | S5, T11 | slice 96.2 mW; block 407.3 mW | F4, FT6 |
-| Mutants | sign-off bars | met at both levels | S5, T6 | met at both levels | F2 |
+| Mutants | sign-off bars | met at both levels (slice 93.3% of all, 95.0% of control; block 90.0% and 95.0%) | S5, T6, B6 | met at both levels (slice 93.3% and 95.0%; block 90.0% and 95.0%) | F2, B6 |
 | Coverage | 90% lines and branches | 100% lines and branches at both levels | S5, T6 | at least 90% at both levels | F2 |
 
 ## Layout of the repository
@@ -165,6 +165,9 @@ clean clone: each stage was built by `make` in one build folder, and the databas
   ID address stuck at 0 (both slices in RL) needed a tile offset of 2^19 tiles or more, which no bench run programmed;
   since run B6 the tiles test ends with tiles at rows 128 and 129 of a surface 4,096 tiles wide, and a copy of the
   RTL with that bit stuck fails it (`runs/r21_far_tiles.rst`).
+- The recorded sign-off runs (S5, T11r, F4, FT6r) and the release runs of run RL ran the bench as it stood before run
+  B6. Run B6 ran the function groups on the new bench (bench, coverage and mutants at all four configurations, gate
+  simulation at all four), not the whole sign-off; the layout groups do not read the bench.
 - The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
   is held at 1, and the tree's cells and wires are the same in both modes.
 - The base top's ECO rounds 2 to 4 set the slices' early derate to the SDC's own 0.95, so it added nothing to their
