@@ -54,7 +54,7 @@ final-sources``):
      - 90.0% / 95.0% (RL 90.0% / 95.0%)
      - the lost reset of ``s2_valid``, the window limit, the synchronizer stage, the tile port FIFO select
    * - ``mulberry_slice``
-     - gatesim 24 of 24: pass; bench and mutants in the test command (below)
+     - gatesim 24 of 24, coverage 100% / 100%: pass; bench and mutants in the test command (below)
      - 93.3% / 95.0% (RL 90.0% / 95.0%)
      - ``request_staged`` stuck at 1, the lost reset of ``s3_valid``, the lane's ``writer`` stuck at 1
 
