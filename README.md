@@ -54,7 +54,9 @@ coverage and mutants pass on it.
   (30) and the final top on FT6 (31). The release runs before them, on T10 and FT5, failed on the in-phase goal alone.
 
 Both levels of both revisions are signed off (S5, T11r, F4, FT6r), with the flat insertion and skew budgets met by
-the own checks on the same databases, and their release runs pass. Release 1.0 is the commit tagged `release-1.0`.
+the own checks on the same databases, and their release runs pass. Release 1.0 is commit `f6cebba` (tag
+`release-1.0`), the state that the release runs of run RL judged; the commits after it add run B6 (a bench test, a
+build dependency of the final slice and their records) and change no RTL, constraint or layout.
 The figures of this README come from the runs named, as recorded at commit `0ee31d4`, the commits that add FT3 and
 FT4, commit `0173d5e` (run F4) and the one that adds FT5, the commits that add T11 and FT6, and the commit
 that adds T11r, FT6r and the release runs RL, made with the configurations that it holds (the comment above the
