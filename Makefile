@@ -5,11 +5,51 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD        := build/flow
 NUM_CORES    ?= 8
-CPUS         ?= 0-7
 
-# Runs are pinned to CPUS and use NUM_CORES threads.
-RUN      = taskset -c $(CPUS)
+# CPU PLAN
+# The machine has 15 cores. make signoff runs the base chain on CPUS_BASE and the final chain
+# beside it on CPUS_FINAL, and the base top's sixth ECO round and final stage alone on CPUS_WIDE.
+# The CPU sets only place the runs; the thread counts decide the results.
+CPUS_BASE  ?= 0-7
+CPUS_FINAL ?= 8-14
+CPUS_WIDE  ?= 0-13
+CPUS       ?= $(CPUS_BASE)
+
+# Every run is pinned to CPUS, and its wall time, peak memory and thread count are appended to
+# build/stage_times.log.
+STAGE_TIMES = build/stage_times.log
+RUN      = /usr/bin/time -a -o $(STAGE_TIMES) -f '$@ $(NUM_CORES) threads %e s %M kB' taskset -c $(CPUS)
 OPENROAD = $(RUN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# CONTENT DIGESTS
+# A stage depends on the digests of the committed files that it reads, and a digest is rewritten
+# only when its file's content changes. A fresh checkout is newer than every built file, so a
+# build folder brought back under a checkout of the same commit then runs no stage again. A dry
+# run (make -n) cannot tell that a digest stays, so it lists the stages after it; make runs none.
+DIGEST      := build/digest
+digest       = $(foreach file,$(1),$(if $(wildcard $(file)/.),,$(DIGEST)/$(patsubst /%,abs/%,$(file)).md5))
+KEEP_DIGEST  = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DIGEST)/abs/%.md5: /%
+	@mkdir -p $(@D) && md5sum < $< > $@.new && $(KEEP_DIGEST)
+$(DIGEST)/%.md5: %
+	@mkdir -p $(@D) && md5sum < $< > $@.new && $(KEEP_DIGEST)
+.PRECIOUS: $(DIGEST)/%.md5
+
+# The tools' versions count as inputs: the flow's stages read OpenROAD's and Yosys's, and the
+# sign-off runs the command's.
+TOOL_VERSION_openroad := openroad -version
+TOOL_VERSION_yosys    := yosys -V
+TOOL_VERSION_signoff  := signoff --version
+$(DIGEST)/tool/%.txt: FORCE
+	@mkdir -p $(@D) && $(TOOL_VERSION_$*) > $@.new 2>&1 && $(KEEP_DIGEST)
+.PHONY: FORCE
+FORCE:
+FLOW_TOOLS    := $(DIGEST)/tool/openroad.txt $(DIGEST)/tool/yosys.txt
+SIGNOFF_TOOLS := $(DIGEST)/tool/signoff.txt
+
+# A stage that fails leaves no target behind.
+.DELETE_ON_ERROR:
 
 # LIBRARIES
 # The platform overwrites DONT_USE_CELLS from the design config, so it is given on the command
@@ -41,18 +81,19 @@ SLICE_ENV    = SDC_MODE=flow TOP_ROUTING_LAYER=M6 PLACE_DENSITY=0.62 DESIGN_DIR=
                LIB_FILES="$(SS_LIBS) $(SLICE_SRAMS)" PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(DONT_USE)'
 
 slice-synth: $(SLICE_SYNTH)
-$(SLICE_SYNTH): $(SLICE_RTL) constraints/mulberry_slice.sdc flow/slice/config.mk
+$(SLICE_SYNTH): $(call digest,$(SLICE_RTL) constraints/mulberry_slice.sdc flow/slice/config.mk) $(FLOW_TOOLS)
+	rm -rf $(BUILD)/results/asap7/slice/base $(BUILD)/logs/asap7/slice/base
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk synth
 
 slice-floorplan: $(SLICE)/pdn.odb
-$(SLICE)/floorplan.odb: $(SLICE_SYNTH) flow/scripts/slice_floorplan.tcl flow/scripts/open.tcl flow/scripts/scan_swap.tcl
+$(SLICE)/floorplan.odb: $(SLICE_SYNTH) $(call digest,flow/scripts/slice_floorplan.tcl flow/scripts/open.tcl flow/scripts/scan_swap.tcl)
 	mkdir -p $(SLICE)/logs $(SLICE)/reports
 	$(SLICE_ENV) $(OPENROAD) flow/scripts/slice_floorplan.tcl |& tee $(SLICE)/logs/floorplan.log
-$(SLICE)/pdn.odb: $(SLICE)/floorplan.odb flow/scripts/slice_pdn.tcl
+$(SLICE)/pdn.odb: $(SLICE)/floorplan.odb $(call digest,flow/scripts/slice_pdn.tcl)
 	$(SLICE_ENV) $(OPENROAD) flow/scripts/slice_pdn.tcl |& tee $(SLICE)/logs/pdn.log
 
 slice-place: $(SLICE)/place.odb
-$(SLICE)/place.odb: $(SLICE)/pdn.odb flow/scripts/place.tcl
+$(SLICE)/place.odb: $(SLICE)/pdn.odb $(call digest,flow/scripts/place.tcl)
 	$(SLICE_ENV) $(OPENROAD) flow/scripts/place.tcl |& tee $(SLICE)/logs/place.log
 
 slice-views: $(SLICE)/views/mulberry_slice.lef
@@ -71,19 +112,20 @@ TOP_ENV    = SDC_MODE=flow TOP_ROUTING_LAYER=M7 PLACE_DENSITY=0.62 LEGALIZE_REAC
              PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(DONT_USE)' SLICE_DB=$(SLICE)/place.odb
 
 top-synth: $(TOP_SYNTH)
-$(TOP_SYNTH): $(TOP_RTL) constraints/mulberry_ez.sdc flow/top/config.mk flow/top/synth_keep.tcl \
+$(TOP_SYNTH): $(call digest,$(TOP_RTL) constraints/mulberry_ez.sdc flow/top/config.mk flow/top/synth_keep.tcl) $(FLOW_TOOLS) \
               $(SLICE)/views/mulberry_slice.lef
+	rm -rf $(BUILD)/results/asap7/top/base $(BUILD)/logs/asap7/top/base
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk SLICE_VIEWS=$(CURDIR)/$(SLICE)/views synth
 
 top-floorplan: $(TOP)/pdn.odb
-$(TOP)/floorplan.odb: $(TOP_SYNTH) flow/scripts/top_floorplan.tcl flow/scripts/open.tcl flow/scripts/scan_swap.tcl
+$(TOP)/floorplan.odb: $(TOP_SYNTH) $(call digest,flow/scripts/top_floorplan.tcl flow/scripts/open.tcl flow/scripts/scan_swap.tcl)
 	mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_ENV) $(OPENROAD) flow/scripts/top_floorplan.tcl |& tee $(TOP)/logs/floorplan.log
-$(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/scripts/top_pdn.tcl
+$(TOP)/pdn.odb: $(TOP)/floorplan.odb $(call digest,flow/scripts/top_pdn.tcl)
 	$(TOP_ENV) $(OPENROAD) flow/scripts/top_pdn.tcl |& tee $(TOP)/logs/pdn.log
 
 top-place: $(TOP)/place.odb
-$(TOP)/place.odb: $(TOP)/pdn.odb flow/scripts/place.tcl
+$(TOP)/place.odb: $(TOP)/pdn.odb $(call digest,flow/scripts/place.tcl)
 	$(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl |& tee $(TOP)/logs/place.log
 
 top-check: $(TOP)/place.odb
@@ -94,7 +136,7 @@ top-check: $(TOP)/place.odb
 # and, for each depth, synthesized with the top's settings (run B5, runs/r18_inphase_depth.rst).
 .PHONY: inphase-sweep
 INPHASE_JOBS ?= 4
-inphase-sweep: $(SLICE)/views/mulberry_slice.lef scripts/inphase_sweep.sh
+inphase-sweep: $(SLICE)/views/mulberry_slice.lef $(call digest,scripts/inphase_sweep.sh)
 	JOBS=$(INPHASE_JOBS) $(RUN) scripts/inphase_sweep.sh build/inphase 1 |& tee build/inphase.log
 
 clean:
@@ -105,6 +147,21 @@ slice-check-bad: $(SLICE)/place.odb
 	DESIGN_DIR=$(SLICE) $(OPENROAD) tests/cases/slice_bad_floorplan.tcl
 	! $(SLICE_ENV) LEVEL=slice CHECK_DB=$(SLICE)/bad.odb $(OPENROAD) scripts/check_floorplan.tcl |& tee $(SLICE)/logs/check_bad.log
 
+# RECORDED SIGN-OFF RUNS
+# A run's stamp (build/signoff/NAME.pass) is written when it gives SIGNOFF PASS, and the run is
+# made again only when a file that it reads has changed. The recorded runs rewrite
+# runs/signoff.csv, so they take a lock and run one at a time.
+SIGNOFF_SOURCES       := $(call digest,$(sort $(wildcard design.json designs/* signoff/*.toml rtl/*.sv rtl/*/*.sv \
+                           model/* models/* tb/* constraints/*))) $(SIGNOFF_TOOLS)
+FINAL_SIGNOFF_SOURCES := $(call digest,eco/final/rtl.patch eco/final/bench.patch)
+
+define record
+mkdir -p build/signoff
+flock build/signoff/record.lock $(RUN) signoff run signoff/$(1).toml --record --out build/signoff/$(1) |& tee $(2)
+tail -n 1 $(2) | grep -q '^SIGNOFF PASS'
+touch $@
+endef
+
 # LATER STAGES AND OWN CHECKS
 -include flow/slice/backend.mk
 -include flow/top/backend.mk
@@ -114,16 +171,69 @@ slice-check-bad: $(SLICE)/place.odb
 -include eco/final/final.mk
 
 # SIGN-OFF
-# Both revisions, base then final. Each slice is finished and its views written in a make of its
-# own, so that its top reads the routed slice's views, and each slice is signed off ahead of its
-# top, whose levels check reads the slice's run. The project's checks run after the sign-off runs,
-# since they read the netlists and SPEF that those write.
-.PHONY: signoff
-signoff:
-	$(MAKE) --no-print-directory slice-handoff slice-gds
-	$(MAKE) --no-print-directory final-slice-gds final-slice-views
-	$(MAKE) --no-print-directory -k slice-signoff top-signoff final-slice-signoff final-top-signoff \
-	  checks checks-bad-inputs final-checks final-slice-check-macros-bad final-top-check-macros-bad
+# Both revisions at both levels from a clean checkout, in phases that follow the CPU plan. Each
+# slice is finished and its views written in a make of its own, so that its top reads the routed
+# slice's views. The final chain runs beside the base chain, and its make writes its output to
+# build/signoff_final_chain.log. A phase that fails stops the run, and make signoff again resumes
+# it: every stage and recorded run whose inputs are unchanged is kept.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+SIDE_LOG     = build/signoff_final_chain.log
+
+define beside
+{ $(SIGNOFF_MAKE) CPUS=$(CPUS_FINAL) $(1) >> $(SIDE_LOG) 2>&1; } & side=$$!; \
+  $(SIGNOFF_MAKE) CPUS=$(CPUS_BASE) $(2); base=$$?; \
+  wait $$side; side=$$?; echo "base chain $$base, final chain $$side (log in $(SIDE_LOG))"; \
+  test $$base -eq 0 -a $$side -eq 0
+endef
+
+.PHONY: signoff digests
+signoff: digests
+	$(SIGNOFF_MAKE) CPUS=$(CPUS_BASE) slice-floorplan
+	$(call beside,final-slice-gds final-slice-views,slice-handoff slice-gds && $(SIGNOFF_MAKE) CPUS=$(CPUS_BASE) top-eco5)
+	$(SIGNOFF_MAKE) CPUS=$(CPUS_WIDE) top-final
+	$(call beside,final-top-gds final-slice-signoff final-top-signoff,top-gds slice-signoff top-signoff)
+	$(call beside,final-checks-pass,checks-pass)
+
+# Every digest that the stages read, made ahead of the chains that run side by side.
+digests: $(FLOW_TOOLS) $(SIGNOFF_TOOLS) $(SIGNOFF_SOURCES) $(FINAL_SIGNOFF_SOURCES) \
+         $(call digest,$(sort $(wildcard flow/*/*.mk flow/scripts/* eco/final/*.tcl eco/final/*.mk scripts/* checks/* \
+           tests/cases/checks/*/*)) $(PLATFORM_DIR)/KLayout/asap7.lyt)
+
+# OWN CHECKS AFTER SIGN-OFF
+# The checks read the netlists and SPEF that the recorded runs write. Their stamps follow the same
+# rule as the runs'.
+CHECK_SOURCES := $(call digest,$(sort $(wildcard checks/* checks/models/* tests/cases/checks/*/*)))
+
+.PHONY: checks-pass final-checks-pass
+checks-pass: build/signoff/checks.pass
+build/signoff/checks.pass: build/signoff/mulberry_ez.pass $(CHECK_SOURCES) $(SIGNOFF_SOURCES)
+	$(SIGNOFF_MAKE) -k checks checks-bad-inputs
+	touch $@
+
+final-checks-pass: build/signoff/final_checks.pass
+build/signoff/final_checks.pass: build/signoff/mulberry_ez_final.pass $(CHECK_SOURCES) $(SIGNOFF_SOURCES) \
+                                 $(FINAL_SIGNOFF_SOURCES) $(call digest,eco/final/check_macros.tcl eco/final/check_macros_bad.tcl)
+	$(SIGNOFF_MAKE) -k final-checks final-slice-check-macros-bad final-top-check-macros-bad
+	touch $@
+
+# RELEASE RUNS
+# signoff run --release on the four configurations, two at a time on the two CPU sets. Not
+# recorded, so they need no lock.
+.PHONY: release-runs
+release-runs:
+	taskset -c $(CPUS_BASE) signoff run signoff/mulberry_slice.toml --release --out build/signoff/release_mulberry_slice \
+	  > build/signoff/release_mulberry_slice.log 2>&1 & \
+	  taskset -c $(CPUS_FINAL) signoff run signoff/mulberry_slice_final.toml --release \
+	  --out build/signoff/release_mulberry_slice_final > build/signoff/release_mulberry_slice_final.log 2>&1; \
+	  wait
+	taskset -c $(CPUS_BASE) signoff run signoff/mulberry_ez.toml --release --out build/signoff/release_mulberry_ez \
+	  > build/signoff/release_mulberry_ez.log 2>&1 & \
+	  taskset -c $(CPUS_FINAL) signoff run signoff/mulberry_ez_final.toml --release \
+	  --out build/signoff/release_mulberry_ez_final > build/signoff/release_mulberry_ez_final.log 2>&1; \
+	  wait
+	tail -n 1 build/signoff/release_*.log
+	for name in mulberry_slice mulberry_slice_final mulberry_ez mulberry_ez_final; do \
+	  tail -n 1 build/signoff/release_$$name.log | grep -q '^SIGNOFF PASS' || exit 1; done
 
 # CI
 # The README's test command. Bench, coverage and mutants at both levels, the slice through

@@ -3,7 +3,7 @@
 HANDOFF         := build/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
-HANDOFF_SCRIPTS := flow/scripts/open.tcl flow/scripts/handoff_views.tcl
+HANDOFF_SCRIPTS := $(call digest,flow/scripts/open.tcl flow/scripts/handoff_views.tcl)
 
 # Final databases, GDS and SPEF by revision and level
 HANDOFF_SOURCE_base_slice  := $(BUILD)/slice
@@ -42,7 +42,7 @@ $(HANDOFF)/$(1)/$(2)/$(HANDOFF_DESIGN_$(2))_$(3).lib \
 $(HANDOFF)/$(1)/$(2)/insertion_sinks_$(3).rpt \
 $(HANDOFF)/$(1)/$(2)/insertion_clock_pins_$(3).rpt \
 $(HANDOFF)/$(1)/$(2)/insertion_ports_$(3).rpt &: $(HANDOFF_SOURCE_$(1)_$(2))/final.odb \
-    $(HANDOFF_SOURCE_$(1)_$(2))/final.spef constraints/$(HANDOFF_DESIGN_$(2)).sdc $(HANDOFF_SCRIPTS) \
+    $(HANDOFF_SOURCE_$(1)_$(2))/final.spef $(call digest,constraints/$(HANDOFF_DESIGN_$(2)).sdc) $(HANDOFF_SCRIPTS) \
     $(call handoff_macros,$(1),$(2),$(3))
 	mkdir -p $(HANDOFF)/$(1)/$(2)/logs
 	SIGNOFF_MODE=func SDC_VIEWS=1 HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF)/$(1)/$(2) \
@@ -69,26 +69,26 @@ $(HANDOFF)/$(1)/$(2)/$(HANDOFF_DESIGN_$(2)).gds: $(HANDOFF_SOURCE_$(1)_$(2))/fin
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(2)/$(HANDOFF_DESIGN_$(2)).lef $(HANDOFF)/$(1)/$(2)/$(HANDOFF_DESIGN_$(2)).v &: \
-    $(HANDOFF_SOURCE_$(1)_$(2))/final.odb flow/scripts/handoff_abstract.tcl
+    $(HANDOFF_SOURCE_$(1)_$(2))/final.odb $(call digest,flow/scripts/handoff_abstract.tcl)
 	mkdir -p $(HANDOFF)/$(1)/$(2)/logs
 	HANDOFF_DIR=$(HANDOFF)/$(1)/$(2) HANDOFF_DB=$(HANDOFF_SOURCE_$(1)_$(2))/final.odb \
 	  LIB_FILES="$(call handoff_libs,$(1),$(2),ss)" \
 	  $(OPENROAD) flow/scripts/handoff_abstract.tcl |& tee $(HANDOFF)/$(1)/$(2)/logs/abstract.log
 
-$(HANDOFF)/$(1)/$(2)/pins.rpt: $(HANDOFF_SOURCE_$(1)_$(2))/final.odb flow/scripts/handoff_pins.tcl
+$(HANDOFF)/$(1)/$(2)/pins.rpt: $(HANDOFF_SOURCE_$(1)_$(2))/final.odb $(call digest,flow/scripts/handoff_pins.tcl)
 	mkdir -p $$(@D)
 	HANDOFF_DIR=$(HANDOFF)/$(1)/$(2) HANDOFF_DB=$$< $(OPENROAD) flow/scripts/handoff_pins.tcl
 
 $(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(1),$(2),$(c))))
 
 $(HANDOFF)/$(1)/$(2)/insertion_histogram.rpt: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)/insertion_sinks_$(c).rpt) \
-    flow/scripts/handoff_histogram.tcl
+    $(call digest,flow/scripts/handoff_histogram.tcl)
 	tclsh flow/scripts/handoff_histogram.tcl $$@ $$(filter %.rpt,$$^)
 
 # An SDC that is not self-contained is kept beside the target as .rejected.
 $(HANDOFF)/$(1)/$(2)/$(HANDOFF_DESIGN_$(2))_%.sdc: $(HANDOFF_SOURCE_$(1)_$(2))/final.odb \
-    $(HANDOFF_SOURCE_$(1)_$(2))/final.spef constraints/$(HANDOFF_DESIGN_$(2)).sdc flow/scripts/handoff_sdc.tcl \
-    flow/scripts/handoff_sdc_check.tcl $(foreach c,$(HANDOFF_CORNERS),$(call handoff_macros,$(1),$(2),$(c)))
+    $(HANDOFF_SOURCE_$(1)_$(2))/final.spef $(call digest,constraints/$(HANDOFF_DESIGN_$(2)).sdc) $(call digest,flow/scripts/handoff_sdc.tcl) \
+    $(call digest,flow/scripts/handoff_sdc_check.tcl) $(foreach c,$(HANDOFF_CORNERS),$(call handoff_macros,$(1),$(2),$(c)))
 	mkdir -p $(HANDOFF)/$(1)/$(2)/logs
 	SIGNOFF_MODE=$$* HANDOFF_DIR=$(HANDOFF)/$(1)/$(2) HANDOFF_DB=$(HANDOFF_SOURCE_$(1)_$(2))/final.odb \
 	  HANDOFF_SPEF=$(HANDOFF_SOURCE_$(1)_$(2))/final.spef SDC_FILE=constraints/$(HANDOFF_DESIGN_$(2)).sdc \

@@ -12,12 +12,12 @@ pictures: pictures-top pictures-slice
 pictures-top: runs/layout_top_place.png runs/layout_top_route.png
 pictures-slice: runs/layout_slice_place.png runs/layout_slice_route.png
 
-runs/layout_top_place.png: $(TOP)/final.odb scripts/layout_picture.py
+runs/layout_top_place.png: $(TOP)/final.odb $(call digest,scripts/layout_picture.py)
 	$(PICTURE) $< $@ --view place --title "mulberry_ez placement, run $(PICTURE_TOP_RUN)"
-runs/layout_top_route.png: $(TOP)/final.odb scripts/layout_picture.py
+runs/layout_top_route.png: $(TOP)/final.odb $(call digest,scripts/layout_picture.py)
 	$(PICTURE) $< $@ --view route --layers M2,M3,M4,M5,M6,M7 --title "mulberry_ez routing, run $(PICTURE_TOP_RUN)"
 
-runs/layout_slice_place.png: $(SLICE)/final.odb scripts/layout_picture.py
+runs/layout_slice_place.png: $(SLICE)/final.odb $(call digest,scripts/layout_picture.py)
 	$(PICTURE) $< $@ --view place --title "mulberry_slice placement, run $(PICTURE_SLICE_RUN)"
-runs/layout_slice_route.png: $(SLICE)/final.odb scripts/layout_picture.py
+runs/layout_slice_route.png: $(SLICE)/final.odb $(call digest,scripts/layout_picture.py)
 	$(PICTURE) $< $@ --view route --layers M2,M3,M4,M5,M6,M7 --title "mulberry_slice routing, run $(PICTURE_SLICE_RUN)"

@@ -5,7 +5,7 @@ FINAL_PATCHED := $(FINAL_SRC)/patched
 
 .PHONY: final-sources
 final-sources: $(FINAL_PATCHED)
-$(FINAL_PATCHED): $(wildcard rtl/*.sv rtl/*/*.sv model/* tb/* models/*) eco/final/rtl.patch eco/final/bench.patch
+$(FINAL_PATCHED): $(call digest,$(wildcard rtl/*.sv rtl/*/*.sv model/* tb/* models/*) eco/final/rtl.patch eco/final/bench.patch)
 	rm -rf $(FINAL_SRC)
 	mkdir -p $(FINAL_SRC)
 	cp -r rtl model tb models $(FINAL_SRC)/
@@ -37,41 +37,42 @@ FINAL_CORNERS_ENV = $(FINAL_ENV) SLOW_LIB_FILES="$(SLICE_SLOW_LIBS)" FAST_LIB_FI
         final-slice-check-macros final-slice-check-macros-bad
 
 final-slice-synth: $(FINAL_SYNTH)
-$(FINAL_SYNTH): $(FINAL_RTL_DIGEST) constraints/mulberry_slice.sdc flow/slice/config.mk eco/final/slice_config.mk
+$(FINAL_SYNTH): $(FINAL_RTL_DIGEST) $(call digest,constraints/mulberry_slice.sdc flow/slice/config.mk eco/final/slice_config.mk) $(FLOW_TOOLS)
+	rm -rf $(BUILD)/results/asap7/slice/final $(BUILD)/logs/asap7/slice/final
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/eco/final/slice_config.mk synth
 
 final-slice-floorplan: $(FINAL_SLICE)/pdn.odb
-$(FINAL_SLICE)/floorplan.odb: $(FINAL_SYNTH) $(SLICE)/floorplan.odb eco/final/slice_floorplan.tcl flow/scripts/open.tcl \
-                              flow/scripts/scan_swap.tcl
+$(FINAL_SLICE)/floorplan.odb: $(FINAL_SYNTH) $(SLICE)/floorplan.odb $(call digest,eco/final/slice_floorplan.tcl) $(call digest,flow/scripts/open.tcl) \
+                              $(call digest,flow/scripts/scan_swap.tcl)
 	mkdir -p $(FINAL_SLICE)/logs $(FINAL_SLICE)/reports
 	$(FINAL_ENV) BASE_DB=$(SLICE)/floorplan.odb $(OPENROAD) eco/final/slice_floorplan.tcl |& tee $(FINAL_SLICE)/logs/floorplan.log
-$(FINAL_SLICE)/pdn.odb: $(FINAL_SLICE)/floorplan.odb flow/scripts/slice_pdn.tcl
+$(FINAL_SLICE)/pdn.odb: $(FINAL_SLICE)/floorplan.odb $(call digest,flow/scripts/slice_pdn.tcl)
 	$(FINAL_ENV) $(OPENROAD) flow/scripts/slice_pdn.tcl |& tee $(FINAL_SLICE)/logs/pdn.log
 
 final-slice-place: $(FINAL_SLICE)/place.odb
-$(FINAL_SLICE)/place.odb: $(FINAL_SLICE)/pdn.odb flow/scripts/place.tcl
+$(FINAL_SLICE)/place.odb: $(FINAL_SLICE)/pdn.odb $(call digest,flow/scripts/place.tcl)
 	$(FINAL_ENV) $(OPENROAD) flow/scripts/place.tcl |& tee $(FINAL_SLICE)/logs/place.log
 
 final-slice-scan: $(FINAL_SLICE)/scan.odb
-$(FINAL_SLICE)/scan.odb: $(FINAL_SLICE)/place.odb flow/scripts/slice_scan_stitch.tcl
+$(FINAL_SLICE)/scan.odb: $(FINAL_SLICE)/place.odb $(call digest,flow/scripts/slice_scan_stitch.tcl)
 	$(FINAL_ENV) $(OPENROAD) flow/scripts/slice_scan_stitch.tcl |& tee $(FINAL_SLICE)/logs/scan.log
 
 final-slice-cts: $(FINAL_SLICE)/cts.odb
-$(FINAL_SLICE)/cts.odb: $(FINAL_SLICE)/scan.odb flow/scripts/slice_cts.tcl flow/scripts/slice_corners.tcl
+$(FINAL_SLICE)/cts.odb: $(FINAL_SLICE)/scan.odb $(call digest,flow/scripts/slice_cts.tcl) $(call digest,flow/scripts/slice_corners.tcl)
 	$(FINAL_CORNERS_ENV) $(OPENROAD) flow/scripts/slice_cts.tcl |& tee $(FINAL_SLICE)/logs/cts.log
 
 final-slice-grt: $(FINAL_SLICE)/grt.odb
-$(FINAL_SLICE)/grt.odb: $(FINAL_SLICE)/cts.odb flow/scripts/slice_grt.tcl
+$(FINAL_SLICE)/grt.odb: $(FINAL_SLICE)/cts.odb $(call digest,flow/scripts/slice_grt.tcl)
 	$(FINAL_CORNERS_ENV) $(OPENROAD) flow/scripts/slice_grt.tcl |& tee $(FINAL_SLICE)/logs/grt.log
 
 final-slice-route: $(FINAL_SLICE)/route.odb
-$(FINAL_SLICE)/route.odb: $(FINAL_SLICE)/grt.odb flow/scripts/slice_route.tcl
+$(FINAL_SLICE)/route.odb: $(FINAL_SLICE)/grt.odb $(call digest,flow/scripts/slice_route.tcl)
 	$(FINAL_CORNERS_ENV) $(OPENROAD) flow/scripts/slice_route.tcl |& tee $(FINAL_SLICE)/logs/route.log
 
 # The base slice's clock window stage: Vt swaps of the clock buffers above the earliest and
 # latest sinks, on the extracted route, ahead of the ECO.
 final-slice-insertion: $(FINAL_SLICE)/insertion.odb
-$(FINAL_SLICE)/insertion.odb: $(FINAL_SLICE)/route.odb flow/scripts/slice_extract.tcl flow/scripts/slice_insertion.tcl
+$(FINAL_SLICE)/insertion.odb: $(FINAL_SLICE)/route.odb $(call digest,flow/scripts/slice_extract.tcl) $(call digest,flow/scripts/slice_insertion.tcl)
 	$(FINAL_ENV) $(OPENROAD) flow/scripts/slice_extract.tcl |& tee $(FINAL_SLICE)/logs/extract.log
 	$(FINAL_ENV) $(OPENROAD) flow/scripts/slice_insertion.tcl |& tee $(FINAL_SLICE)/logs/insertion.log
 
@@ -79,22 +80,22 @@ $(FINAL_SLICE)/insertion.odb: $(FINAL_SLICE)/route.odb flow/scripts/slice_extrac
 # sinks meet the window's floor and its insertion returns to the base slice's, to which the
 # final top's tree (the base top's) was matched.
 final-slice-root-shift: $(FINAL_SLICE)/root_shift.odb
-$(FINAL_SLICE)/root_shift.odb: $(FINAL_SLICE)/insertion.odb eco/final/slice_root_shift.tcl
+$(FINAL_SLICE)/root_shift.odb: $(FINAL_SLICE)/insertion.odb $(call digest,eco/final/slice_root_shift.tcl)
 	$(FINAL_ENV) $(OPENROAD) eco/final/slice_root_shift.tcl |& tee $(FINAL_SLICE)/logs/root_shift.log
 
 final-slice-eco: $(FINAL_SLICE)/eco.odb
-$(FINAL_SLICE)/eco.odb: $(FINAL_SLICE)/root_shift.odb eco/final/slice_eco.tcl flow/scripts/slice_corners.tcl
+$(FINAL_SLICE)/eco.odb: $(FINAL_SLICE)/root_shift.odb $(call digest,eco/final/slice_eco.tcl) $(call digest,flow/scripts/slice_corners.tcl)
 	$(FINAL_CORNERS_ENV) $(OPENROAD) eco/final/slice_eco.tcl |& tee $(FINAL_SLICE)/logs/eco.log
 
 final-slice-final: $(FINAL_SLICE)/final.odb
-$(FINAL_SLICE)/final.odb: $(FINAL_SLICE)/eco.odb flow/scripts/slice_finish.tcl
+$(FINAL_SLICE)/final.odb: $(FINAL_SLICE)/eco.odb $(call digest,flow/scripts/slice_finish.tcl)
 	$(FINAL_CORNERS_ENV) $(OPENROAD) flow/scripts/slice_finish.tcl |& tee $(FINAL_SLICE)/logs/final.log
 
 # GDS
 # The technology file finds its LEFs from the DEF's folder, so it is written beside it.
 final-slice-gds: $(FINAL_SLICE)/final.gds
-$(FINAL_SLICE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+$(FINAL_SLICE)/klayout.lyt: $(call digest,$(PLATFORM_DIR)/KLayout/asap7.lyt)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
 	  --lef-files $(SLICE_LEFS) --reference-dir $(FINAL_SLICE)
 $(FINAL_SLICE)/final.gds: $(FINAL_SLICE)/final.odb $(FINAL_SLICE)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' $(RUN) klayout -zz -rd design_name=mulberry_slice \
@@ -106,7 +107,7 @@ $(FINAL_SLICE)/final.gds: $(FINAL_SLICE)/final.odb $(FINAL_SLICE)/klayout.lyt
 FINAL_VIEW = $(FINAL_ENV) SDC_VIEWS=1 VIEW_DB=final
 
 final-slice-views: $(FINAL_SLICE)/views/mulberry_slice_fast.lib
-$(FINAL_SLICE)/views/mulberry_slice_fast.lib: $(FINAL_SLICE)/final.odb flow/scripts/slice_views.tcl
+$(FINAL_SLICE)/views/mulberry_slice_fast.lib: $(FINAL_SLICE)/final.odb $(call digest,flow/scripts/slice_views.tcl)
 	mkdir -p $(FINAL_SLICE)/views
 	$(FINAL_VIEW) VIEW_CORNER=slow $(OPENROAD) flow/scripts/slice_views.tcl |& tee $(FINAL_SLICE)/logs/views_slow.log
 	$(FINAL_VIEW) VIEW_CORNER=typical LIB_FILES="$(SLICE_TYPICAL_LIBS)" $(OPENROAD) flow/scripts/slice_views.tcl \
@@ -127,9 +128,11 @@ final-slice-check-macros-bad: $(FINAL_SLICE)/final.odb $(SLICE)/final.odb eco/fi
 	  |& tee $(FINAL_SLICE)/logs/check_macros_bad.log
 
 # SIGN-OFF
-final-slice-signoff: $(FINAL_SLICE)/final.gds $(FINAL_SLICE)/views/mulberry_slice_fast.lib final-slice-check-macros
-	$(RUN) signoff run signoff/mulberry_slice_final.toml --record --out build/signoff/mulberry_slice_final \
-	  |& tee $(FINAL_SLICE)/logs/signoff.log
+final-slice-signoff: build/signoff/mulberry_slice_final.pass
+build/signoff/mulberry_slice_final.pass: $(SIGNOFF_SOURCES) $(FINAL_SIGNOFF_SOURCES) $(FINAL_SYNTH) $(FINAL_SLICE)/final.gds \
+                                         $(FINAL_SLICE)/views/mulberry_slice_fast.lib $(SLICE)/final.odb | $(FINAL_PATCHED)
+	$(MAKE) --no-print-directory final-slice-check-macros
+	$(call record,mulberry_slice_final,$(FINAL_SLICE)/logs/signoff.log)
 
 # MEASUREMENTS OF THE FINAL SLICE
 # Utilization by the plan's definition and cell counts at each stage, and the stencil loop's
@@ -173,16 +176,20 @@ FINAL_TOP_ENV     = SDC_MODE=flow TOP_ROUTING_LAYER=M7 LEGALIZE_REACH_UM=120 DES
 .PHONY: final-top-eco final-top-final final-top-gds final-top-check-macros final-top-check-macros-bad \
         final-top-signoff
 
+# Run FT6 made the ECO on seven threads.
+$(FINAL_TOP)/eco.odb: private override NUM_CORES = 7
+$(FINAL_TOP)/eco.odb: private CPUS = $(CPUS_FINAL)
+
 final-top-eco: $(FINAL_TOP)/eco.odb
-$(FINAL_TOP)/eco.odb: $(FINAL_TOP_START) $(FINAL_VIEWS)/mulberry_slice_fast.lib eco/final/top_eco.tcl \
-                      flow/scripts/top_corners.tcl flow/scripts/top_nets.tcl flow/scripts/detour.tcl \
-                      flow/scripts/eco_route.tcl
+$(FINAL_TOP)/eco.odb: $(FINAL_TOP_START) $(FINAL_VIEWS)/mulberry_slice_fast.lib $(call digest,eco/final/top_eco.tcl) \
+                      $(call digest,flow/scripts/top_corners.tcl) $(call digest,flow/scripts/top_nets.tcl) $(call digest,flow/scripts/detour.tcl) \
+                      $(call digest,flow/scripts/eco_route.tcl)
 	mkdir -p $(FINAL_TOP)/logs $(FINAL_TOP)/reports
 	$(FINAL_TOP_ENV) START_DB=$(FINAL_TOP_START) START_SPEF=$(FINAL_TOP_SPEF) FINAL_TOP_REPAIR=$(FINAL_TOP_REPAIR) FINAL_TOP_HOLD=$(FINAL_TOP_HOLD) \
 	  $(OPENROAD) eco/final/top_eco.tcl |& tee $(FINAL_TOP)/logs/eco.log
 
 final-top-final: $(FINAL_TOP)/final.odb
-$(FINAL_TOP)/final.odb: $(FINAL_TOP)/eco.odb eco/final/top_finish.tcl
+$(FINAL_TOP)/final.odb: $(FINAL_TOP)/eco.odb $(call digest,eco/final/top_finish.tcl)
 	$(FINAL_TOP_ENV) $(OPENROAD) eco/final/top_finish.tcl |& tee $(FINAL_TOP)/logs/final.log
 
 # GDS
@@ -216,13 +223,16 @@ final-top-check-macros-bad: $(FINAL_TOP)/final.odb eco/final/check_macros.tcl ec
 
 # SIGN-OFF
 # The top's levels check reads the final slice's recorded run, so the slice is signed off first.
-final-top-signoff: $(FINAL_TOP)/final.gds final-top-check-macros eco/final/top_bumps.toml
-	$(RUN) signoff run signoff/mulberry_ez_final.toml --record --out build/signoff/mulberry_ez_final \
-	  |& tee $(FINAL_TOP)/logs/signoff.log
+final-top-signoff: build/signoff/mulberry_ez_final.pass
+build/signoff/mulberry_ez_final.pass: $(SIGNOFF_SOURCES) $(FINAL_SIGNOFF_SOURCES) $(call digest,eco/final/top_bumps.toml) \
+                                      $(TOP_SYNTH) $(FINAL_TOP)/final.gds $(FINAL_TOP_START) build/signoff/mulberry_slice_final.pass \
+                                      | $(FINAL_PATCHED)
+	$(MAKE) --no-print-directory final-top-check-macros
+	$(call record,mulberry_ez_final,$(FINAL_TOP)/logs/signoff.log)
 
 # BUMP POINTS
 # The final top's sign-off reads the bump points of the base top's grid from this file.
-eco/final/top_bumps.toml: scripts/bump_sources.py
+eco/final/top_bumps.toml: $(call digest,scripts/bump_sources.py)
 	{ echo "# Written by scripts/bump_sources.py with its defaults (make $@)."; python3 $<; } > $@
 
 -include eco/final/checks_final.mk

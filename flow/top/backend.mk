@@ -17,7 +17,7 @@ SLICE_FAST_LIB  := $(or $(SLICE_ROUTED),$(SLICE_SLOW_LIB))
 SLICE_INSERTION_PS ?= 270
 SLICE_CLOCK_PIN_FF ?= 4.5
 
-$(TOP)/views/mulberry_slice_slow.lib: $(SLICE_VIEW_DIR)/mulberry_slice_slow.lib flow/scripts/top_slice_view.tcl
+$(TOP)/views/mulberry_slice_slow.lib: $(SLICE_VIEW_DIR)/mulberry_slice_slow.lib $(call digest,flow/scripts/top_slice_view.tcl)
 	mkdir -p $(TOP)/views
 	tclsh flow/scripts/top_slice_view.tcl $< $@ $(SLICE_INSERTION_PS) $(SLICE_CLOCK_PIN_FF)
 
@@ -35,22 +35,22 @@ TOP_GDS_EMPTY  := fake.*$(if $(SLICE_GDS),,|mulberry_slice)
 .PHONY: top-scan top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-final top-gds top-signoff
 
 top-scan: $(TOP)/scan.odb
-$(TOP)/scan.odb: $(TOP)/place.odb flow/scripts/top_scan_stitch.tcl
+$(TOP)/scan.odb: $(TOP)/place.odb $(call digest,flow/scripts/top_scan_stitch.tcl)
 	$(TOP_ENV) $(OPENROAD) flow/scripts/top_scan_stitch.tcl |& tee $(TOP)/logs/scan.log
 
 top-cts: $(TOP)/cts.odb
 # The top's registers are matched to the slices' mean sink insertion in the slice's per-pin report.
-$(TOP)/cts.odb: $(TOP)/scan.odb flow/scripts/top_cts.tcl flow/scripts/top_clock.tcl flow/scripts/top_corners.tcl \
-                flow/scripts/detour.tcl $(SLICE_SLOW_LIB)
+$(TOP)/cts.odb: $(TOP)/scan.odb $(call digest,flow/scripts/top_cts.tcl) $(call digest,flow/scripts/top_clock.tcl) $(call digest,flow/scripts/top_corners.tcl) \
+                $(call digest,flow/scripts/detour.tcl) $(SLICE_SLOW_LIB)
 	$(TOP_CORNERS_ENV) SLICE_INSERTION_REPORT=$(SLICE)/reports/clock_insertion_slow.rpt $(OPENROAD) flow/scripts/top_cts.tcl \
 	  |& tee $(TOP)/logs/cts.log
 
 top-grt: $(TOP)/grt.odb
-$(TOP)/grt.odb: $(TOP)/cts.odb flow/scripts/top_grt.tcl flow/scripts/detour.tcl
+$(TOP)/grt.odb: $(TOP)/cts.odb $(call digest,flow/scripts/top_grt.tcl) $(call digest,flow/scripts/detour.tcl)
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_grt.tcl |& tee $(TOP)/logs/grt.log
 
 top-route: $(TOP)/route.odb
-$(TOP)/route.odb: $(TOP)/grt.odb flow/scripts/top_route.tcl
+$(TOP)/route.odb: $(TOP)/grt.odb $(call digest,flow/scripts/top_route.tcl)
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_route.tcl |& tee $(TOP)/logs/route.log
 
 # ECO
@@ -59,52 +59,56 @@ $(TOP)/route.odb: $(TOP)/grt.odb flow/scripts/top_route.tcl
 # final database is made from the ECO's.
 TOP_ECO_HOLD ?= 1
 top-eco: $(TOP)/eco.odb
-$(TOP)/eco.odb: $(TOP)/route.odb flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl flow/scripts/top_nets.tcl flow/scripts/detour.tcl
+$(TOP)/eco.odb: $(TOP)/route.odb $(call digest,flow/scripts/top_extract.tcl) $(call digest,flow/scripts/top_eco.tcl) $(call digest,flow/scripts/top_nets.tcl) $(call digest,flow/scripts/detour.tcl)
 	$(TOP_ENV) $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract.log
 	$(TOP_CORNERS_ENV) TOP_ECO_HOLD=$(TOP_ECO_HOLD) $(OPENROAD) flow/scripts/top_eco.tcl |& tee $(TOP)/logs/eco.log
 
 # The second round repairs slew, setup and hold on the extracted wires of the first round's
 # route, without touching the clock (flow/scripts/top_eco2.tcl says why).
 top-eco2: $(TOP)/eco2.odb
-$(TOP)/eco2.odb: $(TOP)/eco.odb flow/scripts/top_extract.tcl flow/scripts/top_eco2.tcl flow/scripts/eco_route.tcl \
-                 flow/scripts/top_nets.tcl
+$(TOP)/eco2.odb: $(TOP)/eco.odb $(call digest,flow/scripts/top_extract.tcl) $(call digest,flow/scripts/top_eco2.tcl) $(call digest,flow/scripts/eco_route.tcl) \
+                 $(call digest,flow/scripts/top_nets.tcl)
 	$(TOP_ENV) EXTRACT_DB=eco EXTRACT_SPEF=eco2_before $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract2.log
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco2.tcl |& tee $(TOP)/logs/eco2.log
 
 # The third round mends what sign-off of run T8b found after the second, each miss at its cause
 # on the routed database (flow/scripts/top_eco3.tcl lists them).
 top-eco3: $(TOP)/eco3.odb
-$(TOP)/eco3.odb: $(TOP)/eco2.odb flow/scripts/top_extract.tcl flow/scripts/top_eco3.tcl flow/scripts/eco_route.tcl \
-                 flow/scripts/top_nets.tcl flow/scripts/top_clock.tcl
+$(TOP)/eco3.odb: $(TOP)/eco2.odb $(call digest,flow/scripts/top_extract.tcl) $(call digest,flow/scripts/top_eco3.tcl) $(call digest,flow/scripts/eco_route.tcl) \
+                 $(call digest,flow/scripts/top_nets.tcl) $(call digest,flow/scripts/top_clock.tcl)
 	$(TOP_ENV) EXTRACT_DB=eco2 EXTRACT_SPEF=eco3_before $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract3.log
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco3.tcl |& tee $(TOP)/logs/eco3.log
 
 # The fourth round gives the input ports the hold margin that the flat block's timing asks for
 # (flow/scripts/top_eco4.tcl says why).
 top-eco4: $(TOP)/eco4.odb
-$(TOP)/eco4.odb: $(TOP)/eco3.odb flow/scripts/top_extract.tcl flow/scripts/top_eco4.tcl flow/scripts/eco_route.tcl \
-                 flow/scripts/top_nets.tcl
+$(TOP)/eco4.odb: $(TOP)/eco3.odb $(call digest,flow/scripts/top_extract.tcl) $(call digest,flow/scripts/top_eco4.tcl) $(call digest,flow/scripts/eco_route.tcl) \
+                 $(call digest,flow/scripts/top_nets.tcl)
 	$(TOP_ENV) EXTRACT_DB=eco3 EXTRACT_SPEF=eco4_before $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract4.log
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco4.tcl |& tee $(TOP)/logs/eco4.log
 
 # The fifth round moves the third round's ties out of the channels (flow/scripts/top_eco5.tcl).
 top-eco5: $(TOP)/eco5.odb
-$(TOP)/eco5.odb: $(TOP)/eco4.odb flow/scripts/top_eco5.tcl flow/scripts/eco_route.tcl flow/scripts/top_nets.tcl
+$(TOP)/eco5.odb: $(TOP)/eco4.odb $(call digest,flow/scripts/top_eco5.tcl) $(call digest,flow/scripts/eco_route.tcl) $(call digest,flow/scripts/top_nets.tcl)
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_eco5.tcl |& tee $(TOP)/logs/eco5.log
 
 # The sixth round brings the top's registers to the slices' sink window by taking clock stages out
 # ahead of the taps that came late on the routed wires (flow/scripts/top_eco6.tcl).
-$(TOP)/eco6_before.spef: $(TOP)/eco5.odb flow/scripts/top_extract.tcl
+$(TOP)/eco6_before.spef: $(TOP)/eco5.odb $(call digest,flow/scripts/top_extract.tcl)
 	$(TOP_ENV) EXTRACT_DB=eco5 EXTRACT_SPEF=eco6_before $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract6.log
 
 top-eco6: $(TOP)/eco6.odb
-$(TOP)/eco6.odb: $(TOP)/eco5.odb $(TOP)/eco6_before.spef flow/scripts/top_eco6.tcl flow/scripts/eco_route.tcl \
-                 flow/scripts/top_nets.tcl $(SLICE)/reports/clock_insertion_slow.rpt
+$(TOP)/eco6.odb: $(TOP)/eco5.odb $(TOP)/eco6_before.spef $(call digest,flow/scripts/top_eco6.tcl) $(call digest,flow/scripts/eco_route.tcl) \
+                 $(call digest,flow/scripts/top_nets.tcl) $(SLICE)/reports/clock_insertion_slow.rpt
 	$(TOP_CORNERS_ENV) SLICE_INSERTION_REPORT=$(SLICE)/reports/clock_insertion_slow.rpt $(OPENROAD) flow/scripts/top_eco6.tcl \
 	  |& tee $(TOP)/logs/eco6.log
 
+# Run T11 made the sixth round and the final stage on fourteen threads.
+$(TOP)/eco6_before.spef $(TOP)/eco6.odb $(TOP)/final.odb: private override NUM_CORES = 14
+$(TOP)/eco6_before.spef $(TOP)/eco6.odb $(TOP)/final.odb: private CPUS = $(CPUS_WIDE)
+
 top-final: $(TOP)/final.odb
-$(TOP)/final.odb: $(TOP)/eco6.odb flow/scripts/top_final.tcl flow/scripts/top_nets.tcl
+$(TOP)/final.odb: $(TOP)/eco6.odb $(call digest,flow/scripts/top_final.tcl) $(call digest,flow/scripts/top_nets.tcl)
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_final.tcl |& tee $(TOP)/logs/final.log
 
 # KLayout streams the final DEF with the technology file that ORFS generates for this design,
@@ -121,5 +125,7 @@ $(TOP)/final.gds: $(TOP)/final.odb
 	  -rd tech_file=$(CURDIR)/$(TOP)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py |& tee -a $(TOP)/logs/gds.log
 
-top-signoff: $(TOP)/final.gds
-	$(RUN) signoff run signoff/mulberry_ez.toml --record --out build/signoff/mulberry_ez |& tee $(TOP)/logs/signoff.log
+# The levels check reads the slice's recorded run.
+top-signoff: build/signoff/mulberry_ez.pass
+build/signoff/mulberry_ez.pass: $(SIGNOFF_SOURCES) $(TOP_SYNTH) $(TOP)/final.gds build/signoff/mulberry_slice.pass
+	$(call record,mulberry_ez,$(TOP)/logs/signoff.log)
