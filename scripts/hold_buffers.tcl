@@ -133,9 +133,13 @@ proc pin_arrival {pin_name edge} {
 # ENDPOINTS
 # A chain that ends on a logic gate fixes the endpoint of the worst hold path through that gate.
 # Launch is the clock arrival at the start register, or the input's own arrival for a port.
+# Pins driven directly come first, so that an endpoint that is also reached through a gate keeps
+# its own worst path.
 set endpoints [dict create]
 set terminal_endpoint [dict create]
-dict for {terminal kind} $terminal_kind {
+set direct [dict filter $terminal_kind script {terminal kind} { expr {$kind ne "logic"} }]
+set through [dict filter $terminal_kind value logic]
+dict for {terminal kind} [dict merge $direct $through] {
   if {$kind eq "logic"} {
     set ends [find_timing_paths -path_delay min -through [get_pins $terminal]]
   } elseif {$kind eq "output port"} {
