@@ -169,6 +169,7 @@ endef
 -include flow/pictures.mk
 -include flow/handoff.mk
 -include eco/final/final.mk
+-include flow/hold_buffers.mk
 
 # SIGN-OFF
 # Both revisions at both levels from a clean checkout, in phases that follow the CPU plan. Each

@@ -434,3 +434,13 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - not run
      - no change
      - ``r21_far_tiles.rst``
+   * - H1
+     - all four
+     - hold buffers of S5, F4, T11 and FT6 classed by the path that they fix (``make hold-buffers``), read at FF in both modes, no layout change
+     - as S5, F4, T11r, FT6r
+     - 0
+     - +15.3, +10.2, +7.7, +9.7 (FF, read again)
+     - not routed again
+     - not run
+     - hold buffers 9,204, 9,172, 4,952, 5,225 (671, 669, 464, 484 um2)
+     - ``r23_hold_buffers.rst``
