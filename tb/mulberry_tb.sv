@@ -542,8 +542,86 @@ module mulberry_tb;
     if (bench.latency_count != 7) report_error($sformatf("latency measured on %0d quads, expected 7", bench.latency_count));
     $display("FIGURE quad_latency_cycles %0d", bench.latency_max);
     if (bench.latency_max > 12) report_error($sformatf("quad latency %0d cycles exceeds 12", bench.latency_max));
-    min_visible = 8;
-    min_stores  = 1;
+
+    measure_stall_rate();
+
+    // Every slice's output queue full behind blocked shader lanes
+    u_shader.set_all(100, 0, 0);
+    for (int s = 0; s < 4; s++) fill_output_queue(s % 2, 4 + s / 2, 37);
+    wait_idle();
+    min_visible = 8 + 4 * 256 + 4 * 37;
+    min_stores  = 9;
+  endtask
+
+  // Rate through output stalls. Each slice takes one quad a clock on its own lane while every shader lane is
+  // blocked for STALL_BLOCKED cycles in each STALL_PERIOD. Each position gets four quads of one coverage at rising
+  // depths, so exactly one pass-2 quad in four is visible and the four slices make one visible quad a clock. The
+  // merge buffers and output skids hold 24 visible quads (4 x 4 + 4 x 2) and each slice's output queue about
+  // IN_FLIGHT_QUADS - 4, 32 more at a window of 12. Issue must therefore go on through every stall, and pass 2
+  // must keep 16 samples a clock. A window of 4 covers only the 24 cycles that the top holds.
+  task automatic measure_stall_rate();
+    localparam int STALL_BLOCKED = 44;
+    localparam int STALL_PERIOD  = 84;
+    quad_t       items [4][$];
+    quad_t       item;
+    int          positions [$];
+    logic [3:0]  coverage;
+    logic [23:0] depth;
+    bit          stalling;
+    real         rate;
+
+    for (int s = 0; s < 4; s++) begin
+      positions.delete();
+      for (int p = 0; p < 256; p++) positions.push_back(p);
+      positions.shuffle();
+      foreach (positions[k]) begin
+        coverage = $urandom_range(1) ? 4'hF : 4'(1 + $urandom_range(13));
+        depth    = 24'h200000 + 24'($urandom_range(24'hFFFF));
+        for (int r = 0; r < 4; r++)
+          items[s].push_back(bench.quad_item(s % 2, 2 + s / 2, positions[k] % 16, positions[k] / 16, coverage,
+                                             {4{depth + 24'(r)}}));
+      end
+    end
+
+    for (int s = 0; s < 4; s++) bench.issue_command(CMD_BEGIN_CLEAR, s % 2, 2 + s / 2);
+    for (int k = 0; k < 1024; k++)
+      for (int s = 0; s < 4; s++) bench.issue_quad(s, items[s][k], 0);
+    for (int s = 0; s < 4; s++) bench.issue_command(CMD_PASS_CHANGE, s % 2, 2 + s / 2);
+    for (int k = 0; k < 1024; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        item = items[s][k];
+        item.pass = 1'b1;
+        bench.issue_quad(s, item, 0);
+      end
+    end
+    for (int s = 0; s < 4; s++) bench.issue_command(CMD_END_STORE, s % 2, 2 + s / 2);
+
+    // Stalls until the last pass-2 quad is taken
+    for (int p = 0; p < 2; p++) bench.pass_quads[p] = 0;
+    bench.measure_tile_x_limit = 2;
+    bench.measure_rate = 1'b1;
+    stalling = 1'b1;
+    fork
+      while (stalling) begin
+        u_shader.block = '{1'b1, 1'b1, 1'b1, 1'b1};
+        wait_cycles(STALL_BLOCKED);
+        u_shader.block = '{1'b0, 1'b0, 1'b0, 1'b0};
+        wait_cycles(STALL_PERIOD - STALL_BLOCKED);
+      end
+      begin
+        while (bench.pass_quads[1] < 4 * 1024 && lanes_pending() > 0) @(posedge core_clk);
+        stalling = 1'b0;
+      end
+    join
+    bench.measure_rate = 1'b0;
+    wait_idle();
+
+    rate = 4.0 * real'(bench.pass_quads[1]) / real'(bench.pass_last[1] - bench.pass_first[1] + 1);
+    $display("stall rate: %0d pass-2 quads in %0d cycles, %0.3f samples per clock", bench.pass_quads[1],
+             bench.pass_last[1] - bench.pass_first[1] + 1, rate);
+    if (bench.pass_quads[1] != 4 * 1024)
+      report_error($sformatf("stall rate measured on %0d pass-2 quads, %0d issued", bench.pass_quads[1], 4 * 1024));
+    if (rate < 15.5) report_error($sformatf("pass 2 through output stalls at %0.3f samples per clock, below 15.5", rate));
   endtask
 
   task automatic test_fast_clear();
