@@ -28,9 +28,9 @@ mutant-pipeline-reader:
 # The bad task takes a mutant that writes uncovered samples and must fail.
 LANE_WRITER := build/formal/lane_writer
 
-.PHONY: mutant-proofs proof-lane-writer proof-lane-writer-bad
+.PHONY: mutant-proofs proof-lane-writer proof-lane-writer-bad proof-request-staged proof-request-staged-bad
 
-mutant-proofs: proof-lane-writer proof-lane-writer-bad
+mutant-proofs: proof-lane-writer proof-lane-writer-bad proof-request-staged proof-request-staged-bad
 
 $(LANE_WRITER)/base/mulberry_slice_lane_mutant.sv: rtl/slice/mulberry_slice_lane.sv tests/mutants/lane_writer.patch
 	rm -rf $(@D) && mkdir -p $(@D)/copy/rtl/slice
@@ -60,3 +60,19 @@ proof-lane-writer-bad: $(LANE_WRITER)/bad/mulberry_slice_lane_mutant.sv
 	fi
 	grep -q 'DONE (FAIL' $(LANE_WRITER)/run_bad/logfile.txt
 	echo "PASS proof-lane-writer-bad: the proof fails on a mutant that writes uncovered samples"
+
+# The tile port's request registers are proved to hold the values that a load in every cycle would give them
+# whenever tile_req_valid is high, in both revisions. The bad task drops the rule that the engine ends only a store
+# that it has taken, and must fail.
+REQUEST_STAGED := build/formal/request_staged
+
+proof-request-staged: $(FINAL_PATCHED)
+	sby -f -d $(REQUEST_STAGED)/run_base tests/formal/request_staged.sby base
+	sby -f -d $(REQUEST_STAGED)/run_final tests/formal/request_staged.sby final
+
+proof-request-staged-bad:
+	if sby -f -d $(REQUEST_STAGED)/run_bad tests/formal/request_staged.sby bad; then \
+	  echo "FAIL proof-request-staged-bad: the proof passed with the engine free to end any store"; exit 1; \
+	fi
+	grep -q 'DONE (FAIL' $(REQUEST_STAGED)/run_bad/logfile.txt
+	echo "PASS proof-request-staged-bad: the proof fails with the engine free to end any store"
