@@ -557,11 +557,13 @@ module mulberry_tb;
   // blocked for STALL_BLOCKED cycles in each STALL_PERIOD. Each position gets four quads of one coverage at rising
   // depths, so exactly one pass-2 quad in four is visible and the four slices make one visible quad a clock. The
   // merge buffers and output skids hold 24 visible quads (4 x 4 + 4 x 2) and each slice's output queue about
-  // IN_FLIGHT_QUADS - 4, 32 more at a window of 12. Issue must therefore go on through every stall, and pass 2
-  // must keep 16 samples a clock. A window of 4 covers only the 24 cycles that the top holds.
+  // IN_FLIGHT_QUADS - 4, 32 more at a window of 12, so issue goes on through a stall of up to 56 cycles and pass 2
+  // keeps 16 samples a clock. A window of 4 covers only the 24 cycles that the top holds. STALL_RATE_MIN allows
+  // two cycles of skew between the lanes' first and last pass-2 transfers.
   task automatic measure_stall_rate();
-    localparam int STALL_BLOCKED = 44;
-    localparam int STALL_PERIOD  = 84;
+    localparam int  STALL_BLOCKED  = 44;
+    localparam int  STALL_PERIOD   = 84;
+    localparam real STALL_RATE_MIN = 16.0 * 1024.0 / 1026.0;
     quad_t       items [4][$];
     quad_t       item;
     int          positions [$];
@@ -621,7 +623,8 @@ module mulberry_tb;
              bench.pass_last[1] - bench.pass_first[1] + 1, rate);
     if (bench.pass_quads[1] != 4 * 1024)
       report_error($sformatf("stall rate measured on %0d pass-2 quads, %0d issued", bench.pass_quads[1], 4 * 1024));
-    if (rate < 15.5) report_error($sformatf("pass 2 through output stalls at %0.3f samples per clock, below 15.5", rate));
+    if (rate < STALL_RATE_MIN)
+      report_error($sformatf("pass 2 through output stalls at %0.3f samples per clock, below %0.3f", rate, STALL_RATE_MIN));
   endtask
 
   task automatic test_fast_clear();

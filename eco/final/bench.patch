@@ -83,7 +83,7 @@ diff -ruN a/model/mulberry_model.sv b/model/mulberry_model.sv
 diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 --- a/tb/mulberry_tb.sv
 +++ b/tb/mulberry_tb.sv
-@@ -1204,58 +1204,413 @@
+@@ -1207,58 +1207,413 @@
      min_stores  = 12;
    endtask
  
@@ -524,7 +524,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
      bench = new();
      core_rst_n    = 1'b0;
      ring_rst_n    = 1'b0;
-@@ -1267,7 +1622,7 @@
+@@ -1270,7 +1625,7 @@
      verbose = $test$plusargs("verbose");
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      case (test_name)
@@ -533,7 +533,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
        default:                                      cycle_limit = 50000;
      endcase
      bench.measure_rate = test_name == "workload";
-@@ -1298,7 +1653,11 @@
+@@ -1301,7 +1656,11 @@
        "ring_reset": test_ring_reset();
        "stalls":     test_stalls();
        "random":     test_random();
