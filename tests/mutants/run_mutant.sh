@@ -1,7 +1,10 @@
 #!/bin/bash
-# usage: tests/mutants/run_mutant.sh PATCH CONFIG RUN
-# Passes when the bench of CONFIG fails in RUN on a copy of the sources with PATCH applied.
 set -euo pipefail
+
+if [ $# -ne 3 ]; then
+  echo "usage: $0 PATCH CONFIG RUN"
+  exit 2
+fi
 
 patch_file=$(realpath "$1")
 config=$2
