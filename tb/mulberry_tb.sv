@@ -518,7 +518,7 @@ module mulberry_tb;
     stores = 4 * patterns;
   endtask
 
-  // Latency of pass-2 quads that meet no other traffic
+  // Latency of pass-2 quads that meet no other traffic, then the rate and full output queues under output stalls
   task automatic test_latency();
     quad_t items [$];
     quad_t item;
