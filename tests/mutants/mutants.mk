@@ -55,11 +55,11 @@ proof-lane-writer: $(LANE_WRITER)/base/mulberry_slice_lane_mutant.sv $(LANE_WRIT
 	sby -f -d $(LANE_WRITER)/run_final tests/formal/lane_writer.sby final
 
 proof-lane-writer-bad: $(LANE_WRITER)/bad/mulberry_slice_lane_mutant.sv
-	if sby -f -d $(LANE_WRITER)/run_bad tests/formal/lane_writer.sby bad; then \
+	@if sby -f -d $(LANE_WRITER)/run_bad tests/formal/lane_writer.sby bad; then \
 	  echo "FAIL proof-lane-writer-bad: the proof passed on a mutant that writes uncovered samples"; exit 1; \
 	fi
-	grep -q 'DONE (FAIL' $(LANE_WRITER)/run_bad/logfile.txt
-	echo "PASS proof-lane-writer-bad: the proof fails on a mutant that writes uncovered samples"
+	@grep -q 'DONE (FAIL' $(LANE_WRITER)/run_bad/logfile.txt
+	@echo "PASS proof-lane-writer-bad: the proof fails on a mutant that writes uncovered samples"
 
 # The tile port's request registers are proved to hold the values that a load in every cycle would give them
 # whenever tile_req_valid is high, in both revisions. The bad task drops the rule that the engine ends only a store
@@ -71,8 +71,8 @@ proof-request-staged: $(FINAL_PATCHED)
 	sby -f -d $(REQUEST_STAGED)/run_final tests/formal/request_staged.sby final
 
 proof-request-staged-bad:
-	if sby -f -d $(REQUEST_STAGED)/run_bad tests/formal/request_staged.sby bad; then \
+	@if sby -f -d $(REQUEST_STAGED)/run_bad tests/formal/request_staged.sby bad; then \
 	  echo "FAIL proof-request-staged-bad: the proof passed with the engine free to end any store"; exit 1; \
 	fi
-	grep -q 'DONE (FAIL' $(REQUEST_STAGED)/run_bad/logfile.txt
-	echo "PASS proof-request-staged-bad: the proof fails with the engine free to end any store"
+	@grep -q 'DONE (FAIL' $(REQUEST_STAGED)/run_bad/logfile.txt
+	@echo "PASS proof-request-staged-bad: the proof fails with the engine free to end any store"
