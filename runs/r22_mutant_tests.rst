@@ -202,17 +202,20 @@ so the final slice's extra bench counts), not recorded:
    * - ``mulberry_slice_final``
      - 93.3% / 95.0% (28 of 30, 3 proved equivalent; 19 of 20)
      - the same three
-   * - ``mulberry_ez_final``
+   * - ``mulberry_ez``
      - 93.3% / 95.0% (28 of 30, 1 set aside; 19 of 20)
      - the lost reset of ``s2_valid``, the synchronizer stage, the tile port FIFO select
+   * - ``mulberry_ez_final``
+     - 93.3% / 95.0% (28 of 30, 1 set aside; 19 of 20)
+     - the same three
 
-At the final top the window limit and ``s2_reader`` are now caught (``caught,test=latency`` in ``mutants.csv``;
-in B6 the window limit survived there). At the slices the draw is the one of B6, and its survivors are the two
+At both tops the window limit is now caught (``caught,test=latency`` in ``mutants.csv``), and at the final top also
+``s2_reader``. In B6 and RL the window limit survived at both tops (90.0% of all mutants). At the slices the draw is the one of B6, and its survivors are the two
 that the proofs above cover and the lost reset of ``s3_valid``, which keeps its written reason. Sign-off does not
 read the proofs, so it still lists them. Bit 33 of output entry 7 was drawn only in the release draw of the final
 slice, and a release run cannot be limited to these groups (``SIGNOFF ERROR: a release runs every check: drop
---only``), so only the mutant copy shows it caught. The mutant groups took 619 s, 393 s and 795 s on cores that
-other jobs shared.
+--only``), so only the mutant copy shows it caught. The mutant groups took 619 s, 393 s, 661 s and 795 s (slices, then tops) on
+cores that other jobs shared.
 
 Not run
 -------
