@@ -210,12 +210,12 @@ so the final slice's extra bench counts), not recorded:
      - the same three
 
 At both tops the window limit is now caught (``caught,test=latency`` in ``mutants.csv``), and at the final top also
-``s2_reader``. In B6 and RL the window limit survived at both tops (90.0% of all mutants). At the slices the draw is the one of B6, and its survivors are the two
-that the proofs above cover and the lost reset of ``s3_valid``, which keeps its written reason. Sign-off does not
-read the proofs, so it still lists them. Bit 33 of output entry 7 was drawn only in the release draw of the final
-slice, and a release run cannot be limited to these groups (``SIGNOFF ERROR: a release runs every check: drop
---only``), so only the mutant copy shows it caught. The mutant groups took 619 s, 393 s, 661 s and 795 s (slices, then tops) on
-cores that other jobs shared.
+``s2_reader``. In B6 and RL the window limit survived at both tops (90.0% of all mutants). At the slices the draw is
+the one of B6, and its survivors are the two that the proofs above cover and the lost reset of ``s3_valid``, which
+keeps its written reason. Sign-off does not read the proofs, so it still lists them. Bit 33 of output entry 7 was
+drawn only in the release draw of the final slice, and a release run cannot be limited to these groups (``SIGNOFF
+ERROR: a release runs every check: drop --only``), so only the mutant copy shows it caught. The mutant groups took
+619 s, 393 s, 661 s and 795 s (slices, then tops) on cores that other jobs shared.
 
 Not run
 -------
@@ -229,6 +229,6 @@ Verdict
 -------
 
 The window limit, bit 33 of output entry 7 and ``s2_reader`` now fail the latency run on copies that hold them, and
-the window limit and ``s2_reader`` no longer survive the final top's draw. The lane's ``writer`` term and the tile
-port's ``request_staged`` condition are proved to show at no port of the slice while its interface is kept. Sign-off
-still draws and lists those two, and the README's list of survivors should follow.
+the window limit no longer survives the tops' draws, nor ``s2_reader`` the final top's. The lane's ``writer`` term
+and the tile port's ``request_staged`` condition are proved to show at no port of the slice while its interface is
+kept. Sign-off still draws and lists those two, and the README's list of survivors should follow.
