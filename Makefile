@@ -170,6 +170,7 @@ endef
 -include flow/handoff.mk
 -include eco/final/final.mk
 -include flow/hold_buffers.mk
+-include tests/mutants/mutants.mk
 
 # SIGN-OFF
 # Both revisions at both levels from a clean checkout, in phases that follow the CPU plan. Each

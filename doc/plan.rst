@@ -962,6 +962,11 @@ The window was to be set after the first placement, within its range, to come ne
 At 8 the slice placed 7% under that (run R1), so the window was set to 12, the nearest value that the range allows. The
 count at 12 is read at the next placement. If the slice is still under, the estimate is corrected, not the function.
 
+At 12 the top's 24 visible-quad entries (four merge entries and two skid entries a lane) and about 32 more in the
+slices' output queues carry issue through 56 cycles of shader stall. The latency run blocks every shader lane for 44
+cycles in 84, with one pass-2 quad in four visible, and needs 16 samples per clock less two cycles of lane skew
+(15.969). The design gives 16.000, and a window of 4 gives 13.6 (run B7).
+
 Latency
 ~~~~~~~
 

@@ -444,3 +444,14 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - not run
      - hold buffers 9,204, 9,172, 4,952, 5,225 (671, 669, 464, 484 um2)
      - ``r23_hold_buffers.rst``
+   * - B7
+     - block, bench
+     - latency run with a stall rate and full output queues, two mutant proofs (sby); bench at all four
+       configurations and mutants at both slices and both tops: pass
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - no change
+     - ``r22_mutant_tests.rst``
