@@ -12,57 +12,27 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
 ## Status
 
-Figures come from the runs named in each row (`runs/index.rst`), made with the flow of commit `8bbf251` (runs S5 and
-T6), `90cefaf` (run T7), `179d421` (run F3), `c4d6aca` (run T8a), `7e1a5a7` (run T8b), `0312bab` (run T9), `725c307`
-(run T10), `bf1a83c` (the final top's flow, runs FT2 and FT3), `84da857` (run FT4), `0173d5e` (runs F4 and FT5) or
-`e30ec46` (runs T11 and FT6), unless a row says otherwise. The databases of S5, T7 and F1 were lost with their
-machine, and `make` rebuilt them from the committed files: S5 came back with its 16 recorded figures unchanged, and the final slice as run F3. The slice's
-RTL is frozen at commit `bc8b0da`. The top's RTL changed once after freeze, at `3836889`, where the distributor's read
-select and steering registers were replicated to cut the worst path of run T5 (design review DR-34); the bench,
-coverage and mutants pass on it.
+Release 1.0 is commit `f6cebba` (tag `release-1.0`). Both levels of both revisions give SIGNOFF PASS in their
+recorded sign-off runs (base slice S5, base top T11r, final slice F4, final top FT6r), `signoff run --release`
+passes on all four configurations (run RL), and the own checks pass on the same netlists and SPEF. The account of how
+each of those databases came about, runs T5 to T11 and FT1 to FT6, is in `runs/release_1_0.rst`.
 
-- Base slice: run S5 gives SIGNOFF PASS (recorded in `runs/signoff.csv`). It is run S4's layout with its clock sinks
-  brought inside 230 to 290 ps at SS (`runs/r12_slice_clock_spread.rst`).
-- Base top: run T11r, the recorded sign-off of run T11's database, gives SIGNOFF PASS (29 groups: setup +20.7 ps at
-  SS, hold +7.7 ps at FF, no pin over the slew limit, clocks, DRC, LVS, routing, IR, power, equivalence, function,
-  goals; `runs/r20_signoff_release.rst`). The own checks pass on the same run's netlist and SPEF (the targets of
-  `make checks`): flat timing in both modes at every corner, the flat clock tree (547.0 ps and 73.7 ps at SS, inside
-  the design budgets of 560 ps and 90 ps), scan shift through all 20 chains, SLVT share, channels, reset X. T11 is
-  run T10 through a sixth ECO round that takes clock stages out ahead of the taps and gates whose registers came late
-  on the routed wires, and moves slices 0 and 3's clock pins under their 260 ps budget
-  (`runs/r19_top_sink_window.rst`). T10 is T8b's routed database (`runs/r15_top_rebuild.rst`) through three more ECO
-  rounds that mend each of T8b's misses at its cause on the routed database (`runs/r16_top_eco_rounds.rst`). T11's
-  first sign-off ended OPEN on a goal of the project's own, 16 samples per clock with all four lanes in phase; the
-  configurations now record that figure (14.8) with no bound, because its patterns ask one slice for four quads a
-  clock over up to 16 clocks, beyond the traffic that the throughput is stated for (design review DR-53; Open
-  items).
-- Final revision (D24S8 stencil): the slice, routed in the base outline, pins and SRAM places, gives SIGNOFF PASS
-  (run F4, recorded: setup +22.6 ps at SS, hold +10.2 ps at FF). F4 is F3's route with a root shift of its clock tree
-  (six buffers nearest the pin at RVT), which brings its sinks to 239.2 to 279.4 ps at SS, inside the 230 to 290 ps
-  window, with a mean within 3 ps of the base slice's at every corner (design review DR-50). Bench, coverage and
-  mutants pass at both levels (F2, and B6 on the bench with far tile rows). The final top, an ECO on T11 with F4's views (run FT6,
-  `runs/r19_top_sink_window.rst`), gives SIGNOFF PASS in its recorded sign-off, run FT6r (30 groups: setup +18.4 ps
-  at SS, hold +9.7 ps at FF, frozen outline and pins, all six macros at their base places, DRC, LVS, goals). Its own
-  checks pass on the same run's netlist and SPEF (the targets of `make final-checks`): flat timing in both modes at
-  every corner (hold +9.7 ps at FF), the flat clock tree (546.1 ps and 74.1 ps at SS, inside the design budgets),
-  scan shift through all 20 chains, SLVT share, channels, reset X. The runs before it on T10: FT3 missed flat hold by
-  0.5 ps, because its ECO's early derate of the slices' arcs equalled the SDC's own (design review DR-48); FT4 took
-  them at 0.90 and passed on F3's slice, whose tree ran 14 ps early; FT5 on F4's slice passed with 569.8 ps of flat
-  insertion (`runs/r17_final_top.rst`).
-- Release runs (`signoff run --release`, not recorded; `runs/r20_signoff_release.rst`): all four configurations give SIGNOFF
-  PASS under the release bars: the base slice on S5 (29 groups), the base top on T11 (30), the final slice on F4
-  (30) and the final top on FT6 (31). The release runs before them, on T10 and FT5, failed on the in-phase goal alone.
+Release 1.0.1 rebuilds release 1.0 from a clean clone with `make signoff` (run RB1, `runs/r24_clean_rebuild.rst`).
+The rebuild has not reached the end yet, so the figures below are release 1.0's until its record says otherwise.
 
-Both levels of both revisions are signed off (S5, T11r, F4, FT6r), with the flat insertion and skew budgets met by
-the own checks on the same databases, and their release runs pass. Release 1.0 is commit `f6cebba` (tag
-`release-1.0`), the state that the release runs of run RL judged; the commits after it add run B6 (a bench test, a
-build dependency of the final slice and their records) and change no RTL, constraint or layout.
-The figures of this README come from the runs named, as recorded at commit `0ee31d4`, the commits that add FT3 and
-FT4, commit `0173d5e` (run F4) and the one that adds FT5, the commits that add T11 and FT6, and the commit
-that adds T11r, FT6r and the release runs RL, made with the configurations that it holds (the comment above the
-in-phase figure's entry was reworded after the runs). Open: the
-four-lane in-phase rate (14.8, listed), the 30 ps window budget of the top's registers, the hold buffer count, the
-mutant survivors, and the other items below.
+| Run | Level | Commit of the flow | Record |
+|---|---|---|---|
+| S3 | base slice, floorplan | `682e490` | `runs/r07_slice_third_run.rst` |
+| S5 | base slice, signed off | `8bbf251` | `runs/r12_slice_clock_spread.rst` |
+| T1 | base top, outline | `36e2a5c` | `runs/r08_top_first_route.rst` |
+| T6 | base top, synthesized size | `8bbf251` | `runs/r14_top_clock_distribution.rst` |
+| T11, T11r | base top, signed off | `e30ec46` (configuration `f6cebba`) | `runs/r19_top_sink_window.rst`, `runs/r20_signoff_release.rst` |
+| F1, F2 | final slice, outline and function | `7a1878d` | `runs/r13_final_slice.rst` |
+| F4 | final slice, signed off | `0173d5e` | `runs/r13_final_slice.rst` |
+| FT6, FT6r | final top, signed off | `97c6066` (configuration `f6cebba`) | `runs/r19_top_sink_window.rst`, `runs/r20_signoff_release.rst` |
+| B2, B4 | bench, throughput and latency | `5374f9a`, `e2bbeba` | `runs/r03_bench_first_runs.rst`, `runs/r06_distributor_match.rst` |
+| B6 | bench, far tile rows | `885381f` | `runs/r21_far_tiles.rst` |
+| RL | release runs, all four | `f6cebba` | `runs/r20_signoff_release.rst` |
 
 | Target | Limit | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
@@ -84,6 +54,52 @@ mutant survivors, and the other items below.
 | Mutants | sign-off bars | met at both levels (slice 93.3% of all, 95.0% of control; block 90.0% and 95.0%) | S5, T6, B6 | met at both levels (slice 93.3% and 95.0%; block 90.0% and 95.0%) | F2, B6 |
 | Coverage | 90% lines and branches | 100% lines and branches at both levels | S5, T6 | at least 90% at both levels | F2 |
 
+### Closed
+
+- Timing at SS and FF in both modes, with extracted parasitics and OCV, at both levels of both revisions, in the
+  sign-off runs and in the flat block (own check).
+- Clock insertion and skew inside the specification's 595 ps and 100 ps, and inside the design budgets of 560 ps and
+  90 ps, in the flat block of both revisions.
+- DRC, LVS, routing, antennas, IR drop, power, equivalence, crossings, bench, coverage and mutant bars at every
+  level, and the own checks (scan shift, reset X, SLVT share, channels).
+
+### Open
+
+- Throughput with all four lanes in phase is 14.8 to 16 samples per clock, not 16 (runs B4 and F2). Runs of up to 4
+  quads per slice reach 15.9 or more, runs of 8 reach 15.5 to 15.8, and runs of 16 reach 14.8. Such runs ask one
+  slice for four quads a clock over R clocks, and the throughput is stated for in-phase traffic of two lanes
+  alternating between two slices, which the workload measures at 16.0 under the locked goal. A pass of four-lane runs
+  at 16 samples per clock needs lane buffers of at least 6R quads for runs of R (`doc/plan.rst`, Throughput), so no
+  finite buffer meets every run length. Run B5 (`runs/r18_inphase_depth.rst`) measured 8 to 32 entries: none reaches
+  16 at runs of 16, and the top synthesizes to 73,046 cells at 24 entries against the size check's 45,000. The figure
+  is recorded with no bound (design review DR-53).
+- The budget that holds the top's registers within 30 ps of the slices' mean sink arrival is not met: 522 of the
+  top's 12,269 sinks at SS lie outside it in T11 and 253 in FT6, most of them in the tails of two gate taps that have
+  no stage ahead of them to take out (`runs/r19_top_sink_window.rst`).
+- Hold buffers: 4,952 in T11 and 5,225 in FT6 (T5 10,181), about half of T5's, not the small fraction aimed at. The
+  flat block's func hold margin at FF is +2.3 ps in T11.
+- The first three ECO rounds of the top read the SDC ahead of their extracted wires, so they choose the port
+  budgets' reference register on a clock without wire (design review DR-46). The fourth round and the final top's ECO
+  read the wires first.
+- The third round places four tie cells in the vertical channel, and the fifth round moves them out in the chain.
+- The base top's ECO rounds 2 to 4 set the slices' early derate to the SDC's own 0.95, so it added nothing to their
+  hold repair (DR-48). The flat timing checks pass without it.
+- Mutant survivors that no port sequence can show: the lost resets of s2_valid and s3_valid and of a synchronizer's
+  second stage (redundant with the reset length), extra writes to an empty store FIFO entry (proved unreachable),
+  the lane's `writer` term stuck at 1 in its write enable and the tile port's `request_staged` load condition stuck
+  at 1 (both proved with sby, `make mutant-proofs`, run B7, the second under the interface's rules). Sign-off cannot
+  read the proofs, so it still lists these two among the slices' survivors.
+- The latency run now catches the in-flight window cut to 4, bit 33 of output entry 7 stuck at 1 and the pipeline's
+  `s2_reader` stuck at 1 (`make mutant-tests`, run B7, `runs/r22_mutant_tests.rst`). Run B7 ran the bench at all
+  four configurations and the mutant draws at both slices and both tops on the new bench, but not coverage, gate
+  simulation or a release run.
+- The recorded sign-off runs and the release runs of release 1.0 ran the bench as it stood before run B6, which ran
+  only the function groups on the new bench.
+- The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
+  is held at 1, and the tree's cells and wires are the same in both modes.
+- The DRC deck judged a drawn sample of windows (195 of the top's 975 and 36 of the slice's 153 in run RL).
+- `make signoff` has not yet been run to the end from a clean clone (run RB1 is under way).
+
 ## Layout of the repository
 
 | Path | Contents |
@@ -104,80 +120,59 @@ mutant survivors, and the other items below.
 
 The project needs the machine's EDA tools: OpenROAD with OpenROAD-flow-scripts ($FLOW_HOME), Yosys with read_slang,
 Verilator, Icarus Verilog, KLayout, and the sign-off command `signoff`, which judges every level and is the project's
-sign-off.
+sign-off. Only its SIGNOFF PASS signs a level off.
+
+`make signoff` builds both levels of both revisions to GDS from a clean checkout, ECOs included, runs `signoff run
+--record` on each, and then the own checks of both revisions with their bad-input runs. `make release-runs` runs
+`signoff run --release` on the four configurations. The test command is `make ci`.
+
+### CPU plan
+
+The flow is planned for the machine's 15 cores. Thread counts decide the results, so each stage runs at the count
+that made its recorded database, pinned in the Makefile: eight threads for every stage, except fourteen for the base
+top's sixth ECO round and final stage (run T11) and seven for the final top's ECO (run FT6). The CPU sets only place
+the runs and may be changed (`CPUS_BASE`, `CPUS_FINAL`, `CPUS_WIDE`).
+
+| Phase | CPUS_BASE (0-7) | CPUS_FINAL (8-14) |
+|---|---|---|
+| 1 | base slice synthesis and floorplan | |
+| 2 | base slice to GDS and views, base top to its fifth ECO round | final slice to GDS and views |
+| 3 | base top's sixth round and final stage on CPUS_WIDE (0-13) | |
+| 4 | base top GDS, base slice and base top sign-off | final top ECO and GDS, final slice and final top sign-off |
+| 5 | own checks and bad inputs, base | own checks and bad inputs, final |
+
+The recorded sign-off runs rewrite `runs/signoff.csv`, so they take a lock and run one at a time. The final chain's
+make writes its output to `build/signoff_final_chain.log`, and every run appends its wall time, threads and peak
+memory to `build/stage_times.log`.
+
+### Resuming
+
+Every stage depends on digests of the committed files and of the tool versions that it reads (`build/digest`), each
+rewritten only when its content changes, and every recorded run and own-check phase leaves a stamp when it passes
+(`build/signoff/*.pass`). With a build folder brought back under a fresh checkout of the same commit, `make signoff`
+runs no stage whose inputs are unchanged and resumes where the last run stopped. A dry run (`make -n`) cannot tell
+that a digest stays and lists the stages after it. Remove a stamp to run its sign-off again.
+
+### Targets
 
 | Command | Result |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants at both levels, the slice through placement with its checks, and the early sign-off of both levels (about 10 minutes on 4 cores) |
 | `make place` | both levels through placement |
-| `make signoff` | both levels of both revisions to GDS (the base slice, the base top, the final slice, the final top), `signoff run --record` on each, then the own checks of both revisions and their bad-input runs (hours) |
-| `make final-top-signoff`, `make final-checks` | the final top from the base top's database and its recorded sign-off (run FT6), and the own checks on it |
-| `make slice-insertion`, `make slice-eco` | the slice's clock window stage and ECO stage on its routed database (run S5) |
-| `make top-grt`, `make top-route`, `make top-eco` | the top's global route with setup repair, detailed route, and ECO stage on the extracted route; all in the chain (run T6) |
-| `make top-eco2` | the top's second ECO round on the extracted wires of the first round's route, in the chain (runs T8a, T8b) |
-| `make top-eco3`, `make top-eco4` | the top's third round (constant slice pins, far registers, a late gate chain, hold buffers off setup paths) and fourth round (port paths with the budgets' reference chosen on extracted wires, input hold for the flat block), in the chain (run T9) |
-| `make top-eco6` | the top's sixth round: slice clock pins under their budget, clock stages taken out ahead of late taps and gates so that the top's registers come into the slices' sink window, hold repair on the new tree, in the chain (run T11) |
+| `make signoff` | both levels of both revisions to GDS, the recorded sign-off runs and the own checks (hours, in phases that resume) |
+| `make release-runs` | `signoff run --release` on the four configurations |
+| `make slice-signoff`, `make top-signoff` | the base slice and base top to GDS and their recorded sign-off (runs S5, T11) |
+| `make final-slice-signoff`, `make final-top-signoff` | the final slice from the patched RTL and the final top from the base top's database, with their recorded sign-off (runs F4, FT6) |
+| `make top-eco` to `make top-eco6`, `make top-final` | the base top's six ECO rounds on its routed database and its final stage (runs T6 to T11) |
+| `make checks`, `make final-checks` | the own checks of each revision |
+| `make checks-bad-inputs` | each own check shown failing on its bad input |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, self-contained SDC per mode and clock insertion reports for each level and revision, in `build/handoff` |
 | `make handoff-excerpts` | the tops' clock pin, port and histogram excerpts in `runs/handoff` (runs T11 and FT6) |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
-| `make -f Makefile -f eco/final/final.mk final-slice-signoff` | the final revision's slice from the patched RTL (run F1) |
-| `make inphase-sweep` | run B5: the in-phase rate and the top's synthesized size for 8 to 32 lane buffer entries and two match orders, on copies of the RTL (`runs/r18_inphase_depth.rst`) |
-| `make checks` | the own checks |
-| `make checks-bad-inputs` | each own check shown failing on its bad input |
+| `make mutant-tests`, `make mutant-proofs` | run B7: copies of the RTL with the surviving mutants, each failing the bench, and the sby proofs that two of them show at no port |
+| `make hold-buffers` | run H1: the hold buffers of the final databases by the path that they fix |
+| `make inphase-sweep` | run B5: the in-phase rate and the top's synthesized size for 8 to 32 lane buffer entries and two match orders, on copies of the RTL |
 
-Set `CPUS` and `NUM_CORES` to pin the flow's threads; runs repeat exactly at a fixed thread count.
-The recorded runs used eight threads except T11's sixth ECO round and final stage (`NUM_CORES=14`) and FT6's ECO
-(`NUM_CORES=7`); a rebuild at another count may differ in detail. `make signoff` has not been run end to end from a
-clean clone: each stage was built by `make` in one build folder, and the databases of S5, T7 and F1 were rebuilt by
-`make` from the committed files after a change of machine.
-
-## Open items
-
-- Throughput with all four lanes in phase is 14.8 to 16 samples per clock, not 16 (runs B4 and F2). Runs of up to 4
-  quads per slice reach 15.9 or more, runs of 8 reach 15.5 to 15.8, and runs of 16 reach 14.8. Such runs ask one
-  slice for four quads a clock over R clocks; the throughput is stated for in-phase traffic of two lanes alternating
-  between two slices, which the workload measures at 16.0 under the locked goal. A pass of four-lane runs at 16
-  samples per clock has no stall at all, and then the lane buffers hold at least 6R quads for runs of R
-  (`doc/plan.rst`, Throughput): 24 entries a lane for runs of 16, three times the present 8, whatever the match, so
-  no finite buffer meets every run length. Run B5 (`make inphase-sweep`, `runs/r18_inphase_depth.rst`) measured 8 to
-  32 entries with two match orders: no variant reaches 16 at runs of 16, and the top synthesizes to 73,046 cells at
-  24 entries, where sign-off's size check allows 45,000 (1.5 times the locked 30,000). Until runs T11r and FT6r a goal
-  of the configurations' own held this figure to 16 and kept both tops OPEN; it is now computed and recorded with no
-  bound (design review DR-53), and it stays listed here with that bound.
-- The flat block's core_clk meets the 595 ps and 100 ps limits and the design budgets of 560 ps of insertion and
-  90 ps of skew at every corner (547.0 ps and 73.7 ps at SS in T11; T10 read 570.6 ps), and the slice clock pins
-  their 260 ps. The budget that holds the top's registers within 30 ps of the slices' mean sink arrival is not met:
-  522 of the top's 12,269 sinks at SS lie outside it in T11 (T10 1,665), most of them in the tails of two gate taps
-  that have no stage ahead of them to take out (`runs/r19_top_sink_window.rst`).
-- Hold buffers: 4,952 in T11 and 5,225 in FT6 (T5 10,181, T7 4,337, T10 4,713, FT5 5,126), about half of T5's, not the small fraction aimed
-  at. The flat block's func hold margin at FF is +2.3 ps in T11 (T10 +4.1 ps).
-- The first three ECO rounds of the top still read the SDC ahead of their extracted wires, so they choose the port
-  budgets' reference register on a clock without wire (design review DR-46); the fourth round and the final top's
-  ECO read the wires first. A rebuild from `make` runs all six rounds as T11 did.
-- The third round placed four tie cells in the vertical channel and the fifth moved them out; the third round's rule
-  still places them so on a rebuild, and the fifth round mends it in the chain.
-- Mutant survivors that no port sequence can show: the lost resets of s2_valid and s3_valid and of a synchronizer's
-  second stage (redundant with the reset length), extra writes to an empty store FIFO entry (proved unreachable), and
-  one that shrinks the in-flight window to 4 (changes only the rate under output stalls, which no test measures).
-- Mutant survivors that no test catches, drawn in the release runs of run RL (`runs/r20_signoff_release.rst`), whose
-  reachability has not been analysed: the tile port's `request_staged` load condition stuck at 1 (both slices); the
-  lane's `writer` term stuck at 1 in its write enable (both slices, control); in RL also bit 33 of output entry 7 stuck
-  at 1 (final slice) and the pipeline's `s2_reader` stuck at 1 (final top, control), which the function runs of run
-  B6 caught in their draw. No better test has been written for these yet. Bit 26 of the tile port's offset into the
-  ID address stuck at 0 (both slices in RL) needed a tile offset of 2^19 tiles or more, which no bench run programmed;
-  since run B6 the tiles test ends with tiles at rows 128 and 129 of a surface 4,096 tiles wide, and a copy of the
-  RTL with that bit stuck fails it (`runs/r21_far_tiles.rst`).
-- The recorded sign-off runs (S5, T11r, F4, FT6r) and the release runs of run RL ran the bench as it stood before run
-  B6. Run B6 ran the function groups on the new bench (bench, coverage and mutants at all four configurations, gate
-  simulation at all four), not the whole sign-off; the layout groups do not read the bench.
-- The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
-  is held at 1, and the tree's cells and wires are the same in both modes.
-- The base top's ECO rounds 2 to 4 set the slices' early derate to the SDC's own 0.95, so it added nothing to their
-  hold repair (DR-48). T10's and T11's flat timing checks pass without it, and the rounds are kept as they ran.
-- Final revision: the hand-off views of both tops were built from T11 and FT6 (`make handoff-base-top
-  handoff-final-top`), with excerpts in `runs/handoff` (`make handoff-excerpts`), and those of the final slice from
-  F4. FT6 holds 5,225 hold buffers and 253 top sinks at SS outside the window budget.
-
-The test command is `make ci`. The locked `cells` settings (50,000 and 30,000) are the planned synthesized counts that
-sign-off's size check reads, and it passes up to 1.5 times them. They are twice the specification's estimates; the
-project reports against the estimates themselves (`doc/plan.rst`).
+The locked `cells` settings (50,000 and 30,000) are the planned synthesized counts that sign-off's size check reads,
+and it passes up to 1.5 times them. They are twice the specification's estimates, and the project reports against the
+estimates themselves (`doc/plan.rst`).
