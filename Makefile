@@ -28,12 +28,13 @@ OPENROAD = $(RUN) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # run (make -n) cannot tell that a digest stays, so it lists the stages after it; make runs none.
 DIGEST      := build/digest
 digest       = $(foreach file,$(1),$(if $(wildcard $(file)/.),,$(DIGEST)/$(patsubst /%,abs/%,$(file)).md5))
-KEEP_DIGEST  = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+KEEP_DIGEST  = if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
+# Makes that run side by side may check one digest at once, so each writes a file of its own first.
 $(DIGEST)/abs/%.md5: /%
-	@mkdir -p $(@D) && md5sum < $< > $@.new && $(KEEP_DIGEST)
+	@mkdir -p $(@D) && md5sum < $< > $@.$$$$ && $(KEEP_DIGEST)
 $(DIGEST)/%.md5: %
-	@mkdir -p $(@D) && md5sum < $< > $@.new && $(KEEP_DIGEST)
+	@mkdir -p $(@D) && md5sum < $< > $@.$$$$ && $(KEEP_DIGEST)
 .PRECIOUS: $(DIGEST)/%.md5
 
 # The tools' versions count as inputs: the flow's stages read OpenROAD's and Yosys's, and the
@@ -42,7 +43,7 @@ TOOL_VERSION_openroad := openroad -version
 TOOL_VERSION_yosys    := yosys -V
 TOOL_VERSION_signoff  := signoff --version
 $(DIGEST)/tool/%.txt: FORCE
-	@mkdir -p $(@D) && $(TOOL_VERSION_$*) > $@.new 2>&1 && $(KEEP_DIGEST)
+	@mkdir -p $(@D) && $(TOOL_VERSION_$*) > $@.$$$$ 2>&1 && $(KEEP_DIGEST)
 .PHONY: FORCE
 FORCE:
 FLOW_TOOLS    := $(DIGEST)/tool/openroad.txt $(DIGEST)/tool/yosys.txt
@@ -191,9 +192,10 @@ endef
 .PHONY: signoff digests
 signoff: digests
 	$(SIGNOFF_MAKE) CPUS=$(CPUS_BASE) slice-floorplan
-	$(call beside,final-slice-gds final-slice-views,slice-handoff slice-gds && $(SIGNOFF_MAKE) CPUS=$(CPUS_BASE) top-eco5)
+	$(call beside,final-slice-gds final-slice-views,slice-handoff slice-gds)
+	$(call beside,slice-signoff final-slice-signoff,top-eco5)
 	$(SIGNOFF_MAKE) CPUS=$(CPUS_WIDE) top-final
-	$(call beside,final-top-gds final-slice-signoff final-top-signoff,top-gds slice-signoff top-signoff)
+	$(call beside,final-top-gds final-top-signoff,top-gds top-signoff)
 	$(call beside,final-checks-pass,checks-pass)
 
 # Every digest that the stages read, made ahead of the chains that run side by side.

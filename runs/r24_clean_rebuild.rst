@@ -18,7 +18,7 @@ changed.
   synthesis stages clear ORFS's own results first, so that a changed digest always synthesizes again.
 - Thread counts are pinned per stage as the recorded databases were made: eight for every stage, fourteen for the
   base top's sixth round (with its extraction) and final stage (run T11) and seven for the final top's ECO (run FT6).
-- ``make signoff`` runs in five phases (README, CPU plan). The final chain runs beside the base chain on its own CPU
+- ``make signoff`` runs in phases (README, CPU plan). The final chain runs beside the base chain on its own CPU
   set, and the base top's fourteen-thread stages run alone.
 - Each recorded sign-off run leaves a stamp (``build/signoff/NAME.pass``) only when its last line is SIGNOFF PASS,
   and it runs again only when a file that it reads has changed (the configurations, designs, RTL, bench, models,
@@ -116,6 +116,68 @@ its DEF written by OpenROAD was compared, and it is the same, so the difference 
      - netlist same
 
 The base slice took 83 minutes of stage time, beside the final chain.
+
+Worst paths of release 1.0
+--------------------------
+
+The worst setup path at SS and the worst hold path at FF of each recorded sign-off run of release 1.0, in either
+mode, as ``scripts/worst_paths.py`` reads them from the run's timing reports. Clock arrivals count from the clock
+port, and the largest stages are those of the data path. At both tops the worst setup path carries a hold buffer
+(``hold24854``, 39.3 ps). At both base levels the worst hold path is a scan shift path from a flop's QN to the next
+flop's SI, at the final slice an input port's path and at the final top a functional one. An input port's launch is
+the clock arrival at the register that its budget refers to.
+
+Base slice (S5)::
+
+    func SS setup: slack +25.9 ps, group core_clk
+      start tile_out_ready, launch clock 282.1 ps
+      end   u_tile_port.fifo[1][58]$_DFFE_PP_, capture clock 1414.3 ps
+      data path 11 stages, arrival 1334.9 ps
+      largest stages: place5707/Y (BUFx2_ASAP7_75t_L) 87.8 ps, place5708/Y (BUFx2_ASAP7_75t_L) 85.6 ps, place5709/Y (BUFx2_ASAP7_75t_L) 72.6 ps, _35317_/Y (OA211x2_ASAP7_75t_R) 59.0 ps
+    func FF hold: slack +15.3 ps, group core_clk
+      start u_input.g_entry[2].entry_data[101]$_DFF_P_, launch clock 145.3 ps
+      end   u_input.g_entry[1].entry_data[101]$_DFF_P_, capture clock 154.1 ps
+      data path 2 stages, arrival 174.4 ps
+      largest stages: u_input.g_entry[2].entry_data[101]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L) 29.0 ps, u_input.g_entry[1].entry_data[101]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) 0.1 ps
+
+Base top (T11r)::
+
+    func SS setup: slack +20.7 ps, group core_clk
+      start quad_valid[2], launch clock 511.8 ps
+      end   u_distributor.g_lane[2].u_buffer.g_entry[5].u_gate.u_icg_clone_2, capture clock 1507.3 ps
+      data path 11 stages, arrival 1377.6 ps
+      largest stages: _57695_/Y (OR2x2_ASAP7_75t_SL) 39.5 ps, hold24854/Y (BUFx2_ASAP7_75t_R) 39.3 ps, _47097_/Y (NAND2x2_ASAP7_75t_SL) 39.1 ps, place13261/Y (BUFx4_ASAP7_75t_SL) 39.0 ps
+    func FF hold: slack +7.7 ps, group core_clk
+      start u_tile_engine.g_pack[0].value[254]$_DFF_P_, launch clock 272.4 ps
+      end   u_tile_engine.g_unpack[0].value[132]$_DFF_P_, capture clock 321.5 ps
+      data path 2 stages, arrival 311.8 ps
+      largest stages: u_tile_engine.g_pack[0].value[254]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L) 37.7 ps, u_tile_engine.g_unpack[0].value[132]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) 1.7 ps
+
+Final slice (F4)::
+
+    func SS setup: slack +22.6 ps, group core_clk
+      start core_rst_n, launch clock 289.9 ps
+      end   u_input.g_entry[1].u_gate.u_icg, capture clock 1306.1 ps
+      data path 10 stages, arrival 1171.5 ps
+      largest stages: wire10211/Y (BUFx16f_ASAP7_75t_SL) 55.0 ps, wire6043/Y (BUFx12f_ASAP7_75t_SL) 55.0 ps, core_rst_n (in) 49.1 ps, _23857_/Y (OAI21x1_ASAP7_75t_SL) 41.2 ps
+    func FF hold: slack +10.2 ps, group core_clk
+      start quad_data[31], launch clock 143.5 ps
+      end   u_input.g_entry[5].entry_data[31]$_DFF_P_, capture clock 164.0 ps
+      data path 4 stages, arrival 185.9 ps
+      largest stages: hold6797/Y (BUFx2_ASAP7_75t_R) 19.1 ps, input86/Y (BUFx2_ASAP7_75t_L) 19.0 ps, quad_data[31] (in) 4.0 ps, u_input.g_entry[5].entry_data[31]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 0.3 ps
+
+Final top (FT6r)::
+
+    func SS setup: slack +18.4 ps, group core_clk
+      start quad_valid[2], launch clock 513.2 ps
+      end   u_distributor.g_lane[2].u_buffer.g_entry[5].u_gate.u_icg_clone_2, capture clock 1506.4 ps
+      data path 11 stages, arrival 1379.0 ps
+      largest stages: _57695_/Y (OR2x2_ASAP7_75t_SL) 39.5 ps, hold24854/Y (BUFx2_ASAP7_75t_R) 39.3 ps, _47097_/Y (NAND2x2_ASAP7_75t_SL) 39.1 ps, place13261/Y (BUFx4_ASAP7_75t_SL) 39.0 ps
+    func FF hold: slack +9.7 ps, group core_clk
+      start u_tile_engine.g_pack[2].value[249]$_DFF_P_, launch clock 259.9 ps
+      end   u_tile_engine.g_pack[2].value[185]$_DFF_P_, capture clock 323.8 ps
+      data path 4 stages, arrival 332.5 ps
+      largest stages: u_tile_engine.g_pack[2].value[249]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L) 32.4 ps, u_tile_engine.g_pack[2].value[185]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 17.2 ps, place14950/Y (BUFx3_ASAP7_75t_L) 15.3 ps, _34455_/Y (INVx2_ASAP7_75t_R) 7.7 ps
 
 Not run
 -------

@@ -136,10 +136,11 @@ the runs and may be changed (`CPUS_BASE`, `CPUS_FINAL`, `CPUS_WIDE`).
 | Phase | CPUS_BASE (0-7) | CPUS_FINAL (8-14) |
 |---|---|---|
 | 1 | base slice synthesis and floorplan | |
-| 2 | base slice to GDS and views, base top to its fifth ECO round | final slice to GDS and views |
-| 3 | base top's sixth round and final stage on CPUS_WIDE (0-13) | |
-| 4 | base top GDS, base slice and base top sign-off | final top ECO and GDS, final slice and final top sign-off |
-| 5 | own checks and bad inputs, base | own checks and bad inputs, final |
+| 2 | base slice to GDS and views | final slice to GDS and views |
+| 3 | base top to its fifth ECO round | base slice and final slice sign-off |
+| 4 | base top's sixth round and final stage on CPUS_WIDE (0-13) | |
+| 5 | base top GDS and sign-off | final top ECO, GDS and sign-off |
+| 6 | own checks and bad inputs, base | own checks and bad inputs, final |
 
 The recorded sign-off runs rewrite `runs/signoff.csv`, so they take a lock and run one at a time. The final chain's
 make writes its output to `build/signoff_final_chain.log`, and every run appends its wall time, threads and peak
