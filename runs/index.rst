@@ -455,3 +455,14 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - not run
      - no change
      - ``r22_mutant_tests.rst``
+   * - RB1
+     - all four
+     - ``make signoff`` from a clean clone of ``c6ddc82``: both slices of both revisions and the base top to its
+       detailed route, every database as release 1.0's; slice sign-offs on a copy SIGNOFF PASS; the rest under way
+     - as S5, F4
+     - 0
+     - as S5, F4
+     - 0 (base top, as T8b)
+     - 0 (base top route)
+     - as release 1.0
+     - ``r24_clean_rebuild.rst``

@@ -109,13 +109,77 @@ its DEF written by OpenROAD was compared, and it is the same, so the difference 
      - 4.1 min
      - 1.2 GB
      - same
+   * - final slice global route
+     - 8
+     - 25.6 min
+     - 1.9 GB
+     - beside the base slice on four cores
+   * - final slice detailed route
+     - 8
+     - 76.4 min
+     - 14.3 GB
+     - on four cores
+   * - final slice clock window and root shift
+     - 8
+     - 1.3 min
+     - 0.89 GB
+     -
+   * - final slice ECO
+     - 8
+     - 36.7 min
+     - 15.9 GB
+     - on four cores
+   * - final slice final stage, views, GDS
+     - 8
+     - 2.2 min
+     - 1.4 GB
+     - final DEF, netlist, LEF, the three Liberty views and the clock insertion report same; GDS same by KLayout's
+       layout compare
    * - base top synthesis
      - 8
      - 1.6 min
      - 0.62 GB
      - netlist same
+   * - base top floorplan, grid, placement, scan
+     - 8
+     - 12.0 min
+     - 2.4 GB
+     - same
+   * - base top tree stage
+     - 8
+     - 8.1 min
+     - 1.9 GB
+     - same
+   * - base top global route
+     - 8
+     - 2.9 min
+     - 2.9 GB
+     - log same but for run times
+   * - base top detailed route
+     - 8
+     - 41.5 min
+     - 20.8 GB
+     - DEF same; 0 markers after nine passes (20,655, 3,699, 2,523, 114, 7, 3, 1, 1, 0), as T8b
 
-The base slice took 83 minutes of stage time, beside the final chain.
+The base slice took 83 minutes of stage time, beside the final chain, and the final slice 2 h 27 min on four cores.
+Every database of both slices is the one that was signed off in release 1.0.
+
+Slice sign-off on a copy
+------------------------
+
+To see the stamps and the recorded runs work before the chain reaches them, the two finished slices (their
+databases, synthesis results, patched sources and digests, copied with their dates) were linked under a fresh clone
+of commit ``08ac7d5``, whose bench is run B7's, and ``make CPUS=8-14 slice-signoff final-slice-signoff`` was run.
+The final sources were patched again for the new bench, their RTL digest stayed, and no stage ran. Both recorded
+runs gave SIGNOFF PASS and left their stamps::
+
+    SIGNOFF PASS mulberry_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mulberry_slice_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+They took 9.0 and 9.8 minutes on seven cores (7.7 and 8.1 GB). ``runs/signoff.csv`` came out unchanged, and of the
+92 and 97 figures in the runs' reports only the simulation time and the mutant share differ from S5's and F4's
+(90.0% then, 93.3% on the new bench). The worst setup and hold paths are those of release 1.0 below. The copy is not
+the rebuild's build folder, so ``make signoff`` runs these sign-offs again in its own phase.
 
 Worst paths of release 1.0
 --------------------------

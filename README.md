@@ -18,7 +18,10 @@ passes on all four configurations (run RL), and the own checks pass on the same 
 each of those databases came about, runs T5 to T11 and FT1 to FT6, is in `runs/release_1_0.rst`.
 
 Release 1.0.1 rebuilds release 1.0 from a clean clone with `make signoff` (run RB1, `runs/r24_clean_rebuild.rst`).
-The rebuild has not reached the end yet, so the figures below are release 1.0's until its record says otherwise.
+So far both slices of both revisions came back with every database of release 1.0 (the same DEF, netlists, views
+and layout), their recorded sign-off on a copy of them gave SIGNOFF PASS with `runs/signoff.csv` unchanged, and the
+base top's detailed route is T8b's. The top's ECO rounds, the final top, the recorded runs in the rebuild's own build
+folder, the release runs and the own checks have not run yet, so the figures below are release 1.0's.
 
 | Run | Level | Commit of the flow | Record |
 |---|---|---|---|
@@ -141,6 +144,10 @@ the runs and may be changed (`CPUS_BASE`, `CPUS_FINAL`, `CPUS_WIDE`).
 | 4 | base top's sixth round and final stage on CPUS_WIDE (0-13) | |
 | 5 | base top GDS and sign-off | final top ECO, GDS and sign-off |
 | 6 | own checks and bad inputs, base | own checks and bad inputs, final |
+
+The whole chain has not yet run to its end in one go. In run RB1 the base slice took 83 minutes, the final slice
+2 h 27 min beside it on four cores, and the base top 66 minutes from synthesis to detailed route. A recorded slice
+sign-off takes about 10 minutes on seven cores, and a top's about an hour.
 
 The recorded sign-off runs rewrite `runs/signoff.csv`, so they take a lock and run one at a time. The final chain's
 make writes its output to `build/signoff_final_chain.log`, and every run appends its wall time, threads and peak
