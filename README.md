@@ -31,11 +31,15 @@ folder, the release runs and the own checks have not run yet, so the figures bel
 | T6 | base top, synthesized size | `8bbf251` | `runs/r14_top_clock_distribution.rst` |
 | T11, T11r | base top, signed off | `e30ec46` (configuration `f6cebba`) | `runs/r19_top_sink_window.rst`, `runs/r20_signoff_release.rst` |
 | F1, F2 | final slice, outline and function | `7a1878d` | `runs/r13_final_slice.rst` |
+| F3 | final slice, scan chains | `179d421` | `runs/r13_final_slice.rst` |
 | F4 | final slice, signed off | `0173d5e` | `runs/r13_final_slice.rst` |
 | FT6, FT6r | final top, signed off | `97c6066` (configuration `f6cebba`) | `runs/r19_top_sink_window.rst`, `runs/r20_signoff_release.rst` |
 | B2, B4 | bench, throughput and latency | `5374f9a`, `e2bbeba` | `runs/r03_bench_first_runs.rst`, `runs/r06_distributor_match.rst` |
 | B6 | bench, far tile rows | `885381f` | `runs/r21_far_tiles.rst` |
 | RL | release runs, all four | `f6cebba` | `runs/r20_signoff_release.rst` |
+| B7 | bench, stall rate and mutant proofs | `9390d00` | `runs/r22_mutant_tests.rst` |
+| H1 | hold buffers by class, all four | `6ba1027` | `runs/r23_hold_buffers.rst` |
+| RB1 | clean rebuild by `make signoff` | `c6ddc82` | `runs/r24_clean_rebuild.rst` |
 
 | Target | Limit | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
@@ -54,7 +58,7 @@ folder, the release runs and the own checks have not run yet, so the figures bel
 | Bench | every run passes | 16 of 16 at the block | S5, T6 | 16 of 16 | F2 |
 | Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T11 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 | F3, FT6 |
 | Power at TT from the workload | | slice 95.7 mW; block 405.4 mW (SRAMs at 2 mW each) | S5, T11 | slice 96.2 mW; block 407.3 mW | F4, FT6 |
-| Mutants | sign-off bars | met at both levels (slice 93.3% of all, 95.0% of control; block 90.0% and 95.0%) | S5, T6, B6 | met at both levels (slice 93.3% and 95.0%; block 90.0% and 95.0%) | F2, B6 |
+| Mutants | sign-off bars | met at both levels (slice 93.3% of all, 95.0% of control; block 93.3% and 95.0%) | B7 | met at both levels (slice 93.3% and 95.0%; block 93.3% and 95.0%) | B7 |
 | Coverage | 90% lines and branches | 100% lines and branches at both levels | S5, T6 | at least 90% at both levels | F2 |
 
 ### Closed
