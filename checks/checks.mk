@@ -103,6 +103,7 @@ STANDIN_ENV = FLAT_TOP=standin_top FLAT_TOP_NETLIST=$(CASES)/flat/standin_top.v 
 # built in the build folder and never committed.
 checks-standin-gcd: $(GCD)/6_final.spef
 $(GCD)/6_final.spef:
+	mkdir -p $(CHECKS_BUILD)
 	$(CHECKS_RUN) $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=designs/asap7/gcd/config.mk \
 	  WORK_HOME=$(CURDIR)/$(CHECKS_BUILD)/gcd NUM_CORES=$(CHECKS_THREADS) > $(CHECKS_BUILD)/gcd.log 2>&1
 
