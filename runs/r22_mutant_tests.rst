@@ -217,6 +217,14 @@ drawn only in the release draw of the final slice, and a release run cannot be l
 ERROR: a release runs every check: drop --only``), so only the mutant copy shows it caught. The mutant groups took
 619 s, 393 s, 661 s and 795 s (slices, then tops) on cores that other jobs shared.
 
+From a fresh clone of commit ``08ac7d5``, ``make mutant-proofs`` passed (both bad tasks failed as they should) and
+``make mutant-tests`` caught all five copies, each by the latency run. Where the run ends on the watchdog, its first
+error is the one in the table above::
+
+    MUTANT CAUGHT window_limit_mulberry_ez by run latency: BENCH FAIL pass 2 through output stalls at 13.563 samples per clock, below 15.969
+    MUTANT CAUGHT output_entry_bit_mulberry_slice by run latency: BENCH FAIL watchdog: no transfer on any port for 6000 core cycles
+    MUTANT CAUGHT pipeline_reader_mulberry_ez_final by run latency: BENCH FAIL watchdog: no transfer on any port for 6000 core cycles
+
 Not run
 -------
 

@@ -160,6 +160,16 @@ its DEF written by OpenROAD was compared, and it is the same, so the difference 
      - 41.5 min
      - 20.8 GB
      - DEF same; 0 markers after nine passes (20,655, 3,699, 2,523, 114, 7, 3, 1, 1, 0), as T8b
+   * - base top ECO round 1 (extraction, repair, route)
+     - 8
+     - 29.5 min
+     - 22.5 GB
+     - netlist same, log same but for run times and memory
+   * - base top ECO round 2
+     - 8
+     - 31.7 min
+     - 27.0 GB
+     - netlist same, log same but for run times and memory
 
 The base slice took 83 minutes of stage time, beside the final chain, and the final slice 2 h 27 min on four cores.
 Every database of both slices is the one that was signed off in release 1.0.
@@ -242,6 +252,15 @@ Final top (FT6r)::
       end   u_tile_engine.g_pack[2].value[185]$_DFF_P_, capture clock 323.8 ps
       data path 4 stages, arrival 332.5 ps
       largest stages: u_tile_engine.g_pack[2].value[249]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L) 32.4 ps, u_tile_engine.g_pack[2].value[185]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 17.2 ps, place14950/Y (BUFx3_ASAP7_75t_L) 15.3 ps, _34455_/Y (INVx2_ASAP7_75t_R) 7.7 ps
+
+Bad inputs
+----------
+
+``make checks-bad-inputs`` stopped at once in a clean build folder, because the stock design's log was written into
+``build/checks`` before anything had made it. In release 1.0 the own checks had always made that folder first. The
+rule now makes it, and from a fresh clone the target passed::
+
+    PASS checks-bad-inputs: every check failed on its bad input and passed its good case
 
 Not run
 -------
