@@ -231,7 +231,10 @@ Not run
 Afterwards, on release 1.0's databases and the new bench, ``signoff run --only coverage,gatesim`` passed at the base
 slice and both final configurations and ``--only gatesim`` at the base top (coverage 100% of lines and branches by
 the design's own bench where sign-off gives it, gatesim 24 of 24 at each), and the test command passed on a clean
-clone. None of these runs was recorded, and no release run was made on the new bench. The proofs and the mutant copies are
+clone. None of these runs was recorded. On the same databases ``signoff run --release`` then gave SIGNOFF PASS at both
+slices (29 groups at the base slice, 30 at the final one), whose draws leave the lost reset of ``s3_valid``,
+``request_staged`` and the lane's ``writer``, the three with written reasons. No release run of a top was made on
+the new bench. The proofs and the mutant copies are
 make targets outside CI. The request proof holds the slice at its own ports under the interface's rules, and the
 top, whose tile engine takes the request only on the transfer, is not in it.
 
