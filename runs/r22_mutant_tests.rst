@@ -233,8 +233,9 @@ slice and both final configurations and ``--only gatesim`` at the base top (cove
 the design's own bench where sign-off gives it, gatesim 24 of 24 at each), and the test command passed on a clean
 clone. None of these runs was recorded. On the same databases ``signoff run --release`` then gave SIGNOFF PASS at both
 slices (29 groups at the base slice, 30 at the final one), whose draws leave the lost reset of ``s3_valid``,
-``request_staged`` and the lane's ``writer``, the three with written reasons. No release run of a top was made on
-the new bench. The proofs and the mutant copies are
+``request_staged`` and the lane's ``writer``, the three with written reasons. The base top's release run on T11 with the new bench gave SIGNOFF PASS
+(30 groups), its draw leaving the lost reset of ``s2_valid``, the synchronizer stage and the tile port's FIFO select,
+all with written reasons. No release run of the final top was made on the new bench. The proofs and the mutant copies are
 make targets outside CI. The request proof holds the slice at its own ports under the interface's rules, and the
 top, whose tile engine takes the request only on the transfer, is not in it.
 

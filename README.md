@@ -99,8 +99,8 @@ folder, the release runs and the own checks have not run yet, so the figures bel
 - The latency run now catches the in-flight window cut to 4, bit 33 of output entry 7 stuck at 1 and the pipeline's
   `s2_reader` stuck at 1 (`make mutant-tests`, run B7, `runs/r22_mutant_tests.rst`). Run B7 ran the bench at all
   four configurations, the mutant draws at both slices and both tops, and coverage and gate simulation on release
-  1.0's databases with the new bench, none of them recorded, and release runs of both slices there (SIGNOFF
-  PASS), but none of a top.
+  1.0's databases with the new bench, none of them recorded, and release runs of both slices and the base top there
+  (SIGNOFF PASS), but none of the final top.
 - The recorded sign-off runs and the release runs of release 1.0 ran the bench as it stood before run B6, which ran
   only the function groups on the new bench.
 - The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
