@@ -180,6 +180,11 @@ its DEF written by OpenROAD was compared, and it is the same, so the difference 
      - 31.5 min
      - 22.9 GB
      - netlist same, log same but for run times and memory
+   * - base top ECO round 5
+     - 8
+     - 43.1 min
+     - 21.5 GB
+     - netlist same, log same but for run times and memory
 
 The base slice took 83 minutes of stage time, beside the final chain, and the final slice 2 h 27 min on four cores.
 Every database of both slices is the one that was signed off in release 1.0.
