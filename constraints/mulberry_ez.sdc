@@ -27,11 +27,25 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-set test_value [expr {$sdc_mode eq "shift" ? 1 : 0}]
-if {$sdc_mode ne "flow"} {
-  # Each mode is timed with its own scan enable and test mode, 0 in func and 1 in shift.
-  set_case_analysis $test_value [get_ports scan_en]
-  set_case_analysis $test_value [get_ports test_mode]
+if {$sdc_mode eq "func"} {
+  # In func the scan enable and test mode are held at 0.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+  # In shift test mode is held at 1 at the port.
+  set_case_analysis 1 [get_ports test_mode]
+  # scan_en is held at 1 at the scan flops' SE pins only. Held at the port it would also reach the
+  # SE pin of every clock gate, and OpenSTA passes no rising edge through a gate whose SE is a
+  # constant 1, so no register behind a gate would be timed in shift. The gates' SE pins stay free:
+  # the clock passes them, and scan_en is timed into them as a gating check. The slices take
+  # scan_en at their pins as their own shift mode does. Before the scan swap (a synthesized
+  # netlist) there are no scan flops and nothing is held.
+  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+                      -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables] > 0} {
+    # The scan flops' SE pins at 1 (see above).
+    set_case_analysis 1 $scan_enables
+  }
 }
 
 # PORT DRIVERS AND LOADS
@@ -99,9 +113,18 @@ block_outputs $core_outside $scan_budget [get_ports $core_chains -filter "direct
 block_inputs $ring_outside $ring_scan_budget [get_ports {scan_in[19]}]
 block_outputs $ring_outside $ring_scan_budget [get_ports {scan_out[19]}]
 # In flow mode scan_en and test_mode are timed from the pin with no outside delay, which gives
-# their trees across the die the whole period. They are held in func and run at 10 ns in shift.
+# their trees across the die the whole period. They are held in func. In shift scan_en reaches the
+# clock gates and the slices' pins, with the scan ports' 45% of the period outside.
 if {$sdc_mode eq "flow"} {
   block_inputs $core_outside 0 [get_ports {scan_en test_mode}]
+} elseif {$sdc_mode eq "shift"} {
+  block_inputs $core_outside $scan_budget [get_ports scan_en]
+  # scan_en also reaches the ring bridge's clock gates. The tester changes it only between
+  # shifts, and both clocks shift at 10 ns, so one shift period from the pin bounds that path in
+  # place of the core period that bounds the ring FIFO crossings below (a path from a port is
+  # more specific than one from a clock, so this one wins). Its hold check goes with the
+  # crossings' below.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # RESETS AND STRAP

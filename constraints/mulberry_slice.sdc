@@ -21,11 +21,24 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-set test_value [expr {$sdc_mode eq "shift" ? 1 : 0}]
-if {$sdc_mode ne "flow"} {
-  # Each mode is timed with its own scan enable and test mode, 0 in func and 1 in shift.
-  set_case_analysis $test_value [get_ports scan_en]
-  set_case_analysis $test_value [get_ports test_mode]
+if {$sdc_mode eq "func"} {
+  # In func the scan enable and test mode are held at 0.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+  # In shift test mode is held at 1 at the port.
+  set_case_analysis 1 [get_ports test_mode]
+  # scan_en is held at 1 at the scan flops' SE pins only. Held at the port it would also reach the
+  # SE pin of every clock gate, and OpenSTA passes no rising edge through a gate whose SE is a
+  # constant 1, so no register behind a gate would be timed in shift. The gates' SE pins stay free:
+  # the clock passes them, and scan_en is timed into them as a gating check. Before the scan swap
+  # (a synthesized netlist) there are no scan flops and nothing is held.
+  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+                      -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables] > 0} {
+    # The scan flops' SE pins at 1 (see above).
+    set_case_analysis 1 $scan_enables
+  }
 }
 
 # PORT DRIVERS AND LOADS
@@ -91,5 +104,7 @@ set scan_boundary [expr {$sdc_mode eq "func" ? round(0.10 * $core_period) : $bou
 slice_inputs $core_outside $scan_boundary [get_ports {scan_in[*]}]
 if {$sdc_mode eq "flow"} {
   slice_inputs $core_outside $boundary [get_ports {scan_en test_mode}]
+} elseif {$sdc_mode eq "shift"} {
+  slice_inputs $core_outside $boundary [get_ports scan_en]
 }
 slice_outputs $core_outside $scan_boundary [get_ports {scan_out[*]}]

@@ -13,12 +13,13 @@ $(FINAL_PATCHED): $(call digest,$(wildcard rtl/*.sv rtl/*/*.sv model/* tb/* mode
 	patch -p1 -s --no-backup-if-mismatch -d $(FINAL_SRC) < eco/final/bench.patch
 	touch $@
 
-# The synthesized sources' digest, rewritten only when their content changes, so that a change of
-# the bench alone leaves the final slice's synthesis and every later stage as they are. A dry run
+# The synthesized sources' digest (the package, the common units and the slice's), rewritten only
+# when their content changes, so that a change of the bench or of the top's RTL alone leaves the
+# final slice's synthesis and every later stage as they are. A dry run
 # (make -n) cannot tell that the digest stays, and lists those stages; make itself does not run them.
 FINAL_RTL_DIGEST := build/eco/final/rtl.md5
 $(FINAL_RTL_DIGEST): $(FINAL_PATCHED)
-	cd $(FINAL_SRC) && find rtl -type f -name '*.sv' | LC_ALL=C sort | xargs md5sum > $(CURDIR)/$@.new
+	cd $(FINAL_SRC) && find rtl/mulberry_pkg.sv rtl/common rtl/slice -type f -name '*.sv' | LC_ALL=C sort | xargs md5sum > $(CURDIR)/$@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # FINAL REVISION OF THE SLICE
