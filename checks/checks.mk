@@ -57,7 +57,9 @@ check-scan-top:
 # Both read the two levels' final netlists, each slice copy's SPEF under its instance, the
 # top's SPEF and the top's SDC, in one sta session per mode and corner. Both fail on
 # tests/cases/checks/flat/slow_branch.spef, which puts 40 kOhm into one slice's clock branch
-# of a two-copy stand-in built on the stock gcd design (checks-bad-inputs).
+# of a two-copy stand-in built on the stock gcd design, and both fail in shift on
+# tests/cases/checks/shift/gated_port_held.sdc, which holds scan_en at 1 at the port, so the
+# registers behind the clock gate get no rising clock arrival (checks-bad-inputs).
 FLAT_ENV = FLAT_TOP=mulberry_ez FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_TOP_SPEF='$(TOP_SPEF)' \
            FLAT_BLOCK_NETLISTS='$(SLICE_FINAL_V)' FLAT_BLOCK_INSTANCES='$(SLICE_INSTANCES)' \
            FLAT_BLOCK_SPEF='$(SLICE_SPEF)' FLAT_SDC=constraints/mulberry_ez.sdc FLAT_MACRO_LIBS='$(SRAM_LIBS)' \
@@ -65,11 +67,8 @@ FLAT_ENV = FLAT_TOP=mulberry_ez FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_TOP_SPEF='$
            FLAT_CORNERS='SS TT FF' STA_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME) \
            INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)
 
-# The tree is judged in func mode only. Its cells and wires are the same in shift mode, but
-# there OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so the
-# gated registers would have no arrival.
 check-clock-tree:
-	$(FLAT_ENV) FLAT_MODES=func $(CHECKS_RUN) checks/flat_sta.sh checks/clock_tree.tcl check-clock-tree $(CHECKS_BUILD)/clock_tree
+	$(FLAT_ENV) $(CHECKS_RUN) checks/flat_sta.sh checks/clock_tree.tcl check-clock-tree $(CHECKS_BUILD)/clock_tree
 
 check-flat-timing:
 	$(FLAT_ENV) $(CHECKS_RUN) checks/flat_sta.sh checks/flat_timing.tcl check-flat-timing $(CHECKS_BUILD)/flat_timing
@@ -99,6 +98,11 @@ STANDIN_ENV = FLAT_TOP=standin_top FLAT_TOP_NETLIST=$(CASES)/flat/standin_top.v 
               FLAT_TYPICAL_ONLY_CELLS= STA_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME) \
               INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)
 
+# A clock gate with two scan flops behind it and one beside it, for the shift-mode cases.
+GATED_ENV = FLAT_TOP=gated_top FLAT_TOP_NETLIST=$(CASES)/shift/gated_top.v FLAT_TOP_SPEF=$(CASES)/shift/gated_top.spef \
+            FLAT_MACRO_LIBS= FLAT_TYPICAL_ONLY_CELLS= FLAT_CORNERS=SS STA_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME) \
+            INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)
+
 # The flat checks need a routed design with SPEF. The stock gcd design of the flow serves,
 # built in the build folder and never committed.
 checks-standin-gcd: $(GCD)/6_final.spef
@@ -124,6 +128,14 @@ checks-bad-inputs: $(GCD)/6_final.spef
 	$(STANDIN_ENV) checks/flat_sta.sh checks/flat_timing.tcl check-flat-timing $(CHECKS_BUILD)/cases/timing_good
 	$(call EXPECT_FAIL,$(STANDIN_ENV) FLAT_TOP_SPEF=$(CASES)/flat/slow_branch.spef FLAT_MODES=func FLAT_CORNERS=SS \
 	  checks/flat_sta.sh checks/flat_timing.tcl check-flat-timing $(CHECKS_BUILD)/cases/timing_bad,$(CHECKS_BUILD)/cases/timing.log)
+	$(GATED_ENV) FLAT_SDC=$(CASES)/shift/gated.sdc checks/flat_sta.sh checks/clock_tree.tcl check-clock-tree \
+	  $(CHECKS_BUILD)/cases/clock_gated_good
+	$(call EXPECT_FAIL,$(GATED_ENV) FLAT_SDC=$(CASES)/shift/gated_port_held.sdc FLAT_MODES=shift \
+	  checks/flat_sta.sh checks/clock_tree.tcl check-clock-tree $(CHECKS_BUILD)/cases/clock_gated_bad,$(CHECKS_BUILD)/cases/clock_gated.log)
+	$(GATED_ENV) FLAT_SDC=$(CASES)/shift/gated.sdc checks/flat_sta.sh checks/flat_timing.tcl check-flat-timing \
+	  $(CHECKS_BUILD)/cases/timing_gated_good
+	$(call EXPECT_FAIL,$(GATED_ENV) FLAT_SDC=$(CASES)/shift/gated_port_held.sdc FLAT_MODES=shift \
+	  checks/flat_sta.sh checks/flat_timing.tcl check-flat-timing $(CHECKS_BUILD)/cases/timing_gated_bad,$(CHECKS_BUILD)/cases/timing_gated.log)
 	python3 checks/slvt_share.py --top scan_pair --netlist $(CASES)/scan/top.v --netlist $(CASES)/scan/stitched.v
 	$(call EXPECT_FAIL,python3 checks/slvt_share.py --top slvt_case --netlist $(CASES)/slvt/fast_logic.v,$(CHECKS_BUILD)/cases/slvt.log)
 	for layout in plain crowded; do \
