@@ -376,8 +376,8 @@ Resets
 with no relation to the clocks, because each is synchronized inside. Each must be held low for at least 8 ``ring_clk``
 cycles (80 ns) while both clocks run.
 
-- A domain is in reset from the fourth rising edge of its clock after its pin falls until the fourth after it rises.
-  No port that the domain serves offers or accepts a transfer meanwhile.
+- The edges on which each domain is in reset, and the ports that it stops meanwhile, are given in the interface
+  ("Resets").
 - After ``core_rst_n`` is released, ``quad_ready`` rises within 16 ``core_clk`` cycles.
 - The slices take a registered synchronous ``core_rst_n`` from the top, so a slice used elsewhere needs the same.
 
@@ -401,8 +401,7 @@ Register ring
   own number. Packets for other nodes pass through unchanged.
 - Packets enter with no back-pressure, at most one per ``ring_clk`` cycle, and leave in order within 12 ``ring_clk``
   cycles.
-- While the core domain is in reset, packets pass from ``ring_in`` to ``ring_out`` unchanged and unserved, and none
-  is lost. A ring reset loses the packets inside the block.
+- What a core or ring reset does to packets inside the block is given in the interface ("Resets").
 
 Quad lane sender rules
 ----------------------

@@ -40,7 +40,7 @@ edge.
    * - ``core_rst_n``
      - in
      - 1
-     - core reset, active low, asynchronous assertion
+     - core reset, active low, asynchronous to the clocks, synchronized inside
    * - ``ring_clk``
      - in
      - 1
@@ -48,7 +48,7 @@ edge.
    * - ``ring_rst_n``
      - in
      - 1
-     - ring reset, active low, asynchronous assertion
+     - ring reset, active low, asynchronous to the clocks, synchronized inside
    * - ``quad_valid``
      - in
      - 4
@@ -461,7 +461,8 @@ Each tile uses the depth function captured at its begin (see `Register updates`_
 Tile buffers and commands
 -------------------------
 
-Each slice holds two tile buffers. A buffer is free, loading, ready, rendering or storing.
+Each slice holds two tile buffers. A buffer is free, loading, ready, rendering or storing. A ready buffer becomes
+rendering when the tile's first quad issues in the slice.
 
 .. list-table::
    :header-rows: 1
@@ -473,17 +474,18 @@ Each slice holds two tile buffers. A buffer is free, loading, ready, rendering o
        null ID. The buffer is ready at once.
    * - begin with load
      - Claims a free buffer, captures the tile's state and loads the depth tile from L2. Every sample reads as the
-       null ID. The buffer is ready when the load has ended.
+       null ID. The buffer is loading until the load has ended, and then ready.
    * - pass change
      - Orders every pass-1 quad of the tile ahead of every pass-2 quad.
    * - end with store
-     - Stores the tile's depth and IDs to L2 once the tile's last quad has been tested. The buffer is free when the
-       engine has issued the store's last write to L2.
+     - Stores the tile's depth and IDs to L2 once the tile's last quad has been tested. The buffer is storing from
+       then, whether or not the engine has started the store, and free when the engine has issued the store's last
+       write to L2.
 
 A begin waits in the slice while neither buffer is free, and the quads behind it wait while their buffer is not ready.
 Quad lanes stall through the distributor's credits in the meantime. A begin with load for the tile that the other
-buffer still holds (rendering or storing) does not start its load until that buffer is free, so the store's last
-write reaches L2 ahead of the load's first read. The tile's quads wait meanwhile.
+buffer of its slice still holds (rendering or storing) does not start its load until that buffer is free, so the
+store's last write reaches L2 ahead of the load's first read. The tile's quads wait meanwhile.
 
 Tile layout in L2
 -----------------
@@ -498,9 +500,9 @@ The beat addresses of a tile are
 - depth: ``depth_base + 128 * ((tile_y << pitch_log2) + tile_x) + r``,
 - IDs: ``id_base + 128 * ((tile_y << pitch_log2) + tile_x) + r``,
 
-with the top registers captured at the tile's begin. A store writes the 128 depth beats in order, then the 128 ID
-beats in order. A load reads the 128 depth beats in order. Loaded words keep their stencil byte until a quad writes
-the sample.
+modulo 2^32, with the top registers captured at the tile's begin. A store writes the 128 depth beats in order, then
+the 128 ID beats in order. A load reads the 128 depth beats in order. Loaded words keep their stencil byte until a
+quad writes the sample.
 
 L2 link
 -------
@@ -556,10 +558,11 @@ after a variable delay of at most 12 ``ring_clk`` cycles. Packets leave at most 
      - ``data``
      - write data, or read data on return
 
-A packet whose ``done`` is 0, whose ``node`` equals ``ring_node`` and whose ``segment`` names a segment of the block is
-served: a write updates the register and a read replaces ``data`` with its value. Either sets ``done``. An offset that
-names no register is served as well, reading zero and ignoring the write. A broadcast write is served by all four
-slices. A broadcast read, a packet for another node and a packet with ``done`` set leave unchanged.
+A packet whose ``done`` is 0, whose ``node`` equals ``ring_node`` and whose ``segment`` names a segment of the block
+is served: a write updates the register and a read replaces ``data`` with its value. Either sets ``done``. An offset
+that names no register is served as well, reading zero and ignoring the write. Bits outside a register's fields read
+as zero and ignore writes. A broadcast write is served by all four slices. A broadcast read, a packet for another node
+and a packet with ``done`` set leave unchanged.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -635,17 +638,28 @@ Slice registers
      - read
      - 0
      - ``[0]`` a write has not been captured by a begin yet; ``[3:1]`` buffer 0 state; ``[6:4]`` buffer 1 state
-       (0 free, 1 loading, 2 ready, 3 rendering, 4 storing)
+       (0 free, 1 loading, 2 ready, 3 rendering, 4 storing, as in `Tile buffers and commands`_)
 
 Register updates
 ~~~~~~~~~~~~~~~~
 
-A register write takes effect for the next tile that begins after it. At each begin, the slice captures its depth and
-stencil registers into the claimed buffer, and the top's clear value, surface bases and pitch as they stand when the
-begin leaves the distributor. A tile keeps this state until its store has ended, so writes while quads are in flight
-never change the tile that they belong to. A write that lands on the edge on which a begin leaves the distributor is not captured by that
-begin, and ``STATUS[0]`` stays set. ``STATUS[0]`` of a segment is set by a write to one of its registers (in the base revision
-only ``DEPTH_CTRL`` of a slice, since the stencil registers ignore writes) and cleared when a begin captures it. In the top, any begin to any slice clears it.
+A register write takes effect for the next tile that begins after it. Each begin captures the top's clear value,
+surface bases and pitch as they stand when the begin leaves the distributor. The slice captures its depth and stencil
+registers into the claimed buffer as they stand after the edge on which the begin claims it, so a write that lands
+while the begin waits for a free buffer is captured by it. A tile keeps this state until its store has ended, so
+writes while quads are in flight never change the tile that they belong to. A begin does not capture a top register
+write that lands on the edge on which it leaves the distributor, or a slice register write that lands on the edge
+after its claim, and ``STATUS[0]`` stays set.
+
+``STATUS[0]`` of a slice is set by an own or broadcast write to a writable register (``DEPTH_CTRL``, and
+``STENCIL_CTRL`` or ``STENCIL_REF`` in the final revision). A write to ``STATUS`` or to an unused offset leaves it. It
+is cleared when a begin captures the write. In the top, any begin to any slice clears it.
+
+The ring and the quad lanes are not ordered against each other. A begin that the rasterizer has already delivered can
+wait in the distributor for credits, or in the slice for a free buffer, and then capture a write meant for a later
+tile. To make a write apply from a chosen tile on, software writes only after every earlier begin that could capture
+it has claimed its buffer (as the slices' ``STATUS`` shows), and sends that tile's begin only after the write has
+returned on the ring.
 
 Stencil (final revision)
 ------------------------
@@ -670,11 +684,12 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are synchronized inside the block by their own clocks, and every register behind
 them has a synchronous reset. Each must be held low for at least 8 ``ring_clk`` cycles (80 ns) while both clocks run.
 The two may be asserted alone or together, at any time. A domain is in reset from the fourth rising edge of its clock
-after its reset pin falls until the fourth rising edge after it rises, counted from the first edge that samples the
-pin at its new level, so a pin that changes within a flop's setup and hold window of an edge moves both by one edge.
-Transfers on the domain's ports on the first three edges after the pin falls complete normally, and none takes place
-while the domain is in reset. The ring bridge takes ``ring_in`` packets from the third ``ring_clk`` edge after
-``ring_rst_n`` rises, one edge before ``ring_out_valid`` can rise.
+after its reset pin falls up to and including the fourth rising edge after it rises, counted from the first edge that
+samples the pin at its new level, so a pin that changes within a flop's setup and hold window of an edge moves both by
+one edge. Transfers on the domain's ports on the first three edges after the pin falls complete normally, and none
+takes place while the domain is in reset, so the first quad transfer after a core reset is on the fifth edge at the
+earliest. The one exception is ``ring_in``, which is taken from the third ``ring_clk`` edge after ``ring_rst_n``
+rises, because the ring-side registers leave reset one edge before the port gating.
 
 .. list-table::
    :header-rows: 1
@@ -692,10 +707,11 @@ while the domain is in reset. The ring bridge takes ``ring_in`` packets from the
      - ``ring_out_valid`` is low and ``ring_in`` is ignored. The core domain keeps running, and quads, visible
        quads and L2 traffic go on.
 
-A packet that is inside the block when the core domain is reset leaves on ``ring_out`` unchanged and unserved, in
-order. Packets that arrive in the 4 ``ring_clk`` cycles after ``core_rst_n`` is released may also pass unserved.
-Packets inside the block when the ring domain is reset are lost. After release of ``core_rst_n``, ``quad_ready``
-rises within 16 ``core_clk`` cycles.
+A packet that is inside the block when the core domain is reset leaves on ``ring_out`` in order, either served, if the
+core side had handed it back before the ring side saw the reset, or unchanged and unserved. None is lost or doubled,
+and a write served this way is cleared by the reset. Packets that arrive in the 4 ``ring_clk`` cycles after
+``core_rst_n`` is released may also pass unserved. Packets inside the block when the ring domain is reset are lost.
+After release of ``core_rst_n``, ``quad_ready`` rises within 16 ``core_clk`` cycles.
 
 Requests that meet
 ------------------
@@ -715,6 +731,9 @@ Requests that meet
      - the begin takes the other buffer if it is free, otherwise it waits
    * - begin with load of the tile that the other buffer holds
      - the load starts after that buffer's store has ended
+   * - load of beats that a store still in progress writes (another tile or another slice, after a base change)
+     - not ordered against the store, and the load may read the old data. Software must not begin the load until
+       that store has ended.
    * - ring write against quads in flight
      - takes effect at the next begin; quads of the current tile keep their state
    * - two slices' tile transfers on L2

@@ -228,11 +228,11 @@ synchronizer sits in the west band. Its output is then registered once more near
      - none
      - ``ring_out_valid``
 
-The ring bridge uses both synchronizer outputs directly. A port register clears one edge after its band's copy
-rises, so the handshake is also gated by the copy to keep a transfer from landing on that edge. A domain is therefore
-in reset from the fourth rising edge after its pin falls until the fourth after it rises, as the interface states
-("Resets"). ``mulberry_clock_gate`` ORs the synchronous reset into the gate enable, so a register
-behind a closed gate is still reset.
+The ring bridge uses both synchronizer outputs directly. A port register clears one edge after its band's copy rises,
+so the handshake is also gated by the copy to keep a transfer from landing on that edge. A domain is therefore in
+reset from the fourth rising edge after its pin falls up to and including the fourth after it rises, as the interface
+states ("Resets"). ``mulberry_clock_gate`` ORs the synchronous reset into the gate enable, so a register behind a
+closed gate is still reset.
 
 Ring crossing
 ~~~~~~~~~~~~~
@@ -964,8 +964,8 @@ count at 12 is read at the next placement. If the slice is still under, the esti
 
 At 12 the top's 24 visible-quad entries (four merge entries and two skid entries a lane) and about 32 more in the
 slices' output queues carry issue through 56 cycles of shader stall. The latency run blocks every shader lane for 44
-cycles in 84, with one pass-2 quad in four visible, and needs 16 samples per clock less two cycles of lane skew
-(15.969). The design gives 16.000, and a window of 4 gives 13.6 (run B7).
+cycles in 84, with one pass-2 quad in every four of each lane visible, and needs 16 samples per clock less two cycles
+of lane skew (15.969). The design gives 16.000, and a window of 4 gives 13.6 (run B7).
 
 Latency
 ~~~~~~~
@@ -1020,8 +1020,11 @@ pipeline register on the long top wires if timing needs one.
 Throughput
 ~~~~~~~~~~
 
-Four slices at one quad per clock give 16 samples per clock. Each step of the path must sustain one quad per clock
-per slice:
+Four slices at one quad per clock give 16 samples per clock. The rate is promised for traffic in which each pair of
+lanes (0 and 1, 2 and 3) carries the quads of two slices and alternates between them, so that each slice is asked for
+one quad per clock on average and for at most two quads a clock over at most two clocks. Other traffic, such as four
+lanes in phase or random slices on every lane, has no bound. Each step of the path must sustain one quad per clock per
+slice:
 
 - the credit loop fits in the input buffer (above);
 - S1 issues every cycle, and the one-cycle S2 loop serves back-to-back quads at one position;
@@ -1044,13 +1047,12 @@ the match. The workload run measures 15.9 or more for runs up to 4 and 14.8 at r
 a lane the top synthesizes to 73,046 cells, beyond the 45,000 that sign-off's size check allows (1.5 times the
 locked 30,000), and still reaches only 15.5 to 15.6 at runs of 16 (run B5, ``runs/r18_inphase_depth.rst``).
 
-Four lanes in phase on runs of R ask one slice for four quads a clock over R clocks. The in-phase traffic that the
-throughput is stated for is two lanes alternating between two slices, and the workload's patterns ask a slice for at
-most two quads a clock over at most two clocks, which the lane buffers ride out. No finite lane buffer meets the
+Four lanes in phase on runs of R ask one slice for four quads a clock over R clocks, where the promised traffic asks
+for at most two quads a clock over two clocks, and the lane buffers ride that out. No finite lane buffer meets the
 four-lane patterns at every R, since a pass of them at 16 holds 6R quads. Sign-off therefore holds the workload's
 figure (``bench_samples_per_clock``) to 16 by the locked goal, and computes and records the four-lane figure
-(``bench_inphase_samples_per_clock``, 14.8) with no bound (runs T11r and FT6r, ``runs/r20_signoff_release.rst``).
-The README lists the four-lane figure with the bound above.
+(``bench_inphase_samples_per_clock``, 14.8) with no bound (runs T11r and FT6r, ``runs/r20_signoff_release.rst``). The
+README lists the four-lane figure with the bound above.
 
 Tile swap
 ~~~~~~~~~
