@@ -28,7 +28,8 @@ module mulberry_tile_engine
   output logic                          l2_rsp_credit
 );
 
-  localparam int TAG_DEPTH = 32;                        // reads in flight that L2 has not answered
+  localparam int LOAD_WINDOW = 32;                      // load beats of one slice between grant and unpack
+  localparam int TAG_DEPTH = 4 * LOAD_WINDOW;           // so the read tags never fill
 
   // Per slice
   logic [3:0]              request_take;
@@ -41,18 +42,19 @@ module mulberry_tile_engine
   logic [3:0][31:0]        load_addr;
   logic [3:0][2:0]         pack_count;
   logic [L2_DATA_BITS-1:0] pack_data [4];
+  logic [3:0][5:0]         load_in_flight;
+  logic [3:0]              load_due;                    // the load reads in this cycle's turn
   logic [3:0]              store_want;
-  logic [3:0]              load_want;
-  logic [3:0]              prefer_store;
 
   // L2 requests
   logic [4:0]              request_credits;
   logic                    request_credit_ok;
   logic                    request_credit_return;
-  logic [1:0]              round_robin;
+  logic [1:0]              turn;                        // slice with the first claim on the link
   logic                    grant;
   logic [1:0]              grant_slice;
   logic                    grant_store;
+  logic                    read_grant;
   logic [31:0]             grant_base;
   logic [6:0]              grant_offset;
   logic                    issue_valid;
@@ -64,9 +66,8 @@ module mulberry_tile_engine
 
   // Read tags
   logic [1:0]              tag [TAG_DEPTH];
-  logic [4:0]              tag_write_pointer;
-  logic [4:0]              tag_read_pointer;
-  logic [5:0]              tag_count;
+  logic [6:0]              tag_write_pointer;
+  logic [6:0]              tag_read_pointer;
 
   // Responses and staging
   logic                    response_valid;
@@ -80,7 +81,7 @@ module mulberry_tile_engine
   logic [1:0]              stage_arriving_slice;
   logic [3:0][5:0]         stage_write_pointer;
   logic [3:0][5:0]         stage_read_pointer;
-  logic [3:0][4:0]         staged_count;
+  logic [3:0][5:0]         staged_count;
   logic [3:0]              reserved;
   logic [7:0]              stage_addr;
   logic [L2_DATA_BITS-1:0] stage_read_data;
@@ -216,11 +217,12 @@ module mulberry_tile_engine
   end
 
   // L2 ARBITRATION
-  // Slices take turns, and a slice with both a store beat and a read alternates between them.
+  // The first claim on the link passes to the next slice every cycle. A load reads only in its own
+  // slice's turn, so its beats arrive four cycles apart as the unpack register empties and never wait
+  // behind a store beat. Store beats take any turn that no load claims.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       store_want[k] = store_busy[k] & (pack_count[k] == 3'd4);
-      load_want[k] = load_busy[k] & (tag_count != 6'(TAG_DEPTH));
     end
 
     grant = 1'b0;
@@ -228,13 +230,16 @@ module mulberry_tile_engine
     for (int i = 3; i >= 0; i--) begin
       logic [1:0] k;
 
-      k = 2'(i) + round_robin;
-      if (request_credit_ok && (store_want[k] || load_want[k])) begin
+      k = 2'(i) + turn;
+      if (request_credit_ok && (store_want[k] || load_due[k])) begin
         grant = 1'b1;
         grant_slice = k;
       end
     end
-    grant_store = store_want[grant_slice] & (~load_want[grant_slice] | prefer_store[grant_slice]);
+    grant_store = store_want[grant_slice] & ~load_due[grant_slice];
+
+    // Only the slice whose turn it is can be due, and it then holds the first claim
+    read_grant = request_credit_ok & (|load_due);
 
     if (grant_store) begin
       grant_base = store_beat[grant_slice][7] ? store_id_addr[grant_slice] : store_depth_addr[grant_slice];
@@ -250,8 +255,7 @@ module mulberry_tile_engine
       request_credits <= 5'(L2_REQ_CREDITS);
       request_credit_ok <= 1'b1;
       request_credit_return <= 1'b0;
-      round_robin <= 2'd0;
-      prefer_store <= 4'b0000;
+      turn <= 2'd0;
       issue_valid <= 1'b0;
       l2_req_valid <= 1'b0;
     end else begin
@@ -261,14 +265,9 @@ module mulberry_tile_engine
       credits_next = request_credits - 5'(grant) + 5'(request_credit_return);
       request_credits <= credits_next;
       request_credit_ok <= (credits_next != 5'd0);
+      turn <= turn + 2'd1;
       issue_valid <= grant;
       l2_req_valid <= issue_valid;
-      if (grant) begin
-        round_robin <= grant_slice + 2'd1;
-        if (store_want[grant_slice] && load_want[grant_slice]) begin
-          prefer_store[grant_slice] <= ~grant_store;
-        end
-      end
     end
   end
 
@@ -307,22 +306,55 @@ module mulberry_tile_engine
     l2_req_data <= data;
   end
 
+  // LOAD WINDOW
+  // Response credits go back as the beats arrive, so L2 may answer every read at once. A slice
+  // therefore reads only while fewer than LOAD_WINDOW of its beats lie between grant and unpack, which
+  // bounds its staging region. load_due is set in the turn before the slice's own, when it cannot be
+  // granted a read, to keep the window check off the grant path.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_due <= 4'b0000;
+      for (int k = 0; k < 4; k++) begin
+        load_in_flight[k] <= 6'd0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        logic granted;
+        logic unpacked;
+
+        load_due[k] <= (turn == 2'(k - 1)) & (load_busy[k] | (request_take[k] & ~tile_req_store[k]))
+                     & (load_in_flight[k] != 6'(LOAD_WINDOW));
+
+        granted = read_grant && turn == 2'(k);
+        unpacked = unpack_load && unpack_slice == 2'(k);
+        if (granted && !unpacked) begin
+          load_in_flight[k] <= load_in_flight[k] + 6'd1;
+        end else if (unpacked && !granted) begin
+          load_in_flight[k] <= load_in_flight[k] - 6'd1;
+        end
+      end
+    end
+  end
+
   // READ TAGS
   always_ff @(posedge clk) begin
     if (reset) begin
-      tag_write_pointer <= 5'd0;
-      tag_read_pointer <= 5'd0;
-      tag_count <= 6'd0;
+      tag_write_pointer <= 7'd0;
+      tag_read_pointer <= 7'd0;
     end else begin
-      if (grant && !grant_store) begin
-        tag[tag_write_pointer] <= grant_slice;
-        tag_write_pointer <= tag_write_pointer + 5'd1;
+      if (read_grant) begin
+        tag[tag_write_pointer] <= turn;
+        tag_write_pointer <= tag_write_pointer + 7'd1;
       end
       if (response_valid) begin
-        tag_read_pointer <= tag_read_pointer + 5'd1;
+        tag_read_pointer <= tag_read_pointer + 7'd1;
       end
-      tag_count <= tag_count + 6'(grant && !grant_store) - 6'(response_valid);
     end
+  end
+
+  // The oldest read's slice is read a cycle early, to keep the tag array off the staging address path
+  always_ff @(posedge clk) begin
+    response_slice <= tag[tag_read_pointer + 7'(response_valid)];
   end
 
   // RESPONSE REGISTER
@@ -338,21 +370,19 @@ module mulberry_tile_engine
     response_data <= l2_rsp_data;
   end
 
-  assign response_slice = tag[tag_read_pointer];
-
   // STAGING DECISIONS
   // A beat goes straight to its slice's unpack register when that register is free and no
   // older beat of the slice waits in staging. Otherwise it is written to staging, and the
   // write takes the port ahead of any read.
   always_comb begin
-    bypass = response_valid & (unpack_left[response_slice] <= 3'd1) & (staged_count[response_slice] == 5'd0)
+    bypass = response_valid & (unpack_left[response_slice] <= 3'd1) & (staged_count[response_slice] == 6'd0)
            & ~reserved[response_slice] & ~stage_arriving;
     stage_write = response_valid & ~bypass;
 
     stage_read = 1'b0;
     stage_read_slice = 2'd0;
     for (int k = 3; k >= 0; k--) begin
-      if (!stage_write && staged_count[k] != 5'd0 && !reserved[k] && unpack_left[k] <= 3'd2) begin
+      if (!stage_write && staged_count[k] != 6'd0 && !reserved[k] && unpack_left[k] <= 3'd2) begin
         stage_read = 1'b1;
         stage_read_slice = 2'(k);
       end
@@ -377,12 +407,12 @@ module mulberry_tile_engine
       for (int k = 0; k < 4; k++) begin
         stage_write_pointer[k] <= 6'd0;
         stage_read_pointer[k] <= 6'd0;
-        staged_count[k] <= 5'd0;
+        staged_count[k] <= 6'd0;
       end
     end else begin
       stage_arriving <= stage_read;
       stage_arriving_slice <= stage_read_slice;
-      l2_rsp_credit <= unpack_load;
+      l2_rsp_credit <= response_valid;
       for (int k = 0; k < 4; k++) begin
         logic written;
         logic read;
@@ -391,7 +421,7 @@ module mulberry_tile_engine
         read = stage_read && stage_read_slice == 2'(k);
         if (written) stage_write_pointer[k] <= stage_write_pointer[k] + 6'd1;
         if (read) stage_read_pointer[k] <= stage_read_pointer[k] + 6'd1;
-        staged_count[k] <= staged_count[k] + 5'(written) - 5'(read);
+        staged_count[k] <= staged_count[k] + 6'(written) - 6'(read);
         if (read) begin
           reserved[k] <= 1'b1;
         end else if (stage_arriving && stage_arriving_slice == 2'(k)) begin
