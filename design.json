@@ -53,13 +53,13 @@
       "+test=fast_clear",
       "+test=hazard",
       "+test=tiles",
+      "+test=load_rate",
       "+test=barrier",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=stalls",
-      "+test=random +seed=7",
-      "+test=random +seed=2"
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -56,13 +56,13 @@
       "+test=fast_clear",
       "+test=hazard",
       "+test=tiles",
+      "+test=load_rate",
       "+test=ring",
       "+test=core_reset",
       "+test=stencil",
       "+test=stencil_pass2",
       "+test=stencil_ops",
-      "+test=stencil_shadow",
-      "+test=stencil_random +seed=7"
+      "+test=stencil_shadow"
     ]
   },
   "spec": "doc/interface.rst",

@@ -263,3 +263,22 @@ reason = "node number strap, tied at chip level and constant while the block run
 # it with its value and that bound.
 [[goal]]
 figure = "bench_inphase_samples_per_clock"
+
+# A design holds twelve runs at most, so the second seed of the random run counts here, for coverage
+# and mutants only.
+[[extra_bench]]
+top = "mulberry_tb"
+files = [
+  "model/mulberry_model.sv",
+  "tb/mulberry_tb_pkg.sv",
+  "tb/mulberry_tb_l2.sv",
+  "tb/mulberry_tb_quad_source.sv",
+  "tb/mulberry_tb_shader.sv",
+  "tb/mulberry_tb_ring.sv",
+  "tb/mulberry_tb_port_rules.sv",
+  "tb/mulberry_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=random +seed=2",
+]

@@ -141,8 +141,8 @@ reason = "node number strap, tied at chip level and constant while the block run
 [[goal]]
 figure = "bench_inphase_samples_per_clock"
 
-# A design holds twelve runs at most, so the other base runs and a second seed of the random stencil
-# run count here, for coverage and mutants only.
+# A design holds twelve runs at most, so the other base runs and both seeds of the random stencil run
+# count here, for coverage and mutants only.
 [[extra_bench]]
 top = "mulberry_tb"
 files = [
@@ -163,5 +163,6 @@ plusargs = [
   "+test=stalls",
   "+test=random +seed=7",
   "+test=random +seed=2",
+  "+test=stencil_random +seed=7",
   "+test=stencil_random +seed=2",
 ]

@@ -201,6 +201,70 @@ module mulberry_tb;
     end
   end
 
+  // LOAD PROBES
+  typedef struct {
+    longint unsigned first_read;
+    longint unsigned last_response;
+    longint unsigned visible;
+    longint unsigned last_write;
+    int              reads;
+    int              responses;
+    int              writes;
+    bit              shown;
+  } load_probe_t;
+
+  bit              load_probing;
+  int              load_slice_of [logic [31:0]];   // depth and ID beats of the probed tiles
+  logic [7:0]      load_tile_x [4];
+  logic [7:0]      load_tile_y [4];
+  int              load_answers [$];               // slice of each read still unanswered, -1 for others
+  load_probe_t     load_probes [4];
+  longint unsigned load_first_read;
+  longint unsigned load_first_response;
+  bit              load_answered;
+
+  always @(posedge core_clk) begin : load_probe
+    int   slice;
+    vis_t visible;
+    if (load_probing) begin
+      if (l2_req_valid) begin
+        slice = load_slice_of.exists(l2_req_addr) ? load_slice_of[l2_req_addr] : -1;
+        if (!l2_req_write) begin
+          if (load_first_read == 0) load_first_read = core_cycle;
+          load_answers.push_back(slice);
+        end
+        if (slice >= 0 && l2_req_write) begin
+          load_probes[slice].writes++;
+          if (load_probes[slice].writes == 2 * TILE_BEATS) load_probes[slice].last_write = core_cycle;
+        end else if (slice >= 0) begin
+          if (load_probes[slice].reads == 0) load_probes[slice].first_read = core_cycle;
+          load_probes[slice].reads++;
+        end
+      end
+
+      if (l2_rsp_valid && load_answers.size() > 0) begin
+        slice = load_answers.pop_front();
+        if (!load_answered) load_first_response = core_cycle;
+        load_answered = 1'b1;
+        if (slice >= 0) begin
+          load_probes[slice].responses++;
+          if (load_probes[slice].responses == TILE_BEATS) load_probes[slice].last_response = core_cycle;
+        end
+      end
+
+      for (int n = 0; n < 4; n++) begin
+        if (vis_valid[n] && vis_ready[n]) begin
+          visible = vis_t'(vis_data[VIS_BITS*n +: VIS_BITS]);
+          slice   = slice_of(visible.tile_x, visible.tile_y);
+          if (visible.tile_x == load_tile_x[slice] && visible.tile_y == load_tile_y[slice]) begin
+            load_probes[slice].visible = core_cycle;
+            load_probes[slice].shown   = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // CORE RESET
   always @(posedge core_in_reset) begin
     core_resets++;
@@ -1165,6 +1229,134 @@ module mulberry_tb;
     end
   endtask
 
+  // Load rate. Each round loads one tile on each of one to four slices at once, with one quad at (5, 5) of depth 0
+  // in both passes, then stores it, under fixed L2 timings. A load streams 512 words into its slice at one a
+  // cycle, and the link carries a beat of four words a cycle, so four slices loading together each keep the
+  // bound of a load alone.
+  task automatic test_load_rate();
+    int    latencies [3]   = '{1, 20, 100};
+    int    turnarounds [3] = '{1, 10, 40};
+    int    round;
+    int    tiles;
+    string misses [$];
+
+    program_surfaces();
+    cycle_limit = 100000;
+    u_l2.prompt_credits = 1'b1;
+    round = 0;
+    tiles = 0;
+    for (int slices = 1; slices <= 4; slices++) begin
+      foreach (latencies[i]) begin
+        foreach (turnarounds[j]) begin
+          // Several slices need a response a cycle, which 16 credits carry only on a round trip under 16 cycles
+          if (slices > 1 && turnarounds[j] > 10) continue;
+          load_rate_round(round, slices, latencies[i], turnarounds[j], misses);
+          round++;
+          tiles += slices;
+        end
+      end
+    end
+
+    // Misses are reported once every round has printed its figures
+    foreach (misses[k]) $display("load rate miss: %s", misses[k]);
+    if (misses.size() == 1) report_error(misses[0]);
+    if (misses.size() > 1) report_error($sformatf("%s, and %0d more load-rate misses", misses[0], misses.size() - 1));
+    min_visible = tiles;
+    min_stores  = tiles;
+  endtask
+
+  task automatic load_rate_round(int round, int slices, int latency, int turnaround, ref string misses [$]);
+    // LOAD_PIPELINE covers 16 register stages outside the 512 word cycles (L2 response port, unpack register, both
+    // sides of the tile port, depth write, buffer state, pass-1 issue, pass change, two cycles of ID hold and six
+    // stages to the visible-quad transfer) and six beats of bubbles at the ends of the stream. A stream of four words
+    // in five cycles misses it by about 90 cycles.
+    localparam int LOAD_CYCLES   = 512;
+    localparam int LOAD_PIPELINE = 40;
+    localparam int STORE_CYCLES  = 1280;    // 1,024 words at four in five cycles
+    quad_t           items [4];
+    quad_t           item;
+    string           line;
+    string           what;
+    int              load_bound;
+    int              store_bound;
+    longint unsigned load_cycles;
+    longint unsigned visible_cycles;
+    longint unsigned store_cycles;
+
+    // Tiles and probes
+    load_slice_of.delete();
+    load_answers.delete();
+    for (int s = 0; s < 4; s++) begin
+      load_probes[s] = '{default: 0};
+      load_tile_x[s] = 8'(s % 2);
+      load_tile_y[s] = 8'(2 * round + s / 2);
+    end
+    for (int s = 0; s < slices; s++) begin
+      for (int r = 0; r < TILE_BEATS; r++) begin
+        load_slice_of[tile_beat_addr(model.depth_base, model.pitch_log2, load_tile_x[s], load_tile_y[s], r)] = s;
+        load_slice_of[tile_beat_addr(model.id_base, model.pitch_log2, load_tile_x[s], load_tile_y[s], r)]    = s;
+      end
+      bench.preload_tile(int'(load_tile_x[s]), int'(load_tile_y[s]), 24'h100000, 24'hFFFF);
+    end
+    load_first_read     = 0;
+    load_first_response = 0;
+    load_answered       = 1'b0;
+
+    // L2 timings
+    u_l2.read_latency        = latency;
+    u_l2.response_turnaround = turnaround;
+    load_probing = 1'b1;
+
+    // Begins, quads, pass changes, ends
+    for (int s = 0; s < slices; s++) bench.issue_command(CMD_BEGIN_LOAD, int'(load_tile_x[s]), int'(load_tile_y[s]));
+    for (int s = 0; s < slices; s++) begin
+      items[s] = bench.quad_item(int'(load_tile_x[s]), int'(load_tile_y[s]), 5, 5, 4'hF, 96'd0);
+      bench.issue_quad(s, items[s], 0);
+    end
+    for (int s = 0; s < slices; s++) bench.issue_command(CMD_PASS_CHANGE, int'(load_tile_x[s]), int'(load_tile_y[s]));
+    for (int s = 0; s < slices; s++) begin
+      item = items[s];
+      item.pass = 1'b1;
+      bench.issue_quad(s, item, 0);
+    end
+    for (int s = 0; s < slices; s++) bench.issue_command(CMD_END_STORE, int'(load_tile_x[s]), int'(load_tile_y[s]));
+    wait_idle();
+    load_probing = 1'b0;
+
+    // Bounds
+    what = $sformatf("%0d of 4 slices loading, read latency %0d, turnaround %0d", slices, latency, turnaround);
+    load_bound  = LOAD_CYCLES + latency + LOAD_PIPELINE;
+    store_bound = STORE_CYCLES + LOAD_PIPELINE;
+    if (load_first_response - load_first_read != longint'(latency))
+      misses.push_back($sformatf("%s: L2 answered the first read after %0d cycles", what,
+                                 load_first_response - load_first_read));
+    line = $sformatf("load rate, %s:", what);
+    for (int s = 0; s < slices; s++) begin
+      load_cycles    = load_probes[s].last_response - load_probes[s].first_read;
+      visible_cycles = load_probes[s].visible - load_probes[s].first_read;
+      store_cycles   = load_probes[s].last_write - load_probes[s].visible;
+      line = {line, $sformatf(" slice %0d last response %0d, visible %0d, store %0d;", s, load_cycles, visible_cycles,
+                              store_cycles)};
+      if (load_probes[s].reads != TILE_BEATS || load_probes[s].responses != TILE_BEATS
+          || load_probes[s].writes != 2 * TILE_BEATS || !load_probes[s].shown) begin
+        misses.push_back($sformatf("%s: slice %0d made %0d reads, got %0d responses, made %0d writes, visible quad %s",
+                                   what, s, load_probes[s].reads, load_probes[s].responses, load_probes[s].writes,
+                                   load_probes[s].shown ? "seen" : "missing"));
+        continue;
+      end
+      if (visible_cycles > longint'(load_bound))
+        misses.push_back($sformatf("%s: slice %0d visible quad %0d cycles after its first read, bound %0d (%0d + %0d + %0d)",
+                                   what, s, visible_cycles, load_bound, LOAD_CYCLES, latency, LOAD_PIPELINE));
+      if (load_cycles > longint'(load_bound))
+        misses.push_back($sformatf("%s: slice %0d 128th response %0d cycles after its first read, bound %0d",
+                                   what, s, load_cycles, load_bound));
+      if (store_cycles > longint'(store_bound))
+        misses.push_back($sformatf("%s: slice %0d store ended %0d cycles after its visible quad, bound %0d",
+                                   what, s, store_cycles, store_bound));
+    end
+    $display("%s bounds %0d and %0d", line, load_bound, store_bound);
+  endtask
+
   task automatic test_random();
     tile_params_t params;
     int           tiles;
@@ -1295,6 +1487,7 @@ module mulberry_tb;
       "fast_clear": test_fast_clear();
       "hazard":     test_hazard();
       "tiles":      test_tiles();
+      "load_rate":  test_load_rate();
       "barrier":    test_barrier();
       "ring":       test_ring();
       "core_reset": test_core_reset();

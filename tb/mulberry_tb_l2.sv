@@ -23,6 +23,7 @@ module mulberry_tb_l2
 
   response_t        responses [$];
   longint unsigned  credit_due [$];
+  longint unsigned  credits_returning [$];   // cycles from which returned response credits count
   int               slots_used;          // requests whose credit L2 still holds
   int               response_credits;    // responses L2 may still send
 
@@ -34,6 +35,9 @@ module mulberry_tb_l2
   int               response_hold_percent = 0;
   int               response_hold_max = 0;
   bit               hold_all = 1'b0;            // withhold every credit and response while set
+  int               read_latency = 0;           // cycles from a read to its response at the port, 0 for the range above
+  bit               prompt_credits = 1'b0;      // each request credit on the cycle after its request
+  int               response_turnaround = 1;    // cycles from l2_rsp_credit to the response that it allows
 
   int               credit_hold_left;
   int               response_hold_left;
@@ -69,12 +73,19 @@ module mulberry_tb_l2
         l2_memory[l2_req_addr] = l2_req_data;
         writes++;
       end else if (core_rst_n) begin
-        responses.push_back('{data: l2_peek(l2_req_addr), due: core_cycle + longint'(latency())});
+        // A response is driven on its due edge and taken on the next, so a set latency is due one cycle early
+        if (read_latency > 0)
+          responses.push_back('{data: l2_peek(l2_req_addr), due: core_cycle + longint'(read_latency - 1)});
+        else
+          responses.push_back('{data: l2_peek(l2_req_addr), due: core_cycle + longint'(latency())});
         reads++;
       end
       if (core_rst_n) begin
         slots_used++;
-        credit_due.push_back(core_cycle + longint'(latency()));
+        if (prompt_credits)
+          credit_due.push_back(core_cycle);
+        else
+          credit_due.push_back(core_cycle + longint'(latency()));
         if (slots_used > L2_REQ_CREDITS)
           report_error($sformatf("L2 request without a credit (%0d slots in use)", slots_used));
       end
@@ -86,13 +97,18 @@ module mulberry_tb_l2
       reads_discarded    += responses.size();
       responses.delete();
       credit_due.delete();
+      credits_returning.delete();
       slots_used         = 0;
       response_credits   = L2_RSP_CREDITS;
     end else if (checking) begin
       if (l2_rsp_credit) begin
-        response_credits++;
-        if (response_credits > L2_RSP_CREDITS)
+        credits_returning.push_back(core_cycle + longint'(response_turnaround - 1));
+        if (response_credits + credits_returning.size() > L2_RSP_CREDITS)
           report_error($sformatf("l2_rsp_credit returned beyond %0d response slots", L2_RSP_CREDITS));
+      end
+      while (credits_returning.size() > 0 && credits_returning[0] <= core_cycle) begin
+        void'(credits_returning.pop_front());
+        response_credits++;
       end
 
       if (credit_hold_left > 0) begin

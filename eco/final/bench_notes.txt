@@ -12,15 +12,18 @@ Runs
 
 The design file holds twelve runs at most, so the runs are split between the design's bench and an
 extra bench in the sign-off configuration. The extra bench counts for coverage and mutants but not at a
-release. We keep the stencil runs and the base runs whose logic the ECO touches (the slice datapath,
-fast clear, forwarding, tile transfers and the slice registers) in the design's bench.
+release. We keep the directed stencil runs, the load rate run and the base runs whose logic the ECO
+touches (the slice datapath, fast clear, forwarding, tile transfers and the slice registers) in the
+design's bench. Both seeds of the random stencil run go to the extra bench.
 
     Run                     Bench    Checks
     stencil                 design   random front and back state per slice, cleared and loaded tiles
     stencil_pass2           design   EQUAL 0 with increment on pass, the case of DR-13
     stencil_ops             design   every op in every slot of both faces, both limits, partial masks
     stencil_shadow          design   writes mid-tile take effect at the next begin, STATUS[0]
-    stencil_random seed 7   design   random tiles and traffic with random depth and stencil state
+    load_rate               design   one to four slices loading at once under fixed L2 timings, each
+                                     load held to 512 cycles plus the read latency and the pipeline
+    stencil_random seed 7   extra    random tiles and traffic with random depth and stencil state
     stencil_random seed 2   extra    as above
     barrier, ring_reset,    extra    base runs of logic that the ECO does not change (distributor,
     stalls                           ring bridge, output queue)
