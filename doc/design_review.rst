@@ -87,7 +87,8 @@ column names the test or run that covers the case.
      - medium
      - Tile ports stream to and from the L2 beat directly. Staging only holds read beats that their slice cannot
        take yet. The plan states the swap time (a store of about 1,280 cycles).
-     - Workload run across tile boundaries, whose swap time is compared with the plan (1,764 cycles measured).
+     - Workload run across tile boundaries, whose swap time is compared with the plan (1,785 cycles measured), and the
+       load_rate run, which holds each load to one word a cycle.
    * - DR-10
      - Dead storage in the tracker. Only the two youngest quads can be forwarded, so result words and IDs in every
        entry (about 2,000 cells a slice) serve nothing.

@@ -167,8 +167,12 @@ rows ``2r`` and ``2r + 1`` of each ID macro.
 The two staging macros share one address and form a single store of 256 rows of 256 bits. Each slice owns a region
 of 64 beats. A read beat goes straight to its slice's unpack register when that register is free and nothing older of
 the same slice is staged. Otherwise it is written to staging. Writes take the single port ahead of reads. A response
-credit is returned when its beat enters an unpack register, so at most 16 beats are staged at once and no region
-fills. Staging is never on the store path, because a single-port stage there would halve the store bandwidth.
+credit is returned as each response arrives. A slice reads only while fewer than 32 of its beats lie between grant
+and unpack, so its region never fills. The first claim on the link passes to the next slice every cycle, and a load
+reads only in its own slice's turn, so its reads come four cycles apart. At a steady read latency each beat then
+reaches the unpack register as it empties and bypasses staging, and a load delivers one word a cycle. Store beats
+take any turn that no load claims. Staging is never on the store path, because a single-port stage there would halve
+the store bandwidth.
 
 Clocks and resets
 -----------------
@@ -1071,8 +1075,9 @@ the store of the previous tile and then the load of the next:
 
 Below that the slice waits, and its rate falls to d/3.5 quads per clock with load and store, or d/2.5 with clear. A
 swap of all four slices puts 4 x (256 + 128) = 1,536 beats on the link, which fits in the 1,792 cycles. The workload
-run stores four tiles while four others load, and measures ``tile_swap_cycles`` 1,764 from a tile's end command to
-its last store beat on L2.
+run stores four tiles while four others load, and measures ``tile_swap_cycles`` 1,785 from a tile's end command to
+its last store beat on L2. The loads hold their slices' turns for their first 515 cycles or so, and the stores finish
+after them, 7 cycles inside the 1,792.
 
 IR drop and bumps
 ~~~~~~~~~~~~~~~~~
