@@ -372,13 +372,10 @@ The slice is handed off as well. Its own constraints give 45% of the period outs
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and released at any time, alone or together,
-with no relation to the clocks, because each is synchronized inside. Each must be held low for at least 8 ``ring_clk``
-cycles (80 ns) while both clocks run.
+``core_rst_n`` and ``ring_rst_n`` are synchronized inside, so they need no relation to the clocks. Their shortest
+pulse, the edges on which each domain is in reset, the ports that it stops meanwhile and the rise of ``quad_ready``
+after a core reset are given in the interface ("Resets").
 
-- The edges on which each domain is in reset, and the ports that it stops meanwhile, are given in the interface
-  ("Resets").
-- After ``core_rst_n`` is released, ``quad_ready`` rises within 16 ``core_clk`` cycles.
 - The slices take a registered synchronous ``core_rst_n`` from the top, so a slice used elsewhere needs the same.
 
 L2 link
