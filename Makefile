@@ -8,7 +8,7 @@ NUM_CORES    ?= 8
 
 # CPU PLAN
 # The machine has 15 cores. make signoff runs the base chain on CPUS_BASE and the final chain
-# beside it on CPUS_FINAL, and the base top's sixth ECO round and final stage alone on CPUS_WIDE.
+# beside it on CPUS_FINAL, and the base top's ECO rounds and final stage alone on CPUS_WIDE.
 # The CPU sets only place the runs; the thread counts decide the results.
 CPUS_BASE  ?= 0-7
 CPUS_FINAL ?= 8-14
@@ -193,7 +193,7 @@ endef
 signoff: digests
 	$(SIGNOFF_MAKE) CPUS=$(CPUS_BASE) slice-floorplan
 	$(call beside,final-slice-gds final-slice-views,slice-handoff slice-gds)
-	$(call beside,slice-signoff final-slice-signoff,top-eco5)
+	$(call beside,slice-signoff final-slice-signoff,top-route)
 	$(SIGNOFF_MAKE) CPUS=$(CPUS_WIDE) top-final
 	$(call beside,final-top-gds final-top-signoff,top-gds top-signoff)
 	$(call beside,final-checks-pass,checks-pass)
@@ -211,7 +211,7 @@ CHECK_SOURCES := $(call digest,$(sort $(wildcard checks/* checks/models/* tests/
 .PHONY: checks-pass final-checks-pass
 checks-pass: build/signoff/checks.pass
 build/signoff/checks.pass: build/signoff/mulberry_ez.pass $(CHECK_SOURCES) $(SIGNOFF_SOURCES)
-	$(SIGNOFF_MAKE) -k checks checks-bad-inputs
+	$(SIGNOFF_MAKE) -k checks checks-bad-inputs check-slice-shift-held-port
 	touch $@
 
 final-checks-pass: build/signoff/final_checks.pass

@@ -103,6 +103,20 @@ GATED_ENV = FLAT_TOP=gated_top FLAT_TOP_NETLIST=$(CASES)/shift/gated_top.v FLAT_
             FLAT_MACRO_LIBS= FLAT_TYPICAL_ONLY_CELLS= FLAT_CORNERS=SS STA_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME) \
             INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)
 
+# The signed-off slice alone in shift, with its SDC and with the held-port SDC that the shift fix
+# replaced: the flat timing check must pass on the first and fail on the second.
+SLICE_SHIFT_ENV = FLAT_TOP=mulberry_slice FLAT_TOP_NETLIST=$(SLICE_FINAL_V) FLAT_TOP_SPEF='$(SLICE_SPEF)' \
+                  FLAT_MACRO_LIBS='$(filter-out %fakeram_256x128.lib,$(SRAM_LIBS))' FLAT_TYPICAL_ONLY_CELLS= \
+                  FLAT_MODES=shift FLAT_CORNERS='SS FF' STA_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: check-slice-shift-held-port
+check-slice-shift-held-port:
+	mkdir -p $(CHECKS_BUILD)/cases
+	$(SLICE_SHIFT_ENV) FLAT_SDC=constraints/mulberry_slice.sdc $(CHECKS_RUN) checks/flat_sta.sh checks/flat_timing.tcl \
+	  check-flat-timing $(CHECKS_BUILD)/slice_shift
+	$(call EXPECT_FAIL,$(SLICE_SHIFT_ENV) FLAT_SDC=$(CASES)/shift/mulberry_slice_held_port.sdc $(CHECKS_RUN) checks/flat_sta.sh \
+	  checks/flat_timing.tcl check-flat-timing $(CHECKS_BUILD)/slice_shift_held_port,$(CHECKS_BUILD)/cases/slice_shift_held_port.log)
+
 # The flat checks need a routed design with SPEF. The stock gcd design of the flow serves,
 # built in the build folder and never committed.
 checks-standin-gcd: $(GCD)/6_final.spef

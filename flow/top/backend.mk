@@ -103,9 +103,11 @@ $(TOP)/eco6.odb: $(TOP)/eco5.odb $(TOP)/eco6_before.spef $(call digest,flow/scri
 	$(TOP_CORNERS_ENV) SLICE_INSERTION_REPORT=$(SLICE)/reports/clock_insertion_slow.rpt $(OPENROAD) flow/scripts/top_eco6.tcl \
 	  |& tee $(TOP)/logs/eco6.log
 
-# Run T11 made the sixth round and the final stage on fourteen threads.
-$(TOP)/eco6_before.spef $(TOP)/eco6.odb $(TOP)/final.odb: private override NUM_CORES = 14
-$(TOP)/eco6_before.spef $(TOP)/eco6.odb $(TOP)/final.odb: private CPUS = $(CPUS_WIDE)
+# Run T12 made every ECO round and the final stage on fourteen threads, with no other chain beside.
+TOP_WIDE_STAGES := $(TOP)/eco.odb $(TOP)/eco2.odb $(TOP)/eco3.odb $(TOP)/eco4.odb $(TOP)/eco5.odb \
+                   $(TOP)/eco6_before.spef $(TOP)/eco6.odb $(TOP)/final.odb
+$(TOP_WIDE_STAGES): private override NUM_CORES = 14
+$(TOP_WIDE_STAGES): private CPUS = $(CPUS_WIDE)
 
 top-final: $(TOP)/final.odb
 $(TOP)/final.odb: $(TOP)/eco6.odb $(call digest,flow/scripts/top_final.tcl) $(call digest,flow/scripts/top_nets.tcl)
