@@ -466,3 +466,13 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 (base top route)
      - as release 1.0
      - ``r24_clean_rebuild.rst``
+   * - S6, F5, T12, B8
+     - both slices, base top, bench
+     - slices signed off; base top final database (not trusted from round 3)
+     - +25.9, +22.6 (slices)
+     - 0
+     - +15.3, +10.2 (slices)
+     - 0
+     - slices pass; top 0 route markers
+     - base top 38,706 cells synthesized
+     - ``r25_load_rate_shift.rst``

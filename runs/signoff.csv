@@ -36,32 +36,32 @@ mulberry_ez_final,wire_length_um,806558
 mulberry_slice,bench_inphase_samples_per_clock,14.8
 mulberry_slice,bench_quad_latency_cycles,10
 mulberry_slice,bench_samples_per_clock,16
-mulberry_slice,bench_tile_swap_cycles,1764
+mulberry_slice,bench_tile_swap_cycles,1785
 mulberry_slice,cell_area_um2,4387.36
 mulberry_slice,core_area_um2,13072.7
 mulberry_slice,die_area_um2,13599.5
 mulberry_slice,excepted_endpoints,0
-mulberry_slice,exceptions,2
+mulberry_slice,exceptions,4
 mulberry_slice,hold_slack_ns,0.01529
 mulberry_slice,period_ns,1.176
-mulberry_slice,power_mw,95.7349
+mulberry_slice,power_mw,95.7564
 mulberry_slice,setup_slack_ns,0.025902
 mulberry_slice,synth_cells,23922
-mulberry_slice,timed_endpoints,21762
+mulberry_slice,timed_endpoints,21785
 mulberry_slice,wire_length_um,257901
 mulberry_slice_final,bench_inphase_samples_per_clock,14.8
 mulberry_slice_final,bench_quad_latency_cycles,10
 mulberry_slice_final,bench_samples_per_clock,16
-mulberry_slice_final,bench_tile_swap_cycles,1764
+mulberry_slice_final,bench_tile_swap_cycles,1785
 mulberry_slice_final,cell_area_um2,4754.22
 mulberry_slice_final,core_area_um2,13072.7
 mulberry_slice_final,die_area_um2,13599.5
 mulberry_slice_final,excepted_endpoints,0
-mulberry_slice_final,exceptions,2
+mulberry_slice_final,exceptions,4
 mulberry_slice_final,hold_slack_ns,0.010177
 mulberry_slice_final,period_ns,1.176
-mulberry_slice_final,power_mw,96.1971
+mulberry_slice_final,power_mw,96.2182
 mulberry_slice_final,setup_slack_ns,0.022566
 mulberry_slice_final,synth_cells,25577
-mulberry_slice_final,timed_endpoints,23366
+mulberry_slice_final,timed_endpoints,23391
 mulberry_slice_final,wire_length_um,283367

@@ -12,6 +12,20 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
 ## Status
 
+Commit of this text: the change after release 1.0 to the tile engine's load rate and to shift-mode timing, not yet
+signed off at the top. The tile engine now returns each L2 response credit as the response arrives and lets a load
+read only in its own slice's turn, so a load streams one word a cycle (bench run `load_rate`: 525, 544 and 624
+cycles from first read to visible quad at read latencies 1, 20 and 100, for one to four slices, bound 512 plus the
+latency plus 40; 650, 669 and 749 for one slice before). The workload's tile swap is now 1,785 cycles, inside the
+1,792-cycle budget but not the 1,764 that release 1.0 measured. Both SDCs now hold `scan_en` at 1 in `shift` at the
+scan flops' SE pins only, so every register behind a clock gate is timed in `shift` (before, 2,320 of the slice's
+4,576 register clock pins had no rising arrival there). Run S6/F5 rebuilt both slices from a clean build folder under
+the new constraints and signed them off (SIGNOFF PASS, 28 and 29 groups; shift hold +15.3 and +10.2 ps at FF,
+func figures as S5 and F4, `runs/r25_load_rate_shift.rst`). Run T12, the base top from synthesis with the new tile
+engine, has reached its final database with zero route markers, but its GDS, both tops' sign-off, the final top's
+ECO, the own checks of the tops and the release runs have not run, so the top figures below are still release
+1.0's, which no longer describe the committed RTL and constraints.
+
 Release 1.0 is commit `f6cebba` (tag `release-1.0`). Both levels of both revisions give SIGNOFF PASS in their
 recorded sign-off runs (base slice S5, base top T11r, final slice F4, final top FT6r), `signoff run --release`
 passes on all four configurations (run RL), and the own checks pass on the same netlists and SPEF. The account of how
@@ -103,10 +117,28 @@ folder, the release runs and the own checks have not run yet, so the figures bel
   (SIGNOFF PASS), but none of the final top.
 - The recorded sign-off runs and the release runs of release 1.0 ran the bench as it stood before run B6, which ran
   only the function groups on the new bench.
-- The own clock-tree check judges func mode only. In shift mode OpenSTA passes no rising edge through an ICG whose SE
-  is held at 1, and the tree's cells and wires are the same in both modes.
+- Open from the change after release 1.0: T12's GDS and sign-off, the final top's ECO on T12 and its sign-off, the own
+  checks and release runs of both tops, the hand-off views, and sign-off of `shift` at the top under the new
+  constraints. The flat block's own checks now run the clock tree in both modes and fail on a register without a
+  rising clock arrival (`check-slice-shift-held-port`, `checks-bad-inputs`), but have not yet run on T12.
+- T12's ECO stages were run by two makes: rounds 1 and 2 at eight threads, then a second make at fourteen threads
+  (now pinned in the Makefile) ran rounds 3 to 6 and the final stage while the first make also ran round 3 at eight
+  threads into the same folder. Its databases from round 3 on must be made again by `make signoff` before sign-off.
+- Tile swap 1,785 cycles against 1,764 in release 1.0 (budget 1,792): the loads now hold their slices' turns for
+  their first 515 cycles or so. Loads whose L2 latency varies at random still fill staging when responses bunch
+  (two slices at latencies 20 to 60 took 756 and 814 cycles in a probe of the engine, 722 and 726 before); the
+  bench does not measure that case. With four slices and a response turnaround of 20 cycles, 16 response credits
+  cannot carry a beat a cycle (762 cycles, before and after).
+- Sign-off's own checks passed `shift` with the held-port constraints in release 1.0; the project's flat timing and
+  clock tree checks stand in for that case.
+- The model sets a slice's STATUS[0] on stencil register writes in the base revision, where the RTL does not, and
+  the bench masks STATUS reads; the model also captures a tile's registers when the bench issues its begin, not at
+  the claim, and checks no upper register bits.
+- The bench's base `random` seed 2 and final `stencil_random` seed 7 runs moved to extra benches to make room for
+  `load_rate` (12 runs per design file), so the release runs no longer run them.
 - The DRC deck judged a drawn sample of windows (195 of the top's 975 and 36 of the slice's 153 in run RL).
-- `make signoff` has not yet been run to the end from a clean clone (run RB1 is under way).
+- `make signoff` has not yet been run to the end from a clean clone (run RB1 reproduced every database of release 1.0
+  before this change).
 
 ## Layout of the repository
 
