@@ -68,5 +68,5 @@ Base top (T12)
 Synthesis 38,706 cells (37,346 before), placement met timing after repair (73% utilization), and the detailed route
 ended with 0 violations after 68 minutes at eight threads (20.7 GB). ECO rounds 1 and 2 ran at eight threads (35 and
 32 minutes), rounds 3 to 6 and the final stage at fourteen (26, 20, 19, 18 and 1 minutes). A second make also ran
-round 3 at eight threads into the same folder, so the databases from round 3 on are not trusted and must be made
-again. Not run: GDS, sign-off, the final top's ECO on T12, the own checks of the tops, release runs, hand-off.
+round 3 at eight threads into the same folder, so every ECO database was set aside, to be made again at the pinned
+fourteen threads from the route. Not run: GDS, sign-off, the final top's ECO on T12, the own checks of the tops, release runs, hand-off.

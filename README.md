@@ -123,7 +123,8 @@ folder, the release runs and the own checks have not run yet, so the figures bel
   rising clock arrival (`check-slice-shift-held-port`, `checks-bad-inputs`), but have not yet run on T12.
 - T12's ECO stages were run by two makes: rounds 1 and 2 at eight threads, then a second make at fourteen threads
   (now pinned in the Makefile) ran rounds 3 to 6 and the final stage while the first make also ran round 3 at eight
-  threads into the same folder. Its databases from round 3 on must be made again by `make signoff` before sign-off.
+  threads into the same folder. Its ECO databases were set aside, and `make signoff` makes every round again at the
+  pinned fourteen threads from T12's route before sign-off.
 - Tile swap 1,785 cycles against 1,764 in release 1.0 (budget 1,792): the loads now hold their slices' turns for
   their first 515 cycles or so. Loads whose L2 latency varies at random still fill staging when responses bunch
   (two slices at latencies 20 to 60 took 756 and 814 cycles in a probe of the engine, 722 and 726 before); the
