@@ -1,7 +1,7 @@
 source [file dirname [info script]]/top_corners.tcl
 source [file dirname [info script]]/top_nets.tcl
 set ::clock_tree_built 1
-open_corners $::env(DESIGN_DIR)/eco6.odb
+open_corners $::env(DESIGN_DIR)/eco7.odb
 set block [ord::get_db_block]
 rename_repeater_nets
 
@@ -34,3 +34,17 @@ write_spef $::env(DESIGN_DIR)/final.spef
 read_spef $::env(DESIGN_DIR)/final.spef
 report_corners final
 report_clock_latency -include_internal_latency >> $::env(DESIGN_DIR)/reports/final.rpt
+
+# TRANSITION AND LOAD LIMITS
+# The SDC's limits on the final wires: any pin over them stops the stage, and final.odb is
+# removed with it (run T12's sixth round left two clock pins at 224.6 ps, which only sign-off
+# reported; flow/scripts/top_eco7.tcl).
+set report $::env(DESIGN_DIR)/reports/final_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+set file [open $report]
+set violators [regexp -all -line {\(VIOLATED\)$} [read $file]]
+close $file
+if {$violators > 0} {
+  error "final: $violators pins over the SDC's transition or load limit, listed in $report"
+}
+puts "final: no pin over the SDC's transition or load limit"

@@ -32,7 +32,7 @@ SLICE_GDS      := $(wildcard $(SLICE)/final.gds)
 TOP_GDS_FILES  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS)
 TOP_GDS_EMPTY  := fake.*$(if $(SLICE_GDS),,|mulberry_slice)
 
-.PHONY: top-scan top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-final top-gds top-signoff
+.PHONY: top-scan top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-final top-gds top-signoff
 
 top-scan: $(TOP)/scan.odb
 $(TOP)/scan.odb: $(TOP)/place.odb $(call digest,flow/scripts/top_scan_stitch.tcl)
@@ -109,8 +109,21 @@ TOP_WIDE_STAGES := $(TOP)/eco.odb $(TOP)/eco2.odb $(TOP)/eco3.odb $(TOP)/eco4.od
 $(TOP_WIDE_STAGES): private override NUM_CORES = 14
 $(TOP_WIDE_STAGES): private CPUS = $(CPUS_WIDE)
 
+# The seventh round buffers the nets whose routed wires break the transition limit
+# (flow/scripts/top_eco7.tcl). Run T12 made it on seven threads on CPUS_FINAL.
+$(TOP)/eco7_before.spef: $(TOP)/eco6.odb $(call digest,flow/scripts/top_extract_cuts.tcl)
+	$(TOP_ENV) EXTRACT_DB=eco6 EXTRACT_SPEF=eco7_before $(OPENROAD) flow/scripts/top_extract_cuts.tcl |& tee $(TOP)/logs/extract7.log
+
+top-eco7: $(TOP)/eco7.odb
+$(TOP)/eco7.odb: $(TOP)/eco6.odb $(TOP)/eco7_before.spef $(SLICE_VIEW_DIR)/mulberry_slice_fast.lib $(call digest,flow/scripts/top_eco7.tcl) $(call digest,flow/scripts/eco_route.tcl) \
+                 $(call digest,flow/scripts/top_nets.tcl)
+	$(TOP_CORNERS_ENV) TYPICAL_LIB_FILES="$(subst _SS_,_TT_,$(SS_LIBS)) $(TOP_SRAMS) $(SLICE_VIEW_DIR)/mulberry_slice_typical.lib" \
+	  $(OPENROAD) flow/scripts/top_eco7.tcl |& tee $(TOP)/logs/eco7.log
+$(TOP)/eco7_before.spef $(TOP)/eco7.odb: private override NUM_CORES = 7
+$(TOP)/eco7_before.spef $(TOP)/eco7.odb: private CPUS = $(CPUS_FINAL)
+
 top-final: $(TOP)/final.odb
-$(TOP)/final.odb: $(TOP)/eco6.odb $(call digest,flow/scripts/top_final.tcl) $(call digest,flow/scripts/top_nets.tcl)
+$(TOP)/final.odb: $(TOP)/eco7.odb $(call digest,flow/scripts/top_final.tcl) $(call digest,flow/scripts/top_nets.tcl)
 	$(TOP_CORNERS_ENV) $(OPENROAD) flow/scripts/top_final.tcl |& tee $(TOP)/logs/final.log
 
 # KLayout streams the final DEF with the technology file that ORFS generates for this design,
