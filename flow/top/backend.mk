@@ -111,8 +111,8 @@ $(TOP_WIDE_STAGES): private CPUS = $(CPUS_WIDE)
 
 # The seventh round buffers the nets whose routed wires break the transition limit
 # (flow/scripts/top_eco7.tcl). Run T12 made it on seven threads on CPUS_FINAL.
-$(TOP)/eco7_before.spef: $(TOP)/eco6.odb $(call digest,flow/scripts/top_extract_cuts.tcl)
-	$(TOP_ENV) EXTRACT_DB=eco6 EXTRACT_SPEF=eco7_before $(OPENROAD) flow/scripts/top_extract_cuts.tcl |& tee $(TOP)/logs/extract7.log
+$(TOP)/eco7_before.spef: $(TOP)/eco6.odb $(call digest,flow/scripts/top_extract.tcl)
+	$(TOP_ENV) EXTRACT_DB=eco6 EXTRACT_SPEF=eco7_before $(OPENROAD) flow/scripts/top_extract.tcl |& tee $(TOP)/logs/extract7.log
 
 top-eco7: $(TOP)/eco7.odb
 $(TOP)/eco7.odb: $(TOP)/eco6.odb $(TOP)/eco7_before.spef $(SLICE_VIEW_DIR)/mulberry_slice_fast.lib $(call digest,flow/scripts/top_eco7.tcl) $(call digest,flow/scripts/eco_route.tcl) \
