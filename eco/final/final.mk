@@ -234,6 +234,6 @@ build/signoff/mulberry_ez_final.pass: $(SIGNOFF_SOURCES) $(FINAL_SIGNOFF_SOURCES
 # BUMP POINTS
 # The final top's sign-off reads the bump points of the base top's grid from this file.
 eco/final/top_bumps.toml: $(call digest,scripts/bump_sources.py)
-	{ echo "# Written by scripts/bump_sources.py with its defaults (make $@)."; python3 $<; } > $@
+	{ echo "# Written by scripts/bump_sources.py with its defaults (make $@)."; python3 scripts/bump_sources.py; } > $@
 
 -include eco/final/checks_final.mk
