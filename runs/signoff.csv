@@ -2,20 +2,20 @@ name,figure,value
 mulberry_ez,bench_inphase_samples_per_clock,14.8
 mulberry_ez,bench_quad_latency_cycles,10
 mulberry_ez,bench_samples_per_clock,16
-mulberry_ez,bench_tile_swap_cycles,1764
-mulberry_ez,cell_area_um2,9323.17
+mulberry_ez,bench_tile_swap_cycles,1785
+mulberry_ez,cell_area_um2,9510.94
 mulberry_ez,core_area_um2,91409
 mulberry_ez,die_area_um2,92781.4
-mulberry_ez,excepted_endpoints,492
-mulberry_ez,exceptions,8
-mulberry_ez,hold_slack_ns,0.007671
-mulberry_ez,max_delays_ns,1.176
+mulberry_ez,excepted_endpoints,528
+mulberry_ez,exceptions,11
+mulberry_ez,hold_slack_ns,0.006396
+mulberry_ez,max_delays_ns,11.176
 mulberry_ez,period_ns,1.176
-mulberry_ez,power_mw,405.437
-mulberry_ez,setup_slack_ns,0.020735
-mulberry_ez,synth_cells,37303
-mulberry_ez,timed_endpoints,56874
-mulberry_ez,wire_length_um,806260
+mulberry_ez,power_mw,405.574
+mulberry_ez,setup_slack_ns,0.008877
+mulberry_ez,synth_cells,38700
+mulberry_ez,timed_endpoints,58029
+mulberry_ez,wire_length_um,825486
 mulberry_ez_final,bench_inphase_samples_per_clock,14.8
 mulberry_ez_final,bench_quad_latency_cycles,10
 mulberry_ez_final,bench_samples_per_clock,16

@@ -189,8 +189,15 @@ $(FINAL_TOP)/eco.odb: $(FINAL_TOP_START) $(FINAL_VIEWS)/mulberry_slice_fast.lib 
 	$(FINAL_TOP_ENV) START_DB=$(FINAL_TOP_START) START_SPEF=$(FINAL_TOP_SPEF) FINAL_TOP_REPAIR=$(FINAL_TOP_REPAIR) FINAL_TOP_HOLD=$(FINAL_TOP_HOLD) \
 	  $(OPENROAD) eco/final/top_eco.tcl |& tee $(FINAL_TOP)/logs/eco.log
 
+# The ECO's route is taken to zero markers (eco/final/top_reroute.tcl). Run FT7 made it on seven
+# threads.
+$(FINAL_TOP)/eco_routed.odb: $(FINAL_TOP)/eco.odb $(call digest,eco/final/top_reroute.tcl) $(call digest,flow/scripts/eco_route.tcl)
+	$(FINAL_TOP_ENV) $(OPENROAD) eco/final/top_reroute.tcl |& tee $(FINAL_TOP)/logs/reroute.log
+$(FINAL_TOP)/eco_routed.odb: private override NUM_CORES = 7
+$(FINAL_TOP)/eco_routed.odb: private CPUS = $(CPUS_FINAL)
+
 final-top-final: $(FINAL_TOP)/final.odb
-$(FINAL_TOP)/final.odb: $(FINAL_TOP)/eco.odb $(call digest,eco/final/top_finish.tcl)
+$(FINAL_TOP)/final.odb: $(FINAL_TOP)/eco_routed.odb $(call digest,eco/final/top_finish.tcl)
 	$(FINAL_TOP_ENV) $(OPENROAD) eco/final/top_finish.tcl |& tee $(FINAL_TOP)/logs/final.log
 
 # GDS

@@ -2,7 +2,7 @@ set flow_scripts [file join [file dirname [info script]] .. .. flow scripts]
 source $flow_scripts/top_corners.tcl
 source $flow_scripts/top_nets.tcl
 set ::clock_tree_built 1
-open_corners $::env(DESIGN_DIR)/eco.odb
+open_corners $::env(DESIGN_DIR)/eco_routed.odb
 set block [ord::get_db_block]
 rename_repeater_nets
 
