@@ -476,3 +476,35 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - slices pass; top 0 route markers
      - base top 38,706 cells synthesized
      - ``r25_load_rate_shift.rst``
+   * - T12
+     - base top
+     - seven ECO rounds (the seventh buffers two nets over the SDC's transition limit and one clock pin over 60 ps
+       at TT that the first sign-off found), recorded sign-off SIGNOFF PASS, own checks pass
+     - +8.9
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers in the drawn windows
+     - 38,700 cells synthesized, 73.3% utilization
+     - ``r26_tops_signoff.rst``
+   * - FT7
+     - final top
+     - ECO on T12; sign-off failed routing on one M3 spacing marker that the route left; route-again stage added,
+       not yet run to its end
+     - +11.9 (flow)
+     - 0
+     - +8.3 (flow, FF)
+     - 0
+     - 1 router marker
+     - 237 new or resized cells
+     - ``r26_tops_signoff.rst``
+   * - RL2
+     - both slices
+     - ``signoff run --release`` on S6 and F5: SIGNOFF PASS
+     - +25.9, +22.6
+     - 0
+     - +15.3, +10.2
+     - 0
+     - 0
+     - as S6, F5
+     - ``r26_tops_signoff.rst``

@@ -12,30 +12,23 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
 ## Status
 
-Commit of this text: the change after release 1.0 to the tile engine's load rate and to shift-mode timing, not yet
-signed off at the top. The tile engine now returns each L2 response credit as the response arrives and lets a load
-read only in its own slice's turn, so a load streams one word a cycle (bench run `load_rate`: 525, 544 and 624
-cycles from first read to visible quad at read latencies 1, 20 and 100, for one to four slices, bound 512 plus the
-latency plus 40; 650, 669 and 749 for one slice before). The workload's tile swap is now 1,785 cycles, inside the
-1,792-cycle budget but not the 1,764 that release 1.0 measured. Both SDCs now hold `scan_en` at 1 in `shift` at the
-scan flops' SE pins only, so every register behind a clock gate is timed in `shift` (before, 2,320 of the slice's
-4,576 register clock pins had no rising arrival there). Run S6/F5 rebuilt both slices from a clean build folder under
-the new constraints and signed them off (SIGNOFF PASS, 28 and 29 groups; shift hold +15.3 and +10.2 ps at FF,
-func figures as S5 and F4, `runs/r25_load_rate_shift.rst`). Run T12, the base top from synthesis with the new tile
-engine, has reached its final database with zero route markers, but its GDS, both tops' sign-off, the final top's
-ECO, the own checks of the tops and the release runs have not run, so the top figures below are still release
-1.0's, which no longer describe the committed RTL and constraints.
+Figures of this text: both slices from runs S6 and F5 (flow of `a32de42`), the base top from run T12 (flow of
+`1611cd8`), and the final top from release 1.0's run FT6 where marked below, since run FT7 is not yet signed off.
 
-Release 1.0 is commit `f6cebba` (tag `release-1.0`). Both levels of both revisions give SIGNOFF PASS in their
-recorded sign-off runs (base slice S5, base top T11r, final slice F4, final top FT6r), `signoff run --release`
-passes on all four configurations (run RL), and the own checks pass on the same netlists and SPEF. The account of how
-each of those databases came about, runs T5 to T11 and FT1 to FT6, is in `runs/release_1_0.rst`.
+- Base slice and final slice: SIGNOFF PASS in their recorded runs S6 and F5 and in release runs (run RL2).
+- Base top: SIGNOFF PASS in its recorded run T12, 29 groups (`runs/r26_tops_signoff.rst`). Its own checks pass on
+  the same netlist and SPEF (`make checks-pass`, bad-input runs included). No release run yet.
+- Final top: run FT7 (the final top's ECO on T12) is laid out, but its first sign-off failed the routing group on one
+  M3 spacing marker that the ECO's route left beside slice `u_slice_1`. The stage that routes such nets again
+  (`eco/final/top_reroute.tcl`) is in the flow and has not yet finished a run, so the final top is not signed off and
+  the final revision's top figures below are release 1.0's.
+- The tile engine streams a load at one word a cycle (bench run `load_rate`: 525, 544 and 624 cycles from first read
+  to visible quad at read latencies 1, 20 and 100, for one to four slices, bound 512 plus the latency plus 40), and
+  `shift` times every register, including those behind clock gates (`runs/r25_load_rate_shift.rst`).
 
-Release 1.0.1 rebuilds release 1.0 from a clean clone with `make signoff` (run RB1, `runs/r24_clean_rebuild.rst`).
-So far both slices of both revisions came back with every database of release 1.0 (the same DEF, netlists, views
-and layout), their recorded sign-off on a copy of them gave SIGNOFF PASS with `runs/signoff.csv` unchanged, and the
-base top's detailed route is T8b's. The top's ECO rounds, the final top, the recorded runs in the rebuild's own build
-folder, the release runs and the own checks have not run yet, so the figures below are release 1.0's.
+Release 1.0 is commit `f6cebba` (tag `release-1.0`), whose four configurations gave SIGNOFF PASS in recorded and
+release runs; `runs/release_1_0.rst` gives the account of its runs. Its RTL and constraints are not those of this
+commit.
 
 | Run | Level | Commit of the flow | Record |
 |---|---|---|---|
@@ -54,35 +47,41 @@ folder, the release runs and the own checks have not run yet, so the figures bel
 | B7 | bench, stall rate and mutant proofs | `9390d00` | `runs/r22_mutant_tests.rst` |
 | H1 | hold buffers by class, all four | `6ba1027` | `runs/r23_hold_buffers.rst` |
 | RB1 | clean rebuild by `make signoff` | `c6ddc82` | `runs/r24_clean_rebuild.rst` |
+| S6, F5, B8 | both slices signed off; bench, load rate | `a32de42` | `runs/r25_load_rate_shift.rst` |
+| T12 | base top, signed off | `1611cd8` | `runs/r26_tops_signoff.rst` |
+| FT7 | final top, laid out, not signed off | `b19c6e4` | `runs/r26_tops_signoff.rst` |
+| RL2 | release runs of both slices | `8992a32` | `runs/r26_tops_signoff.rst` |
 
 | Target | Limit | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
-| Throughput | 16 samples per clock | 16.0 in the workload (two lanes in phase); 14.8 with four lanes in phase, recorded with no bound (listed below) | B2, B4, T11r | 16.0; 14.8 | F2, FT6r |
+| Throughput | 16 samples per clock | 16.0 in the workload (two lanes in phase); 14.8 with four lanes in phase, recorded with no bound (listed below) | B2, B4, T12 | 16.0; 14.8 | F2, F5 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | B4 | 10 | F2 |
-| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +20.7 ps SS, hold +7.7 ps FF; flat block met in both modes at SS, TT and FF (own check; func hold +2.3 ps at FF) | S5, T11 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top: setup +18.4 ps SS, hold +9.7 ps FF; flat block met in both modes at SS, TT and FF (own check) | F4, FT6 |
-| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 473.3 to 547.0 ps at SS (426.8 TT, 360.2 FF; inside the design budget of 560 ps), ring_clk 266.2 ps; slice clock pins 254.6 to 255.7 ps; slice alone 237.3 to 281.4 ps from its pin | T11, S5 | flat block core_clk 472.1 to 546.1 ps at SS (425.7 TT, 359.3 FF; inside the design budget of 560 ps), ring_clk 266.2 ps; slice clock pins 250.2 to 255.6 ps; slice alone 239.2 to 279.4 ps from its pin | FT6, F4 |
-| Clock skew | at most 100 ps | flat block core_clk 73.7 ps at SS, 67.7 TT, 64.8 FF; ring_clk 29.5 ps at SS; top port registers 34.8 ps at SS (58.8 allowed); slice alone 42.0 ps | T11, S5 | flat block core_clk 74.1 ps at SS, 66.6 TT, 63.9 FF; ring_clk 29.5 ps at SS; top port registers 34.1 ps at SS; slice alone 34.9 ps | FT6, F4 |
-| Clock slew | 60 ps at TT | slice 40.0 ps; top 55.1 ps | S5, T11 | slice 29.4 ps; top 55.1 ps | F4, FT6 |
-| SLVT share | at most 32% of cells | 6.9% over the 192,098 cells of the whole block | T11, S5 | 5.1% over the 200,829 cells of the whole block | FT6, F4 |
+| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +8.9 ps SS, hold +6.4 ps FF; flat block met in both modes at SS, TT and FF (own check; func hold +6.4 ps at FF, shift hold +6.4 ps at FF) | S6, T12 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top (release 1.0): setup +18.4 ps SS, hold +9.7 ps FF | F5, FT6 |
+| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 483.9 to 557.2 ps at SS (364.7 to 425.3 TT, 298.3 to 356.7 FF; inside the design budget of 560 ps), ring_clk 229.8 to 279.7 ps; slice clock pins 253.0 to 256.5 ps; slice alone 237.3 to 281.4 ps from its pin | T12, S6 | release 1.0: flat block core_clk 472.1 to 546.1 ps at SS, ring_clk 266.2 ps; slice alone 239.2 to 279.4 ps from its pin | FT6, F5 |
+| Clock skew | at most 100 ps | flat block core_clk 73.3 ps at SS, 60.6 TT, 58.3 FF; ring_clk 49.9 ps at SS; top port registers 37.1 ps at SS; slice alone 42.0 ps | T12, S6 | release 1.0: flat block core_clk 74.1 ps at SS; ring_clk 29.5 ps; top port registers 34.1 ps; slice alone 34.9 ps | FT6, F5 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 53.9 ps | S6, T12 | slice 29.4 ps; top 55.1 ps (release 1.0) | F5, FT6 |
+| SLVT share | at most 32% of cells | 6.8% over the 193,079 cells of the whole block | T12, S6 | 5.1% over the 200,829 cells of the whole block (release 1.0) | FT6, F4 |
 | Slice utilization | 50% base, about 54% final | 49.97% at the floorplan | S3 | 54.93% in the base outline | F1 |
-| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them | T11 | the same | FT6 |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S5, T11 | slice 0.366%; top 2.013% VDD | F4, FT6 |
-| Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 37,346; logic cells as placed: slice 21,850, top 34,857, block 122,257; 66 SRAMs | S5, T6 | slice 25,577 synthesized, 27,207 routed less hold and clock buffers | F1 |
+| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them (1,706) | T12 | the same (release 1.0) | FT6 |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S6, T12 | slice 0.366%; top 2.013% VDD (release 1.0) | F5, FT6 |
+| Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 38,700; 123,301 logic cells over all levels (sign-off's count); 66 SRAMs | S6, T12 | slice 25,577 synthesized, 27,207 routed less hold and clock buffers | F1 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
-| Bench | every run passes | 16 of 16 at the block | S5, T6 | 16 of 16 | F2 |
-| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,299 scan flops, longest 4,089 | S5, T11 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 | F3, FT6 |
-| Power at TT from the workload | | slice 95.7 mW; block 405.4 mW (SRAMs at 2 mW each) | S5, T11 | slice 96.2 mW; block 407.3 mW | F4, FT6 |
-| Mutants | sign-off bars | met at both levels (slice 93.3% of all, 95.0% of control; block 93.3% and 95.0%) | B7 | met at both levels (slice 93.3% and 95.0%; block 93.3% and 95.0%) | B7 |
-| Coverage | 90% lines and branches | 100% lines and branches at both levels | S5, T6 | at least 90% at both levels | F2 |
+| Bench | every run passes | 16 of 16 at the block | T12 | 16 of 16 | F5 |
+| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,514 scan flops, longest 4,161 | S6, T12 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 (release 1.0) | F3, FT6 |
+| Power at TT from the workload | | slice 95.8 mW; block 405.6 mW (SRAMs at 2 mW each) | S6, T12 | slice 96.2 mW; block 407.3 mW (release 1.0) | F5, FT6 |
+| Mutants | sign-off bars | met at both levels (slice 93.3% of all, 95.0% of control; block 93.3% and 95.0%) | S6, T12 | met at both levels (slice 93.3% and 95.0%; block 93.3% and 95.0%) | B7 |
+| Coverage | 90% lines and branches | 100% lines and branches at both levels | S6, T12 | at least 90% at both levels | F2 |
 
 ### Closed
 
-- Timing at SS and FF in both modes, with extracted parasitics and OCV, at both levels of both revisions, in the
-  sign-off runs and in the flat block (own check).
-- Clock insertion and skew inside the specification's 595 ps and 100 ps, and inside the design budgets of 560 ps and
-  90 ps, in the flat block of both revisions.
-- DRC, LVS, routing, antennas, IR drop, power, equivalence, crossings, bench, coverage and mutant bars at every
-  level, and the own checks (scan shift, reset X, SLVT share, channels).
+- Timing at SS and FF in both modes, with extracted parasitics and OCV, in the sign-off runs of both slices and of
+  the base top, and in the flat base block (own check; 31,580 register clock pins, none without a rising clock
+  arrival in either mode).
+- Clock insertion and skew inside the specification's 595 ps and 100 ps in the flat base block, and inside the
+  design budget of 560 ps for insertion.
+- DRC, LVS, routing, antennas, IR drop, power, equivalence, crossings, bench, coverage and mutant bars in the
+  sign-off runs of both slices and the base top, and the own checks of the base block (scan shift, reset X, clock
+  tree, flat timing, SLVT share, channels).
 
 ### Open
 
@@ -94,11 +93,15 @@ folder, the release runs and the own checks have not run yet, so the figures bel
   finite buffer meets every run length. Run B5 (`runs/r18_inphase_depth.rst`) measured 8 to 32 entries: none reaches
   16 at runs of 16, and the top synthesizes to 73,046 cells at 24 entries against the size check's 45,000. The figure
   is recorded with no bound (design review DR-53).
-- The budget that holds the top's registers within 30 ps of the slices' mean sink arrival is not met: 522 of the
-  top's 12,269 sinks at SS lie outside it in T11 and 253 in FT6, most of them in the tails of two gate taps that have
-  no stage ahead of them to take out (`runs/r19_top_sink_window.rst`).
-- Hold buffers: 4,952 in T11 and 5,225 in FT6 (T5 10,181), about half of T5's, not the small fraction aimed at. The
-  flat block's func hold margin at FF is +2.3 ps in T11.
+- The final top (run FT7) is not signed off: its first sign-off failed routing on one M3 spacing marker, and the
+  stage that routes such nets again has not finished a run. Its own checks, the release runs of both tops and the
+  hand-off views of both tops under the new RTL and constraints have not run.
+- The budget that holds the top's registers within 30 ps of the slices' mean sink arrival is not met: 1,169 of the
+  top's 12,484 sinks at SS lie outside it in T12 (522 in T11, release 1.0), 614 at TT and 9 at FF.
+- Hold buffers were last counted on release 1.0's databases (run H1: 4,952 in T11 and 5,225 in FT6, T5 10,181),
+  not on T12.
+- The base top's ECO rounds and the final top's ECO keep whatever markers the router leaves after its forty
+  iterations; only the final top now has a stage that routes them again. T12's rounds ended with 0 markers.
 - The first three ECO rounds of the top read the SDC ahead of their extracted wires, so they choose the port
   budgets' reference register on a clock without wire (design review DR-46). The fourth round and the final top's ECO
   read the wires first.
@@ -117,14 +120,6 @@ folder, the release runs and the own checks have not run yet, so the figures bel
   (SIGNOFF PASS), but none of the final top.
 - The recorded sign-off runs and the release runs of release 1.0 ran the bench as it stood before run B6, which ran
   only the function groups on the new bench.
-- Open from the change after release 1.0: T12's GDS and sign-off, the final top's ECO on T12 and its sign-off, the own
-  checks and release runs of both tops, the hand-off views, and sign-off of `shift` at the top under the new
-  constraints. The flat block's own checks now run the clock tree in both modes and fail on a register without a
-  rising clock arrival (`check-slice-shift-held-port`, `checks-bad-inputs`), but have not yet run on T12.
-- T12's ECO stages were run by two makes: rounds 1 and 2 at eight threads, then a second make at fourteen threads
-  (now pinned in the Makefile) ran rounds 3 to 6 and the final stage while the first make also ran round 3 at eight
-  threads into the same folder. Its ECO databases were set aside, and `make signoff` makes every round again at the
-  pinned fourteen threads from T12's route before sign-off.
 - Tile swap 1,785 cycles against 1,764 in release 1.0 (budget 1,792): the loads now hold their slices' turns for
   their first 515 cycles or so. Loads whose L2 latency varies at random still fill staging when responses bunch
   (two slices at latencies 20 to 60 took 756 and 814 cycles in a probe of the engine, 722 and 726 before); the
@@ -171,21 +166,24 @@ sign-off. Only its SIGNOFF PASS signs a level off.
 
 The flow is planned for the machine's 15 cores. Thread counts decide the results, so each stage runs at the count
 that made its recorded database, pinned in the Makefile: eight threads for every stage, except fourteen for the base
-top's sixth ECO round and final stage (run T11) and seven for the final top's ECO (run FT6). The CPU sets only place
-the runs and may be changed (`CPUS_BASE`, `CPUS_FINAL`, `CPUS_WIDE`).
+top's first six ECO rounds and final stage, seven for its seventh round (run T12), and seven for the final top's
+ECO. The CPU sets only place the runs
+and may be changed (`CPUS_BASE`, `CPUS_FINAL`, `CPUS_WIDE`).
 
 | Phase | CPUS_BASE (0-7) | CPUS_FINAL (8-14) |
 |---|---|---|
 | 1 | base slice synthesis and floorplan | |
 | 2 | base slice to GDS and views | final slice to GDS and views |
-| 3 | base top to its fifth ECO round | base slice and final slice sign-off |
-| 4 | base top's sixth round and final stage on CPUS_WIDE (0-13) | |
+| 3 | base top to its detailed route | base slice and final slice sign-off |
+| 4 | base top's ECO rounds 1 to 6 and final stage on CPUS_WIDE (0-13) | base top's seventh ECO round |
 | 5 | base top GDS and sign-off | final top ECO, GDS and sign-off |
 | 6 | own checks and bad inputs, base | own checks and bad inputs, final |
 
 The whole chain has not yet run to its end in one go. In run RB1 the base slice took 83 minutes, the final slice
-2 h 27 min beside it on four cores, and the base top 66 minutes from synthesis to detailed route. A recorded slice
-sign-off takes about 10 minutes on seven cores, and a top's about an hour.
+2 h 27 min beside it on four cores, and the base top 66 minutes from synthesis to detailed route. In run T12 the base
+top's ECO rounds 1 to 6 took 20 to 23 minutes each on fourteen threads and its seventh round 34 minutes on seven,
+and the final top's ECO 43 minutes on seven. A recorded slice sign-off takes about 10 minutes on seven cores, and a
+top's about 40 minutes on eight.
 
 The recorded sign-off runs rewrite `runs/signoff.csv`, so they take a lock and run one at a time. The final chain's
 make writes its output to `build/signoff_final_chain.log`, and every run appends its wall time, threads and peak
@@ -209,7 +207,7 @@ that a digest stays and lists the stages after it. Remove a stamp to run its sig
 | `make release-runs` | `signoff run --release` on the four configurations |
 | `make slice-signoff`, `make top-signoff` | the base slice and base top to GDS and their recorded sign-off (runs S5, T11) |
 | `make final-slice-signoff`, `make final-top-signoff` | the final slice from the patched RTL and the final top from the base top's database, with their recorded sign-off (runs F4, FT6) |
-| `make top-eco` to `make top-eco6`, `make top-final` | the base top's six ECO rounds on its routed database and its final stage (runs T6 to T11) |
+| `make top-eco` to `make top-eco7`, `make top-final` | the base top's seven ECO rounds on its routed database and its final stage (runs T6 to T12) |
 | `make checks`, `make final-checks` | the own checks of each revision |
 | `make checks-bad-inputs` | each own check shown failing on its bad input |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, self-contained SDC per mode and clock insertion reports for each level and revision, in `build/handoff` |
