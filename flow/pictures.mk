@@ -3,8 +3,8 @@
 # PICTURE_SLICE_RUN must change with every new run recorded in runs/index.rst.
 # A final database older than its flow scripts is rebuilt before it is drawn. To draw the one at
 # hand, give it to make as old, e.g. make -o build/flow/top/final.odb pictures-top.
-PICTURE_TOP_RUN   ?= T11
-PICTURE_SLICE_RUN ?= S4
+PICTURE_TOP_RUN   ?= T12
+PICTURE_SLICE_RUN ?= S6
 PICTURE           = taskset -c $(CPUS) openroad -python -no_splash -threads 1 -exit scripts/layout_picture.py
 
 .PHONY: pictures pictures-top pictures-slice

@@ -8,7 +8,7 @@ distributor, the visible-quad merge, the tile load/store engine with two staging
 places the hardened slice `mulberry_slice` four times. Each slice holds two ping-pong tiles in 16 SRAMs. The target
 is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
-![Top level of run T11 as placed: four slices in a 2x2 array with their channels, staging SRAMs in the east band, cells coloured by unit](runs/layout_top_place.png)
+![Top level of run T12 as placed: four slices in a 2x2 array with their channels, staging SRAMs in the east band, cells coloured by unit](runs/layout_top_place.png)
 
 ## Status
 
@@ -98,8 +98,9 @@ commit.
   hand-off views of both tops under the new RTL and constraints have not run.
 - The budget that holds the top's registers within 30 ps of the slices' mean sink arrival is not met: 1,169 of the
   top's 12,484 sinks at SS lie outside it in T12 (522 in T11, release 1.0), 614 at TT and 9 at FF.
-- Hold buffers were last counted on release 1.0's databases (run H1: 4,952 in T11 and 5,225 in FT6, T5 10,181),
-  not on T12.
+- Hold buffers: the layout picture of T12 counts 4,641 at the top (`scripts/layout_picture.py`'s classes; T11
+  4,952, T5 10,181 in run H1), about half of T5's, not the small fraction aimed at. Run H1's breakdown by path has
+  not been run on T12.
 - The base top's ECO rounds and the final top's ECO keep whatever markers the router leaves after its forty
   iterations; only the final top now has a stage that routes them again. T12's rounds ended with 0 markers.
 - The first three ECO rounds of the top read the SDC ahead of their extracted wires, so they choose the port
@@ -151,6 +152,10 @@ commit.
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | the run table and the records of runs that decided something |
+
+Every ECO script of the base top (`flow/scripts/top_eco.tcl` to `top_eco7.tcl`) and of the final top
+(`eco/final/top_eco.tcl`, `top_reroute.tcl`) runs in the flow of this commit; no script of an earlier round is kept
+outside it.
 
 ## Building
 
