@@ -489,14 +489,14 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - ``r26_tops_signoff.rst``
    * - FT7
      - final top
-     - ECO on T12; sign-off failed routing on one M3 spacing marker that the route left; route-again stage added,
-       not yet run to its end
-     - +11.9 (flow)
+     - ECO on T12; first sign-off failed routing on one M3 spacing marker that the route left; its net's driver
+       moved beside the slice pin and routed again; recorded sign-off SIGNOFF PASS
+     - +11.9
      - 0
-     - +8.3 (flow, FF)
+     - +8.3 (FF)
      - 0
-     - 1 router marker
-     - 237 new or resized cells
+     - 0 router markers, 0 DRC markers in the drawn windows
+     - 237 new or resized cells, 54,080 placed
      - ``r26_tops_signoff.rst``
    * - RL2
      - both slices

@@ -1,5 +1,5 @@
-T12, FT7, RL2: the tops laid out with the new tile engine and shift constraints, the base top signed off
-========================================================================================================
+T12, FT7, RL2: both tops laid out and signed off with the new tile engine and shift constraints
+===============================================================================================
 
 Run T12 builds the base top from synthesis with the tile engine and SDCs of ``r25_load_rate_shift.rst``, and run
 FT7 makes the final top from T12's database by the final top's ECO. Both slices (S6, F5) were already signed off.
@@ -173,7 +173,51 @@ The ECO's own route report (``eco_route_drc.rpt``) held the same marker: the rou
 with it, and the ECO kept the database. ``eco/final/top_reroute.tcl`` now reads that report, takes the wires off
 each net that a marker names and routes them again, at most three times, and stops on a marker that is left.
 
-FINAL_TOP_PLACEHOLDER
+Routed again alone, net25064 came back with the same marker after the router's iterations (that try was stopped).
+The net's driver, the ECO's buffer ``wire25065``, stood in the east band at (196.9, 356.4) beside the slice's
+north-east corner, and its only sink is ``u_slice_1/quad_data[133]`` on the slice's north edge at x = 179.7: the
+route ran 17 um west along the edge, on M2 and with a wrong-way M3 jog 27 nm above the slice's boundary beside its
+pins. The stage now first moves such a driver out of the slice's edge beside the pin, legalized with every other
+cell locked, and routes its two nets again::
+
+    reroute: wire25065 moved from (196.884, 356.400) toward u_slice_1/quad_data[133] at (179.724, 358.534)
+    reroute: wire25065 legalized at (179.712, 359.100)
+    reroute: 1 drivers moved, slice_quad_data\[294\], net25064 routed again
+
+The final stage on the rerouted database read setup +11.9 ps at SS and hold +8.3 ps at FF on its own extraction.
+``make final-checks-pass`` (seven threads on 8-14) then ran the recorded sign-off::
+
+    SIGNOFF PASS mulberry_ez_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - FT7 setup / hold
+     - FT6r setup / hold
+   * - func SS
+     - +11.9 / +23.4
+     - +18.4 / +19.5
+   * - func TT
+     - +170.9 / +16.6
+     - +162.9 / +18.4
+   * - func FF
+     - +246.5 / +8.3
+     - +233.1 / +9.7
+   * - shift SS
+     - +586.0 / +23.4
+     - +603.9 / +19.5
+   * - shift FF
+     - +810.2 / +8.3
+     - +819.6 / +9.7
+
+Other figures: core_clk latency 477.2 ps at SS, ring_clk 245.9 ps; clock skew 71.3 ps; port skew 37.7 ps; clock slew
+53.9 ps at TT; IR drop 2.013%; power 407.4 mW; wire 825,817 um, 667,571 vias, 0 router markers, 0 DRC markers in the
+drawn windows; 54,080 placed cells, 73.3% utilization; timed endpoints 58,037, exceptions 11, excepted endpoints
+528. Mutants 93.3% of all and 95.0% of control; lines and branches 100%. ``runs/signoff.csv`` changed for
+``mulberry_ez_final`` only, in the same figures as the base top's.
+
+The final revision's own checks (``make final-checks-pass``) were running when this record was written.
 
 Release runs (RL2)
 ------------------
@@ -184,4 +228,9 @@ ECO rounds, at commit ``8992a32`` with the S6 and F5 databases::
     SIGNOFF PASS mulberry_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS mulberry_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The tops' release runs have not run.
+``signoff run signoff/mulberry_ez.toml --release`` on T12 (eight threads on 0-7, after the recorded run)::
+
+    SIGNOFF PASS mulberry_ez: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the recorded figures (setup +8.9 ps, hold +6.4 ps; the record group passes), mutants 93.3% of all and 95.0% of
+control, lines and branches 100%. The final top's release run has not run.

@@ -19,20 +19,20 @@ mulberry_ez,wire_length_um,825486
 mulberry_ez_final,bench_inphase_samples_per_clock,14.8
 mulberry_ez_final,bench_quad_latency_cycles,10
 mulberry_ez_final,bench_samples_per_clock,16
-mulberry_ez_final,bench_tile_swap_cycles,1764
-mulberry_ez_final,cell_area_um2,9349.76
+mulberry_ez_final,bench_tile_swap_cycles,1785
+mulberry_ez_final,cell_area_um2,9530.41
 mulberry_ez_final,core_area_um2,91409
 mulberry_ez_final,die_area_um2,92781.4
-mulberry_ez_final,excepted_endpoints,492
-mulberry_ez_final,exceptions,8
-mulberry_ez_final,hold_slack_ns,0.009702
-mulberry_ez_final,max_delays_ns,1.176
+mulberry_ez_final,excepted_endpoints,528
+mulberry_ez_final,exceptions,11
+mulberry_ez_final,hold_slack_ns,0.008282
+mulberry_ez_final,max_delays_ns,11.176
 mulberry_ez_final,period_ns,1.176
-mulberry_ez_final,power_mw,407.302
-mulberry_ez_final,setup_slack_ns,0.018429
-mulberry_ez_final,synth_cells,37303
-mulberry_ez_final,timed_endpoints,56882
-mulberry_ez_final,wire_length_um,806558
+mulberry_ez_final,power_mw,407.434
+mulberry_ez_final,setup_slack_ns,0.011878
+mulberry_ez_final,synth_cells,38700
+mulberry_ez_final,timed_endpoints,58037
+mulberry_ez_final,wire_length_um,825817
 mulberry_slice,bench_inphase_samples_per_clock,14.8
 mulberry_slice,bench_quad_latency_cycles,10
 mulberry_slice,bench_samples_per_clock,16

@@ -13,15 +13,16 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 ## Status
 
 Figures of this text: both slices from runs S6 and F5 (flow of `a32de42`), the base top from run T12 (flow of
-`1611cd8`), and the final top from release 1.0's run FT6 where marked below, since run FT7 is not yet signed off.
+`1611cd8`), and the final top from run FT7 (flow of `ea905b2`); the final block's own-check figures, marked, are
+still release 1.0's run FT6, since the final revision's own checks had not finished on FT7.
 
 - Base slice and final slice: SIGNOFF PASS in their recorded runs S6 and F5 and in release runs (run RL2).
 - Base top: SIGNOFF PASS in its recorded run T12, 29 groups (`runs/r26_tops_signoff.rst`). Its own checks pass on
-  the same netlist and SPEF (`make checks-pass`, bad-input runs included). No release run yet.
-- Final top: run FT7 (the final top's ECO on T12) is laid out, but its first sign-off failed the routing group on one
-  M3 spacing marker that the ECO's route left beside slice `u_slice_1`. The stage that routes such nets again
-  (`eco/final/top_reroute.tcl`) is in the flow and has not yet finished a run, so the final top is not signed off and
-  the final revision's top figures below are release 1.0's.
+  the same netlist and SPEF (`make checks-pass`, bad-input runs included), and its release run gives SIGNOFF
+  PASS (run RL2). Hand-off views of the base revision were written again from S6 and T12 (`make handoff-base`);
+  those of the final revision and the committed excerpts in `runs/handoff` are release 1.0's.
+- Final top: SIGNOFF PASS in its recorded run FT7, 30 groups, the final top's ECO on T12 with its route taken to
+  zero markers (`runs/r26_tops_signoff.rst`). Its own checks and release run have not finished.
 - The tile engine streams a load at one word a cycle (bench run `load_rate`: 525, 544 and 624 cycles from first read
   to visible quad at read latencies 1, 20 and 100, for one to four slices, bound 512 plus the latency plus 40), and
   `shift` times every register, including those behind clock gates (`runs/r25_load_rate_shift.rst`).
@@ -49,38 +50,38 @@ commit.
 | RB1 | clean rebuild by `make signoff` | `c6ddc82` | `runs/r24_clean_rebuild.rst` |
 | S6, F5, B8 | both slices signed off; bench, load rate | `a32de42` | `runs/r25_load_rate_shift.rst` |
 | T12 | base top, signed off | `1611cd8` | `runs/r26_tops_signoff.rst` |
-| FT7 | final top, laid out, not signed off | `b19c6e4` | `runs/r26_tops_signoff.rst` |
-| RL2 | release runs of both slices | `8992a32` | `runs/r26_tops_signoff.rst` |
+| FT7 | final top, signed off | `ea905b2` | `runs/r26_tops_signoff.rst` |
+| RL2 | release runs of both slices and the base top | `8992a32`, `ea905b2` | `runs/r26_tops_signoff.rst` |
 
 | Target | Limit | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
 | Throughput | 16 samples per clock | 16.0 in the workload (two lanes in phase); 14.8 with four lanes in phase, recorded with no bound (listed below) | B2, B4, T12 | 16.0; 14.8 | F2, F5 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | B4 | 10 | F2 |
-| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +8.9 ps SS, hold +6.4 ps FF; flat block met in both modes at SS, TT and FF (own check; func hold +6.4 ps at FF, shift hold +6.4 ps at FF) | S6, T12 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top (release 1.0): setup +18.4 ps SS, hold +9.7 ps FF | F5, FT6 |
+| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +8.9 ps SS, hold +6.4 ps FF; flat block met in both modes at SS, TT and FF (own check; func hold +6.4 ps at FF, shift hold +6.4 ps at FF) | S6, T12 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top: setup +11.9 ps SS, hold +8.3 ps FF; flat block: release 1.0's own check | F5, FT7 |
 | Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 483.9 to 557.2 ps at SS (364.7 to 425.3 TT, 298.3 to 356.7 FF; inside the design budget of 560 ps), ring_clk 229.8 to 279.7 ps; slice clock pins 253.0 to 256.5 ps; slice alone 237.3 to 281.4 ps from its pin | T12, S6 | release 1.0: flat block core_clk 472.1 to 546.1 ps at SS, ring_clk 266.2 ps; slice alone 239.2 to 279.4 ps from its pin | FT6, F5 |
-| Clock skew | at most 100 ps | flat block core_clk 73.3 ps at SS, 60.6 TT, 58.3 FF; ring_clk 49.9 ps at SS; top port registers 37.1 ps at SS; slice alone 42.0 ps | T12, S6 | release 1.0: flat block core_clk 74.1 ps at SS; ring_clk 29.5 ps; top port registers 34.1 ps; slice alone 34.9 ps | FT6, F5 |
-| Clock slew | 60 ps at TT | slice 40.0 ps; top 53.9 ps | S6, T12 | slice 29.4 ps; top 55.1 ps (release 1.0) | F5, FT6 |
+| Clock skew | at most 100 ps | flat block core_clk 73.3 ps at SS, 60.6 TT, 58.3 FF; ring_clk 49.9 ps at SS; top port registers 37.1 ps at SS; slice alone 42.0 ps | T12, S6 | top port registers 37.7 ps at SS; flat block (release 1.0) core_clk 74.1 ps at SS, ring_clk 29.5 ps; slice alone 34.9 ps | FT7, FT6, F5 |
+| Clock slew | 60 ps at TT | slice 40.0 ps; top 53.9 ps | S6, T12 | slice 29.4 ps; top 53.9 ps | F5, FT7 |
 | SLVT share | at most 32% of cells | 6.8% over the 193,079 cells of the whole block | T12, S6 | 5.1% over the 200,829 cells of the whole block (release 1.0) | FT6, F4 |
 | Slice utilization | 50% base, about 54% final | 49.97% at the floorplan | S3 | 54.93% in the base outline | F1 |
 | Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them (1,706) | T12 | the same (release 1.0) | FT6 |
-| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S6, T12 | slice 0.366%; top 2.013% VDD (release 1.0) | F5, FT6 |
+| Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S6, T12 | slice 0.366%; top 2.013% VDD | F5, FT7 |
 | Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 38,700; 123,301 logic cells over all levels (sign-off's count); 66 SRAMs | S6, T12 | slice 25,577 synthesized, 27,207 routed less hold and clock buffers | F1 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
-| Bench | every run passes | 16 of 16 at the block | T12 | 16 of 16 | F5 |
+| Bench | every run passes | 16 of 16 at the block | T12 | 16 of 16 | FT7 |
 | Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,514 scan flops, longest 4,161 | S6, T12 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 (release 1.0) | F3, FT6 |
-| Power at TT from the workload | | slice 95.8 mW; block 405.6 mW (SRAMs at 2 mW each) | S6, T12 | slice 96.2 mW; block 407.3 mW (release 1.0) | F5, FT6 |
-| Mutants | sign-off bars | met at both levels (slice 93.3% of all, 95.0% of control; block 93.3% and 95.0%) | S6, T12 | met at both levels (slice 93.3% and 95.0%; block 93.3% and 95.0%) | B7 |
-| Coverage | 90% lines and branches | 100% lines and branches at both levels | S6, T12 | at least 90% at both levels | F2 |
+| Power at TT from the workload | | slice 95.8 mW; block 405.6 mW (SRAMs at 2 mW each) | S6, T12 | slice 96.2 mW; block 407.4 mW | F5, FT7 |
+| Mutants | sign-off bars | met at both levels (slice 93.3% of all, 95.0% of control; block 93.3% and 95.0%) | S6, T12 | met at both levels (slice 93.3% and 95.0%; block 93.3% and 95.0%) | F5, FT7 |
+| Coverage | 90% lines and branches | 100% lines and branches at both levels | S6, T12 | at least 90% at both levels; 100% at the block | F5, FT7 |
 
 ### Closed
 
-- Timing at SS and FF in both modes, with extracted parasitics and OCV, in the sign-off runs of both slices and of
-  the base top, and in the flat base block (own check; 31,580 register clock pins, none without a rising clock
+- Timing at SS and FF in both modes, with extracted parasitics and OCV, in the sign-off runs of both levels of
+  both revisions, and in the flat base block (own check; 31,580 register clock pins, none without a rising clock
   arrival in either mode).
 - Clock insertion and skew inside the specification's 595 ps and 100 ps in the flat base block, and inside the
   design budget of 560 ps for insertion.
 - DRC, LVS, routing, antennas, IR drop, power, equivalence, crossings, bench, coverage and mutant bars in the
-  sign-off runs of both slices and the base top, and the own checks of the base block (scan shift, reset X, clock
+  sign-off runs of both levels of both revisions, and the own checks of the base block (scan shift, reset X, clock
   tree, flat timing, SLVT share, channels).
 
 ### Open
@@ -93,9 +94,9 @@ commit.
   finite buffer meets every run length. Run B5 (`runs/r18_inphase_depth.rst`) measured 8 to 32 entries: none reaches
   16 at runs of 16, and the top synthesizes to 73,046 cells at 24 entries against the size check's 45,000. The figure
   is recorded with no bound (design review DR-53).
-- The final top (run FT7) is not signed off: its first sign-off failed routing on one M3 spacing marker, and the
-  stage that routes such nets again has not finished a run. Its own checks, the release runs of both tops and the
-  hand-off views of both tops under the new RTL and constraints have not run.
+- The final revision's own checks on FT7 (flat timing, clock tree, scan shift and the rest) and the final top's
+  release run had not finished; the final block's flat figures in the targets table are release 1.0's. The hand-off
+  views of the final revision were not written again.
 - The budget that holds the top's registers within 30 ps of the slices' mean sink arrival is not met: 1,169 of the
   top's 12,484 sinks at SS lie outside it in T12 (522 in T11, release 1.0), 614 at TT and 9 at FF.
 - Hold buffers: the layout picture of T12 counts 4,641 at the top (`scripts/layout_picture.py`'s classes; T11
