@@ -217,7 +217,14 @@ drawn windows; 54,080 placed cells, 73.3% utilization; timed endpoints 58,037, e
 528. Mutants 93.3% of all and 95.0% of control; lines and branches 100%. ``runs/signoff.csv`` changed for
 ``mulberry_ez_final`` only, in the same figures as the base top's.
 
-The final revision's own checks (``make final-checks-pass``) were running when this record was written.
+The final revision's own checks (``make final-checks-pass``, seven threads on 8-14) had passed the first three
+when this record was written, and the rest were still running:
+
+- ``PASS check-reset-x: 0 of 109 samples with an unknown control output``
+- ``PASS check-scan-slice: 4 chains, 4960 of 4960 scan flops in chains, longest 1240``
+- ``PASS check-scan-top: 20 chains, 33114 of 33114 scan flops in chains, longest 4161``
+
+The final top's release run was also still running (beside them, on 0-7).
 
 Release runs (RL2)
 ------------------

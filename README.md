@@ -68,7 +68,7 @@ commit.
 | Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 38,700; 123,301 logic cells over all levels (sign-off's count); 66 SRAMs | S6, T12 | slice 25,577 synthesized, 27,207 routed less hold and clock buffers | F1 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
 | Bench | every run passes | 16 of 16 at the block | T12 | 16 of 16 | FT7 |
-| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,514 scan flops, longest 4,161 | S6, T12 | slice 4 chains of 1,240; whole block 20 chains, all 32,899 scan flops, longest 4,089 (release 1.0) | F3, FT6 |
+| Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,514 scan flops, longest 4,161 | S6, T12 | slice 4 chains of 1,240; whole block 20 chains, all 33,114 scan flops, longest 4,161 | F5, FT7 |
 | Power at TT from the workload | | slice 95.8 mW; block 405.6 mW (SRAMs at 2 mW each) | S6, T12 | slice 96.2 mW; block 407.4 mW | F5, FT7 |
 | Mutants | sign-off bars | met at both levels (slice 93.3% of all, 95.0% of control; block 93.3% and 95.0%) | S6, T12 | met at both levels (slice 93.3% and 95.0%; block 93.3% and 95.0%) | F5, FT7 |
 | Coverage | 90% lines and branches | 100% lines and branches at both levels | S6, T12 | at least 90% at both levels; 100% at the block | F5, FT7 |
@@ -94,8 +94,8 @@ commit.
   finite buffer meets every run length. Run B5 (`runs/r18_inphase_depth.rst`) measured 8 to 32 entries: none reaches
   16 at runs of 16, and the top synthesizes to 73,046 cells at 24 entries against the size check's 45,000. The figure
   is recorded with no bound (design review DR-53).
-- The final revision's own checks on FT7 (flat timing, clock tree, scan shift and the rest) and the final top's
-  release run had not finished; the final block's flat figures in the targets table are release 1.0's. The hand-off
+- The final revision's own checks on FT7 had passed reset X and scan shift, but its clock tree, flat timing, SLVT,
+  channel and bad-input checks and the final top's release run had not finished; the final block's flat figures in the targets table are release 1.0's. The hand-off
   views of the final revision were not written again.
 - The budget that holds the top's registers within 30 ps of the slices' mean sink arrival is not met: 1,169 of the
   top's 12,484 sinks at SS lie outside it in T12 (522 in T11, release 1.0), 614 at TT and 9 at FF.
