@@ -170,6 +170,7 @@ endef
 -include flow/pictures.mk
 -include flow/handoff.mk
 -include eco/final/final.mk
+-include eco/tile_engine/tile.mk
 -include flow/hold_buffers.mk
 -include tests/mutants/mutants.mk
 

@@ -217,14 +217,20 @@ drawn windows; 54,080 placed cells, 73.3% utilization; timed endpoints 58,037, e
 528. Mutants 93.3% of all and 95.0% of control; lines and branches 100%. ``runs/signoff.csv`` changed for
 ``mulberry_ez_final`` only, in the same figures as the base top's.
 
-The final revision's own checks (``make final-checks-pass``, seven threads on 8-14) had passed the first three
-when this record was written, and the rest were still running:
+The final revision's own checks (``make final-checks-pass``, seven threads on 8-14) pass on FT7's sign-off netlists
+and SPEF:
 
 - ``PASS check-reset-x: 0 of 109 samples with an unknown control output``
 - ``PASS check-scan-slice: 4 chains, 4960 of 4960 scan flops in chains, longest 1240``
 - ``PASS check-scan-top: 20 chains, 33114 of 33114 scan flops in chains, longest 4161``
-
-The final top's release run was also still running (beside them, on 0-7).
+- ``PASS check-clock-tree: 6 mode and corner sessions``, with core_clk over 32,420 sinks at 483.7 to 556.1 ps at SS
+  (skew 72.4 ps), 364.7 to 424.8 ps at TT (60.1 ps) and 298.3 to 352.1 ps at FF (53.8 ps), and ring_clk over 792 sinks
+  at 229.8 to 279.7 ps at SS (49.9 ps), the same in ``func`` and ``shift``
+- ``PASS check-flat-timing: 6 mode and corner sessions``: ``func/SS setup WNS 11.9 ps``, ``func/FF hold WNS 7.8 ps``,
+  ``shift/SS setup WNS 595.5 ps``, ``shift/FF hold WNS 7.8 ps``
+- ``PASS check-slvt: 4.9% SLVT over 201716 cells of the whole block, limit 32%``
+- ``PASS check-channels: 2x2 slices at R0, channels 11.952 and 11.874 um, only buffers and inverters in them``
+- the macro-place check of both final levels and its bad inputs (one slice moved by a site fails it)
 
 Release runs (RL2)
 ------------------
@@ -240,4 +246,10 @@ ECO rounds, at commit ``8992a32`` with the S6 and F5 databases::
     SIGNOFF PASS mulberry_ez: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 with the recorded figures (setup +8.9 ps, hold +6.4 ps; the record group passes), mutants 93.3% of all and 95.0% of
-control, lines and branches 100%. The final top's release run has not run.
+control, lines and branches 100%.
+
+``signoff run signoff/mulberry_ez_final.toml --release`` on FT7 (eight threads on 0-7, after the recorded run)::
+
+    SIGNOFF PASS mulberry_ez_final: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the recorded figures (setup +11.9 ps, hold +8.3 ps).
