@@ -198,10 +198,13 @@ signoff: digests
 	$(SIGNOFF_MAKE) CPUS=$(CPUS_WIDE) top-final
 	$(call beside,final-top-gds final-top-signoff,top-gds top-signoff)
 	$(call beside,final-checks-pass,checks-pass)
+	$(call beside,tile-final-top,tile-top)
+	$(call beside,build/signoff/mulberry_ez_final_tile.pass,build/signoff/mulberry_ez_tile.pass)
+	$(call beside,build/signoff/tile_final_checks.pass,build/signoff/tile_checks.pass)
 
 # Every digest that the stages read, made ahead of the chains that run side by side.
 digests: $(FLOW_TOOLS) $(SIGNOFF_TOOLS) $(SIGNOFF_SOURCES) $(FINAL_SIGNOFF_SOURCES) \
-         $(call digest,$(sort $(wildcard flow/*/*.mk flow/scripts/* eco/final/*.tcl eco/final/*.mk scripts/* checks/* \
+         $(call digest,$(sort $(wildcard flow/*/*.mk flow/scripts/* eco/final/*.tcl eco/final/*.mk eco/tile_engine/* scripts/* checks/* \
            tests/cases/checks/*/*)) $(PLATFORM_DIR)/KLayout/asap7.lyt)
 
 # OWN CHECKS AFTER SIGN-OFF
@@ -222,7 +225,7 @@ build/signoff/final_checks.pass: build/signoff/mulberry_ez_final.pass $(CHECK_SO
 	touch $@
 
 # RELEASE RUNS
-# signoff run --release on the four configurations, two at a time on the two CPU sets. Not
+# signoff run --release on the six configurations, two at a time on the two CPU sets. Not
 # recorded, so they need no lock.
 .PHONY: release-runs
 release-runs:
@@ -236,8 +239,13 @@ release-runs:
 	  taskset -c $(CPUS_FINAL) signoff run signoff/mulberry_ez_final.toml --release \
 	  --out build/signoff/release_mulberry_ez_final > build/signoff/release_mulberry_ez_final.log 2>&1; \
 	  wait
+	taskset -c $(CPUS_BASE) signoff run signoff/mulberry_ez_tile.toml --release --out build/signoff/release_mulberry_ez_tile \
+	  > build/signoff/release_mulberry_ez_tile.log 2>&1 & \
+	  taskset -c $(CPUS_FINAL) signoff run signoff/mulberry_ez_final_tile.toml --release \
+	  --out build/signoff/release_mulberry_ez_final_tile > build/signoff/release_mulberry_ez_final_tile.log 2>&1; \
+	  wait
 	tail -n 1 build/signoff/release_*.log
-	for name in mulberry_slice mulberry_slice_final mulberry_ez mulberry_ez_final; do \
+	for name in mulberry_slice mulberry_slice_final mulberry_ez mulberry_ez_final mulberry_ez_tile mulberry_ez_final_tile; do \
 	  tail -n 1 build/signoff/release_$$name.log | grep -q '^SIGNOFF PASS' || exit 1; done
 
 # CI
@@ -248,11 +256,16 @@ SIGNOFF_CI := build/signoff
 .PHONY: ci ci-function ci-slice ci-views ci-early
 ci: ci-function ci-slice ci-early
 
-ci-function:
+ci-function: tile-sources
 	signoff run signoff/mulberry_ez.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ci_mulberry_ez & \
 	  top=$$!; \
 	signoff run signoff/mulberry_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ci_mulberry_slice; \
-	  slice=$$?; wait $$top; top=$$?; test $$top -eq 0 -a $$slice -eq 0
+	  slice=$$?; \
+	signoff run signoff/mulberry_ez_tile.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_mulberry_ez_tile; \
+	  tile=$$?; \
+	signoff run signoff/mulberry_ez_final_tile.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_mulberry_ez_final_tile; \
+	  final_tile=$$?; \
+	wait $$top; top=$$?; test $$top -eq 0 -a $$slice -eq 0 -a $$tile -eq 0 -a $$final_tile -eq 0
 
 ci-slice: $(SLICE)/place.odb
 	$(SLICE_ENV) CHECK_DB=$(SLICE)/place.odb $(OPENROAD) scripts/check_placed.tcl |& tee $(SLICE)/logs/check_placed.log

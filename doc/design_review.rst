@@ -507,3 +507,24 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        and two cleared, all four stored, so that every load and store address carries that bit.
      - Run B6 (``runs/r21_far_tiles.rst``): the tiles test passes on the RTL and fails on a copy with that bit held
        at 0 ("L2 write to 00480000 that no store expects"); the mutant is caught in B6's draw. Closed.
+   * - DR-55
+     - Three slices loading at a read latency drawn from 20 to 60 cycles took 850 to 1,002 cycles from first read to
+       visible quad against 612. A slice's beats that arrive together are staged, every later beat of that slice
+       follows them through staging because its beats keep arriving at its unpack rate, and each staged beat takes
+       a write and a read of the single staging port, six accesses in four cycles for three slices.
+     - high
+     - Response credits pace the beats (``doc/plan.rst``, staging). A granted read's credit goes back only when its
+       beat would reach the unpack register as it empties, one measured credit round trip later, so early beats
+       wait in L2.
+     - Run B10 (``runs/r27_tile_engine.rst``): ``load_rate`` with one to four slices at drawn latencies, 584 to 599
+       cycles at 20 to 60. Open: one round after a change of L2's response turnaround misses by 6 cycles, and the
+       change is not laid out.
+   * - DR-56
+     - With the first claim on the link passing to the slice after the one granted, a load beside stores read once
+       in six cycles (777 cycles at latency 1 against 553): a store whose pack register filled on the load's turn
+       took it, and the load waited four cycles for its next turn.
+     - high
+     - A load goes ahead of every store in its own slice's turn, and a slice may send only when every slice that
+       waited at its last beat has sent since, which keeps the link-turn rule at any request credit pace.
+     - Run B10: one to three slices loading beside stores, 525 and 544 cycles at latencies 1 and 20, and ``tiles``
+       with request credits every 4, 8, 12, 16 and 13 cycles, no beat out of turn. Open: not laid out.

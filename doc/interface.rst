@@ -514,6 +514,8 @@ The L2 link is credit based in both directions and belongs to the core domain.
   full 256-bit beat, without a byte mask. A read returns one beat.
 - Responses. L2 holds a response credit count, which starts at 16 after reset. L2 sends a response
   (``l2_rsp_valid`` high for one cycle) only with a credit. Each cycle with ``l2_rsp_credit`` high returns one.
+  The block may return a credit long after the response that used it, when its slice can take the next beat, so L2
+  keeps an answered read until it holds a credit.
 - L2 serves requests in issue order. Responses return in the order of their reads, and a read after a write to the
   same beat returns the written data.
 - Each beat belongs to one slice. The slices' tile transfers share the link in turn, each slice at most every fourth

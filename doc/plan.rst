@@ -166,13 +166,30 @@ rows ``2r`` and ``2r + 1`` of each ID macro.
 
 The two staging macros share one address and form a single store of 256 rows of 256 bits. Each slice owns a region
 of 64 beats. A read beat goes straight to its slice's unpack register when that register is free and nothing older of
-the same slice is staged. Otherwise it is written to staging. Writes take the single port ahead of reads. A response
-credit is returned as each response arrives. A slice reads only while fewer than 32 of its beats lie between grant
-and unpack, so its region never fills. The first claim on the link passes to the next slice every cycle, and a load
-reads only in its own slice's turn, so its reads come four cycles apart. At a steady read latency each beat then
-reaches the unpack register as it empties and bypasses staging, and a load delivers one word a cycle. Store beats
-take any turn that no load claims. Staging is never on the store path, because a single-port stage there would halve
-the store bandwidth.
+the same slice is staged. Otherwise it is staged. A read that refills an unpack register takes the single port first,
+and a beat to be written waits meanwhile in a held register of one beat. Only when the held register is full and
+another beat arrives for staging does the write go first. A slice reads only while fewer than 32 of its beats lie
+between grant and unpack, so its region never fills.
+
+The response credits pace the beats, so that beats that L2 could send early wait in L2 rather than in staging. A
+slice whose beats arrived together would otherwise keep every later beat in staging, each staged beat takes two
+accesses of the single port, and three slices loading at once would need six accesses in four cycles. The first reads
+of a load use the credits that L2 holds. A later read waits for its credit, which the block returns only when the
+beat would reach its slice's unpack register as that register empties, one credit round trip later. The block
+measures the round trip one credit at a time, from the credit to its response, and gives the first read of each load
+that waits for a credit its credit at once, so that the measure follows a change of L2 between loads. When no granted
+read waits for a credit, the block returns credits ahead of the reads, as many as the round trip has cycles and only
+while nothing is staged, so that a read latency shorter than the round trip is not lengthened to it. While no load
+runs, every credit goes back.
+
+A load reads only in its own slice's turn, which passes to the next slice every cycle, so its reads come at least four
+cycles apart, and in that turn it goes ahead of every store. The other cycles go to the stores, and the first claim
+among them passes to the slice after the one granted. A slice may send only when every slice that waited at its last
+beat has sent since, so a slice gets at most every fourth beat while the others have beats to send, whatever the pace
+of the request credits. A load beside stores therefore reads in every turn, and a store beside three loads takes its
+own slice's turn. At a steady read latency each beat reaches the unpack register as it empties and bypasses staging,
+and a load delivers one word a cycle. Staging is never on the store path, because a single-port stage there would
+halve the store bandwidth.
 
 Clocks and resets
 -----------------
@@ -1074,10 +1091,12 @@ the store of the previous tile and then the load of the next:
 - with clear and store, 2 x 256 x d >= 1,280, so d >= 2.5.
 
 Below that the slice waits, and its rate falls to d/3.5 quads per clock with load and store, or d/2.5 with clear. A
-swap of all four slices puts 4 x (256 + 128) = 1,536 beats on the link, which fits in the 1,792 cycles. The workload
-run stores four tiles while four others load, and measures ``tile_swap_cycles`` 1,785 from a tile's end command to
-its last store beat on L2. The loads hold their slices' turns for their first 515 cycles or so, and the stores finish
-after them, 7 cycles inside the 1,792.
+swap of all four slices puts 4 x (256 + 128) = 1,536 beats on the link. When four loads begin with four stores at a
+read latency of 20, the loads take every turn first and have their last beat 528 cycles after their first read, and
+the stores end 1,804 cycles after their end commands, 12 over the 1,792 that a render at d = 3.5 covers. The workload run measures
+``tile_swap_cycles`` 1,823 from a tile's end command to its last store beat on L2. The steady state from which d >= 3.5
+follows is not affected, since there a slice's store and then its load follow each other, and its store keeps at
+least its own slice's turn while the other slices load.
 
 IR drop and bumps
 ~~~~~~~~~~~~~~~~~

@@ -498,6 +498,36 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - 0 router markers, 0 DRC markers in the drawn windows
      - 237 new or resized cells, 54,080 placed
      - ``r26_tops_signoff.rst``
+   * - B9
+     - bench, both tile configurations
+     - first version of the tile engine change: ``load_rate`` misses for two and three slices at drawn latencies
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not synthesized
+     - ``r27_tile_engine.rst``
+   * - T13, FT8
+     - base and final top, tile engine change (first version)
+     - netlist edits placed, first detailed route iteration; not finished, databases lost
+     - not read
+     - not read
+     - not read
+     - 823 and 836 after global route
+     - not read
+     - 3,312 cells created, 2,497 and 2,498 removed
+     - ``r27_tile_engine.rst``
+   * - B10
+     - bench, both tile configurations
+     - mended engine: 15 of 16 bench runs pass; ``load_rate`` misses one round by 6 cycles
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not synthesized
+     - ``r27_tile_engine.rst``
    * - RL2
      - both slices
      - ``signoff run --release`` on S6 and F5: SIGNOFF PASS

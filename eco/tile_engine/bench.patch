@@ -1,7 +1,11 @@
 diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 --- a/tb/mulberry_tb.sv
 +++ b/tb/mulberry_tb.sv
-@@ -210,6 +210,7 @@
+@@ -207,9 +207,11 @@
+     longint unsigned last_response;
+     longint unsigned visible;
+     longint unsigned last_write;
++    longint unsigned end_taken;   // end command taken on the last of the four lanes
      int              reads;
      int              responses;
      int              writes;
@@ -9,7 +13,19 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
      bit              shown;
    } load_probe_t;
  
-@@ -247,6 +248,7 @@
+@@ -224,8 +226,9 @@
+   bit              load_answered;
+ 
+   always @(posedge core_clk) begin : load_probe
+-    int   slice;
+-    vis_t visible;
++    int    slice;
++    vis_t  visible;
++    quad_t command;
+     if (load_probing) begin
+       if (l2_req_valid) begin
+         slice = load_slice_of.exists(l2_req_addr) ? load_slice_of[l2_req_addr] : -1;
+@@ -247,6 +250,7 @@
          if (!load_answered) load_first_response = core_cycle;
          load_answered = 1'b1;
          if (slice >= 0) begin
@@ -17,10 +33,21 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
            load_probes[slice].responses++;
            if (load_probes[slice].responses == TILE_BEATS) load_probes[slice].last_response = core_cycle;
          end
-@@ -265,6 +267,38 @@
-     end
-   end
- 
+@@ -261,6 +265,45 @@
+             load_probes[slice].shown   = 1'b1;
+           end
+         end
++        if (quad_valid[n] && quad_ready[n]) begin
++          command = quad_t'(quad_data[QUAD_BITS*n +: QUAD_BITS]);
++          slice   = slice_of(command.tile_x, command.tile_y);
++          if (command.command == CMD_END_STORE && command.tile_x == load_tile_x[slice]
++              && command.tile_y == load_tile_y[slice])
++            load_probes[slice].end_taken = core_cycle;
++        end
++      end
++    end
++  end
++
 +  // LINK TURN PROBE
 +  // A slice counts as waiting again 8 cycles after its last beat. Its pack register refills in 5 (four words at four
 +  // in five cycles), and the rest covers the registers between the pack register and the port.
@@ -49,14 +76,10 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 +      if (beat.slice >= 0) begin
 +        if (l2_req_write == turn_writes) turn_sent[beat.slice]++;
 +        turn_last[beat.slice] = core_cycle;
-+      end
-+    end
-+  end
-+
-   // CORE RESET
-   always @(posedge core_in_reset) begin
-     core_resets++;
-@@ -770,12 +804,14 @@
+       end
+     end
+   end
+@@ -770,12 +813,14 @@
    endtask
  
    task automatic test_tiles();
@@ -71,7 +94,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
  
      // The begins of tiles (0,0) and (1,0) went out during reset, see bench.tiles_first_begins
      for (int t = 0; t < 2; t++) begin
-@@ -840,10 +876,141 @@
+@@ -840,10 +885,141 @@
      bench.issue_streams();
      wait_idle();
      program_surfaces();
@@ -214,7 +237,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
    // Skewed lanes around pass changes and ends of two slices at once
    task automatic test_barrier();
      tile_params_t params;
-@@ -1229,19 +1396,28 @@
+@@ -1229,54 +1405,102 @@
      end
    endtask
  
@@ -231,28 +254,38 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 -  // bound of a load alone.
 +  // in both passes, then stores it, first under fixed L2 timings and then with a latency drawn for each read. A
 +  // load streams 512 words into its slice at one a cycle, and the link carries a beat of four words a cycle, so
-+  // four slices loading together each keep the bound of a load alone.
++  // four slices loading together each keep the bound of a load alone. The last rounds load on one to three slices
++  // while the others store, and hold the loads to the same bound.
    task automatic test_load_rate();
+-    int    latencies [3]   = '{1, 20, 100};
+-    int    turnarounds [3] = '{1, 10, 40};
 +    localparam int LOAD_DRAWS = 3;    // rounds for each range and slice count
-     int    latencies [3]   = '{1, 20, 100};
-     int    turnarounds [3] = '{1, 10, 40};
-+    int    ranges [3][2]   = '{'{20, 60}, '{1, 40}, '{10, 14}};
++    int    latencies [3]         = '{1, 20, 100};
++    int    turnarounds [3]       = '{1, 10, 40};
++    int    ranges [3][2]         = '{'{20, 60}, '{1, 40}, '{10, 14}};
++    int    beside_latencies [2]  = '{1, 20};
++    int    beside_ranges [2][2]  = '{'{20, 60}, '{1, 40}};
      int    round;
      int    tiles;
++    int    stores;
      string misses [$];
  
      program_surfaces();
 -    cycle_limit = 100000;
-+    cycle_limit = 200000;
++    cycle_limit = 300000;
      u_l2.prompt_credits = 1'b1;
-     round = 0;
-     tiles = 0;
-@@ -1250,26 +1426,38 @@
+-    round = 0;
+-    tiles = 0;
++    round  = 0;
++    tiles  = 0;
++    stores = 0;
+     for (int slices = 1; slices <= 4; slices++) begin
+       foreach (latencies[i]) begin
          foreach (turnarounds[j]) begin
            // Several slices need a response a cycle, which 16 credits carry only on a round trip under 16 cycles
            if (slices > 1 && turnarounds[j] > 10) continue;
 -          load_rate_round(round, slices, latencies[i], turnarounds[j], misses);
-+          load_rate_round(round, slices, latencies[i], latencies[i], turnarounds[j], 1'b0, misses);
++          load_rate_round(round, slices, 0, latencies[i], latencies[i], turnarounds[j], 1'b0, misses);
            round++;
            tiles += slices;
          end
@@ -267,9 +300,27 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 +    foreach (ranges[i]) begin
 +      for (int slices = 1; slices <= 4; slices++) begin
 +        repeat (LOAD_DRAWS) begin
-+          load_rate_round(round, slices, ranges[i][0], ranges[i][1], 1, 1'b1, misses);
++          load_rate_round(round, slices, 0, ranges[i][0], ranges[i][1], 1, 1'b1, misses);
 +          round++;
 +          tiles += slices;
++        end
++      end
++    end
++
++    // Loads beside stores
++    for (int slices = 1; slices <= 3; slices++) begin
++      foreach (beside_latencies[i]) begin
++        load_rate_round(round, slices, 4 - slices, beside_latencies[i], beside_latencies[i], 1, 1'b1, misses);
++        round++;
++        tiles  += slices;
++        stores += 4 - slices;
++      end
++      foreach (beside_ranges[i]) begin
++        repeat (LOAD_DRAWS) begin
++          load_rate_round(round, slices, 4 - slices, beside_ranges[i][0], beside_ranges[i][1], 1, 1'b1, misses);
++          round++;
++          tiles  += slices;
++          stores += 4 - slices;
 +        end
 +      end
 +    end
@@ -277,12 +328,15 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 +
 +    report_misses("load rate", misses);
      min_visible = tiles;
-     min_stores  = tiles;
+-    min_stores  = tiles;
++    min_stores  = tiles + stores;
    endtask
  
 -  task automatic load_rate_round(int round, int slices, int latency, int turnaround, ref string misses [$]);
-+  task automatic load_rate_round(int round, int slices, int latency, int latency_max, int turnaround, bit far_plane,
-+                                 ref string misses [$]);
++  // The first slices load, and the next storing slices store a cleared tile without quads. The stores are ended
++  // before the loads begin, so every load runs while they hold the link.
++  task automatic load_rate_round(int round, int slices, int storing, int latency, int latency_max, int turnaround,
++                                 bit far_plane, ref string misses [$]);
      // LOAD_PIPELINE covers 16 register stages outside the 512 word cycles (L2 response port, unpack register, both
      // sides of the tile port, depth write, buffer state, pass-1 issue, pass change, two cycles of ID hold and six
      // stages to the visible-quad transfer) and six beats of bubbles at the ends of the stream. A stream of four words
@@ -293,7 +347,8 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
      localparam int LOAD_CYCLES   = 512;
      localparam int LOAD_PIPELINE = 40;
      localparam int STORE_CYCLES  = 1280;    // 1,024 words at four in five cycles
-@@ -1277,6 +1465,7 @@
++    localparam int STORE_LEAD    = 40;      // cycles from the last store's end command to the loads' begins
+     quad_t           items [4];
      quad_t           item;
      string           line;
      string           what;
@@ -301,17 +356,24 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
      int              load_bound;
      int              store_bound;
      longint unsigned load_cycles;
-@@ -1296,7 +1485,8 @@
+@@ -1291,12 +1515,14 @@
+       load_tile_x[s] = 8'(s % 2);
+       load_tile_y[s] = 8'(2 * round + s / 2);
+     end
+-    for (int s = 0; s < slices; s++) begin
++    for (int s = 0; s < slices + storing; s++) begin
+       for (int r = 0; r < TILE_BEATS; r++) begin
          load_slice_of[tile_beat_addr(model.depth_base, model.pitch_log2, load_tile_x[s], load_tile_y[s], r)] = s;
          load_slice_of[tile_beat_addr(model.id_base, model.pitch_log2, load_tile_x[s], load_tile_y[s], r)]    = s;
        end
 -      bench.preload_tile(int'(load_tile_x[s]), int'(load_tile_y[s]), 24'h100000, 24'hFFFF);
++      if (s >= slices) continue;
 +      if (far_plane) far_plane_tile(int'(load_tile_x[s]), int'(load_tile_y[s]));
 +      else bench.preload_tile(int'(load_tile_x[s]), int'(load_tile_y[s]), 24'h100000, 24'hFFFF);
      end
      load_first_read     = 0;
      load_first_response = 0;
-@@ -1304,6 +1494,7 @@
+@@ -1304,9 +1530,22 @@
  
      // L2 timings
      u_l2.read_latency        = latency;
@@ -319,17 +381,33 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
      u_l2.response_turnaround = turnaround;
      load_probing = 1'b1;
  
-@@ -1324,19 +1515,23 @@
++    // Stores
++    if (storing > 0) begin
++      for (int s = slices; s < slices + storing; s++)
++        bench.issue_command(CMD_BEGIN_CLEAR, int'(load_tile_x[s]), int'(load_tile_y[s]));
++      for (int s = slices; s < slices + storing; s++)
++        bench.issue_command(CMD_PASS_CHANGE, int'(load_tile_x[s]), int'(load_tile_y[s]));
++      for (int s = slices; s < slices + storing; s++)
++        bench.issue_command(CMD_END_STORE, int'(load_tile_x[s]), int'(load_tile_y[s]));
++      while (lanes_pending() > 0) @(posedge core_clk);
++      wait_cycles(STORE_LEAD);
++    end
++
+     // Begins, quads, pass changes, ends
+     for (int s = 0; s < slices; s++) bench.issue_command(CMD_BEGIN_LOAD, int'(load_tile_x[s]), int'(load_tile_y[s]));
+     for (int s = 0; s < slices; s++) begin
+@@ -1324,19 +1563,24 @@
      load_probing = 1'b0;
  
      // Bounds
 -    what = $sformatf("%0d of 4 slices loading, read latency %0d, turnaround %0d", slices, latency, turnaround);
 -    load_bound  = LOAD_CYCLES + latency + LOAD_PIPELINE;
++    what = $sformatf("%0d of 4 slices loading", slices);
++    if (storing > 0) what = {what, $sformatf(", %0d storing", storing)};
 +    if (latency_max > latency)
-+      what = $sformatf("%0d of 4 slices loading, read latency %0d to %0d, turnaround %0d", slices, latency, latency_max,
-+                       turnaround);
++      what = {what, $sformatf(", read latency %0d to %0d, turnaround %0d", latency, latency_max, turnaround)};
 +    else
-+      what = $sformatf("%0d of 4 slices loading, read latency %0d, turnaround %0d", slices, latency, turnaround);
++      what = {what, $sformatf(", read latency %0d, turnaround %0d", latency, turnaround)};
      store_bound = STORE_CYCLES + LOAD_PIPELINE;
 -    if (load_first_response - load_first_read != longint'(latency))
 -      misses.push_back($sformatf("%s: L2 answered the first read after %0d cycles", what,
@@ -350,7 +428,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
        if (load_probes[s].reads != TILE_BEATS || load_probes[s].responses != TILE_BEATS
            || load_probes[s].writes != 2 * TILE_BEATS || !load_probes[s].shown) begin
          misses.push_back($sformatf("%s: slice %0d made %0d reads, got %0d responses, made %0d writes, visible quad %s",
-@@ -1346,7 +1541,8 @@
+@@ -1346,7 +1590,8 @@
        end
        if (visible_cycles > longint'(load_bound))
          misses.push_back($sformatf("%s: slice %0d visible quad %0d cycles after its first read, bound %0d (%0d + %0d + %0d)",
@@ -360,14 +438,25 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
        if (load_cycles > longint'(load_bound))
          misses.push_back($sformatf("%s: slice %0d 128th response %0d cycles after its first read, bound %0d",
                                     what, s, load_cycles, load_bound));
-@@ -1354,9 +1550,19 @@
+@@ -1354,8 +1599,28 @@
          misses.push_back($sformatf("%s: slice %0d store ended %0d cycles after its visible quad, bound %0d",
                                     what, s, store_cycles, store_bound));
      end
 -    $display("%s bounds %0d and %0d", line, load_bound, store_bound);
+-  endtask
++
++    // Stores beside the loads
++    for (int s = slices; s < slices + storing; s++) begin
++      if (load_probes[s].writes == 2 * TILE_BEATS)
++        line = {line, $sformatf(" slice %0d store %0d after its end;", s,
++                                load_probes[s].last_write - load_probes[s].end_taken)};
++      else
++        line = {line, $sformatf(" slice %0d store wrote %0d of %0d beats;", s, load_probes[s].writes,
++                                2 * TILE_BEATS)};
++    end
 +    $display("%s store bound %0d", line, store_bound);
-   endtask
- 
++  endtask
++
 +  // Far plane in every word, as a cleared surface holds
 +  function automatic void far_plane_tile(int x, int y);
 +    logic [31:0] addr;
@@ -377,10 +466,9 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 +      model.write_image(addr, {8{32'h00FF_FFFF}});
 +    end
 +  endfunction
-+
+ 
    task automatic test_random();
      tile_params_t params;
-     int           tiles;
 diff -ruN a/tb/mulberry_tb_l2.sv b/tb/mulberry_tb_l2.sv
 --- a/tb/mulberry_tb_l2.sv
 +++ b/tb/mulberry_tb_l2.sv

@@ -1,12 +1,14 @@
---- a/rtl/top/mulberry_tile_engine.sv	2026-12-29 03:54:18.503338926 +0000
-+++ b/rtl/top/mulberry_tile_engine.sv	2026-12-29 03:54:18.507030960 +0000
-@@ -44,13 +44,17 @@
+--- a/rtl/top/mulberry_tile_engine.sv
++++ b/rtl/top/mulberry_tile_engine.sv
+@@ -44,13 +44,21 @@
    logic [L2_DATA_BITS-1:0] pack_data [4];
    logic [3:0][5:0]         load_in_flight;
    logic [3:0]              load_due;                    // the load reads in this cycle's turn
 +  logic [3:0]              load_want;                   // a read of the load waits for the link
    logic [3:0]              store_want;
 +  logic [3:0]              beat_want;
++  logic [3:0][3:0]         passed;                      // passed[x][y]: y waited at x's last beat and has not sent since
++  logic [3:0]              clear_to_send;
  
    // L2 requests
    logic [4:0]              request_credits;
@@ -16,10 +18,12 @@
 +  logic [1:0]              turn;                        // slice whose load may read in this cycle
 +  logic [1:0]              first;                       // slice with the first claim on the link
 +  logic [1:0]              claim_slice;
++  logic                    store_claim;
++  logic                    load_claim;
    logic                    grant;
    logic [1:0]              grant_slice;
    logic                    grant_store;
-@@ -74,14 +78,23 @@
+@@ -74,14 +82,23 @@
    logic [L2_DATA_BITS-1:0] response_data;
    logic [1:0]              response_slice;
    logic                    bypass;
@@ -44,22 +48,47 @@
    logic [3:0]              reserved;
    logic [7:0]              stage_addr;
    logic [L2_DATA_BITS-1:0] stage_read_data;
-@@ -217,29 +230,31 @@
+@@ -91,6 +108,22 @@
+   logic [3:0][2:0]         unpack_left;
+   logic                    request_data_clk;
+ 
++  // Response credits
++  logic [4:0]              credits_owed;                // responses taken whose credit is still held
++  logic [4:0]              spare_enables;               // credits at L2 ahead of the reads
++  logic [7:0]              pending_enables;             // granted reads that no credit has allowed yet
++  logic [3:0][5:0]         lead;                        // allowed beats not yet in the unpack register
++  logic [6:0]              frontier_index;
++  logic [1:0]              frontier_slice;
++  logic [7:0]              frontier_gap;
++  logic                    credit_return;
++  logic                    credit_spare;
++  logic [5:0]              loop_cycles;                 // last seen from a credit to its response
++  logic                    loop_probing;
++  logic                    loop_fresh;                  // no round trip seen in this load yet
++  logic [6:0]              loop_index;
++  logic [5:0]              loop_count;
++
+   // TILE REQUESTS
+   // The port is ready unless both channels are busy, which relies on the slice keeping at most
+   // one load and one store in progress.
+@@ -217,29 +250,33 @@
    end
  
    // L2 ARBITRATION
 -  // The first claim on the link passes to the next slice every cycle. A load reads only in its own
 -  // slice's turn, so its beats arrive four cycles apart as the unpack register empties and never wait
 -  // behind a store beat. Store beats take any turn that no load claims.
-+  // The first claim on the link passes to the slice after the one granted, and only the slice with
-+  // the first claim among those with a beat to send is granted. A load reads only in its own slice's
-+  // turn, which passes to the next slice every cycle, so its beats arrive at most one every four
-+  // cycles as the unpack register empties. A claim that waits for its turn holds the link for at most
-+  // three cycles.
++  // A slice may send only when every slice that waited at its last beat has sent since, so no
++  // slice takes two of four consecutive beats while the others wait. A load reads only in its own
++  // slice's turn, which passes to the next slice every cycle, and goes ahead of every store then.
++  // The other cycles go to the stores, the first claim passing to the slice after the one granted.
    always_comb begin
      for (int k = 0; k < 4; k++) begin
        store_want[k] = store_busy[k] & (pack_count[k] == 3'd4);
 +      beat_want[k] = store_want[k] | load_want[k];
++    end
++    for (int k = 0; k < 4; k++) begin
++      clear_to_send[k] = ((passed[k] & beat_want) == 4'b0000);
      end
  
 -    grant = 1'b0;
@@ -74,22 +103,46 @@
 -        grant_slice = k;
 -      end
 +      k = 2'(i) + first;
-+      if (beat_want[k]) claim_slice = k;
++      if (store_want[k] && clear_to_send[k]) claim_slice = k;
      end
 -    grant_store = store_want[grant_slice] & ~load_due[grant_slice];
++    store_claim = |(store_want & clear_to_send);
++    load_claim = |(load_due & clear_to_send);
  
 -    // Only the slice whose turn it is can be due, and it then holds the first claim
 -    read_grant = request_credit_ok & (|load_due);
-+    grant = request_credit_ok & (store_want[claim_slice] | load_due[claim_slice]);
-+    grant_slice = claim_slice;
-+    grant_store = store_want[claim_slice] & ~load_due[claim_slice];
-+
-+    // A due load is in its own turn, so the granted slice is then turn
-+    read_grant = grant & load_due[claim_slice];
++    grant = request_credit_ok & (load_claim | store_claim);
++    grant_slice = load_claim ? turn : claim_slice;
++    grant_store = ~load_claim;
++    read_grant = grant & load_claim;
  
      if (grant_store) begin
        grant_base = store_beat[grant_slice][7] ? store_id_addr[grant_slice] : store_depth_addr[grant_slice];
-@@ -256,6 +271,7 @@
+@@ -252,10 +289,31 @@
+ 
+   always_ff @(posedge clk) begin
+     if (reset) begin
++      passed <= '0;
++    end else begin
++      for (int x = 0; x < 4; x++) begin
++        for (int y = 0; y < 4; y++) begin
++          if (x == y) begin
++            passed[x][y] <= 1'b0;
++          end else if (grant && grant_slice == 2'(x)) begin
++            passed[x][y] <= beat_want[y];
++          end else if (grant && grant_slice == 2'(y)) begin
++            passed[x][y] <= 1'b0;
++          end else begin
++            passed[x][y] <= passed[x][y] & beat_want[y];
++          end
++        end
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
+       request_credits <= 5'(L2_REQ_CREDITS);
        request_credit_ok <= 1'b1;
        request_credit_return <= 1'b0;
        turn <= 2'd0;
@@ -97,7 +150,7 @@
        issue_valid <= 1'b0;
        l2_req_valid <= 1'b0;
      end else begin
-@@ -266,6 +282,7 @@
+@@ -266,6 +324,7 @@
        request_credits <= credits_next;
        request_credit_ok <= (credits_next != 5'd0);
        turn <= turn + 2'd1;
@@ -105,7 +158,17 @@
        issue_valid <= grant;
        l2_req_valid <= issue_valid;
      end
-@@ -314,6 +331,7 @@
+@@ -307,13 +366,13 @@
+   end
+ 
+   // LOAD WINDOW
+-  // Response credits go back as the beats arrive, so L2 may answer every read at once. A slice
+-  // therefore reads only while fewer than LOAD_WINDOW of its beats lie between grant and unpack, which
+-  // bounds its staging region. load_due is set in the turn before the slice's own, when it cannot be
+-  // granted a read, to keep the window check off the grant path.
++  // A slice reads only while fewer than LOAD_WINDOW of its beats lie between grant and unpack, which
++  // bounds its staging region whatever the response credits allow. load_due is set in the turn before
++  // the slice's own, when it cannot be granted a read, to keep the window check off the grant path.
    always_ff @(posedge clk) begin
      if (reset) begin
        load_due <= 4'b0000;
@@ -113,7 +176,7 @@
        for (int k = 0; k < 4; k++) begin
          load_in_flight[k] <= 6'd0;
        end
-@@ -321,9 +339,11 @@
+@@ -321,9 +380,11 @@
        for (int k = 0; k < 4; k++) begin
          logic granted;
          logic unpacked;
@@ -127,7 +190,87 @@
  
          granted = read_grant && turn == 2'(k);
          unpacked = unpack_load && unpack_slice == 2'(k);
-@@ -372,24 +392,35 @@
+@@ -357,6 +418,79 @@
+     response_slice <= tag[tag_read_pointer + 7'(response_valid)];
+   end
+ 
++  // RESPONSE CREDITS
++  // A granted read waits for a credit, which goes back only when its beat would reach the slice's
++  // unpack register as that register empties, one credit round trip later. Beats that L2 could send
++  // early therefore wait in L2, and a slice whose beats arrive together does not keep every later
++  // beat in staging, which would take a write and a read of the single port each. When no granted
++  // read waits, credits go back ahead of the reads, as many as the round trip has cycles and only
++  // while nothing is staged, so that a short read latency is not lengthened to the round trip.
++  // While no load runs, all go back.
++  always_comb begin
++    frontier_index = tag_write_pointer - pending_enables[6:0];
++    frontier_slice = tag[frontier_index];
++    frontier_gap = {lead[frontier_slice], 2'b00};
++    if (unpack_left[frontier_slice] > 3'd1) begin
++      frontier_gap = frontier_gap + 8'(unpack_left[frontier_slice] - 3'd1);
++    end
++    credit_return = (credits_owed != 5'd0) & (pending_enables != 8'd0)
++                  & ((frontier_gap <= 8'(loop_cycles)) | (loop_fresh & ~loop_probing));
++    credit_spare = (credits_owed != 5'd0) & (pending_enables == 8'd0)
++                 & ((load_busy == 4'b0000) | ((6'(spare_enables) < loop_cycles) & (staged_count == '0)));
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      credits_owed <= 5'd0;
++      spare_enables <= 5'(L2_RSP_CREDITS);
++      pending_enables <= 8'd0;
++      l2_rsp_credit <= 1'b0;
++      for (int k = 0; k < 4; k++) begin
++        lead[k] <= 6'd0;
++      end
++    end else begin
++      logic spare_used;
++
++      // A credit that goes back in the cycle of a read allows that read
++      spare_used = read_grant & ((spare_enables != 5'd0) | credit_spare);
++      credits_owed <= credits_owed + 5'(response_valid) - 5'(credit_return | credit_spare);
++      spare_enables <= spare_enables + 5'(credit_spare) - 5'(spare_used);
++      pending_enables <= pending_enables + 8'(read_grant & ~spare_used) - 8'(credit_return);
++      l2_rsp_credit <= credit_return | credit_spare;
++      for (int k = 0; k < 4; k++) begin
++        logic allowed;
++        logic entered;
++
++        allowed = (spare_used && turn == 2'(k)) || (credit_return && frontier_slice == 2'(k));
++        entered = unpack_load && unpack_slice == 2'(k);
++        lead[k] <= lead[k] + 6'(allowed) - 6'(entered);
++      end
++    end
++  end
++
++  // Round trip of one credit at a time, from the credit to its response. The first read of a load
++  // that waits for a credit gets it at once, so that the estimate follows a change of L2 between loads.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      loop_cycles <= 6'd3;
++      loop_probing <= 1'b0;
++      loop_fresh <= 1'b1;
++    end else if (!loop_probing) begin
++      if (load_busy == 4'b0000) loop_fresh <= 1'b1;
++      if (credit_return) begin
++        loop_fresh <= 1'b0;
++        loop_probing <= 1'b1;
++        loop_index <= frontier_index;
++        loop_count <= 6'd1;
++      end
++    end else if (response_valid && tag_read_pointer == loop_index) begin
++      loop_probing <= 1'b0;
++      loop_cycles <= loop_count;
++    end else if (loop_count != 6'd63) begin
++      loop_count <= loop_count + 6'd1;
++    end
++  end
++
+   // RESPONSE REGISTER
+   always_ff @(posedge clk) begin
+     if (reset) begin
+@@ -372,24 +506,35 @@
  
    // STAGING DECISIONS
    // A beat goes straight to its slice's unpack register when that register is free and no
@@ -170,15 +313,16 @@
      end else begin
        stage_addr = {stage_read_slice, stage_read_pointer[stage_read_slice]};
      end
-@@ -403,6 +434,7 @@
+@@ -403,7 +548,7 @@
      if (reset) begin
        stage_arriving <= 1'b0;
        reserved <= 4'b0000;
+-      l2_rsp_credit <= 1'b0;
 +      held_valid <= 1'b0;
-       l2_rsp_credit <= 1'b0;
        for (int k = 0; k < 4; k++) begin
          stage_write_pointer[k] <= 6'd0;
-@@ -412,16 +444,22 @@
+         stage_read_pointer[k] <= 6'd0;
+@@ -412,16 +557,20 @@
      end else begin
        stage_arriving <= stage_read;
        stage_arriving_slice <= stage_read_slice;
@@ -186,8 +330,6 @@
 +      held_valid <= held_take | (held_valid & ~stage_write);
 +      if (held_take) held_slice <= response_slice;
 +
-+      // A response credit goes back as its beat enters an unpack register, so early beats wait in L2
-+      l2_rsp_credit <= unpack_load;
        for (int k = 0; k < 4; k++) begin
 +        logic entered;
          logic written;
@@ -204,7 +346,7 @@
          if (read) begin
            reserved[k] <= 1'b1;
          end else if (stage_arriving && stage_arriving_slice == 2'(k)) begin
-@@ -431,6 +469,18 @@
+@@ -431,6 +580,18 @@
      end
    end
  
@@ -223,7 +365,7 @@
    // STAGING SRAMS
    // Two 128-bit macros side by side make one 256-bit store of 64 beats per slice.
    mulberry_stage_ram u_stage_low (
-@@ -438,7 +488,7 @@
+@@ -438,7 +599,7 @@
      .enable       (stage_write | stage_read),
      .write_enable (stage_write),
      .addr         (stage_addr),
@@ -232,7 +374,7 @@
      .read_data    (stage_read_data[127:0])
    );
  
-@@ -447,7 +497,7 @@
+@@ -447,7 +608,7 @@
      .enable       (stage_write | stage_read),
      .write_enable (stage_write),
      .addr         (stage_addr),

@@ -20,7 +20,6 @@ remove_fillers
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
 set_macro_extension 0
-global_route -start_incremental
 
 # NETLIST EDITS
 # The edits come from eco/tile_engine/eco_cones.py. New registers take the scan flip-flop of the
@@ -286,7 +285,9 @@ while {$pending ne {}} {
 puts "change: $removed cells without loads removed"
 
 # PLACEMENT
-# Only the new cells move, so every other cell is locked while they are legalized.
+# Only the new cells move, so every other cell is locked while they are legalized. They take a
+# site of padding on each side: packed at the places of their cones, they left up to 9 routes for
+# 6 tracks per gcell beside the engine's registers, which the routes of the unchanged nets fill.
 set added {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -298,6 +299,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -instances [lmap inst $added {
+  set found [sta::find_instance [$inst getName]]
+  expr {$found eq "NULL" ? [error "change: STA has no [$inst getName]"] : $found}
+}] -left 1 -right 1
 legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -305,12 +310,14 @@ foreach inst $locked {
 global_connect
 
 # ROUTE
+# The global route reads the wires of the unchanged nets as used tracks and routes only the nets
+# without wires.
 set nets [lmap name [dict keys $touched] {
   set net [$block findNet $name]
   expr {$net eq "NULL" ? [continue] : $net}
 }]
 destroy_wires $nets
-global_route -end_incremental
+global_route -congestion_report_file $reports/change_congestion.rpt -allow_congestion -verbose
 puts "change: [llength $added] cells added, [llength $nets] nets routed again"
 route_changed $reports/change_route_drc.rpt change
 

@@ -13,8 +13,8 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 ## Status
 
 Figures of this text: both slices from runs S6 and F5 (flow of `a32de42`), the base top from run T12 (flow of
-`1611cd8`), and the final top from run FT7 (flow of `ea905b2`); the final block's own-check figures, marked, are
-still release 1.0's run FT6, since the final revision's own checks had not finished on FT7.
+`1611cd8`), the final top and the final block's own checks from run FT7 (flow of `ea905b2`), and the tile engine
+change's bench from run B10 (patches of this commit).
 
 - Base slice and final slice: SIGNOFF PASS in their recorded runs S6 and F5 and in release runs (run RL2).
 - Base top: SIGNOFF PASS in its recorded run T12, 29 groups (`runs/r26_tops_signoff.rst`). Its own checks pass on
@@ -22,10 +22,15 @@ still release 1.0's run FT6, since the final revision's own checks had not finis
   PASS (run RL2). Hand-off views of the base revision were written again from S6 and T12 (`make handoff-base`);
   those of the final revision and the committed excerpts in `runs/handoff` are release 1.0's.
 - Final top: SIGNOFF PASS in its recorded run FT7, 30 groups, the final top's ECO on T12 with its route taken to
-  zero markers (`runs/r26_tops_signoff.rst`). Its own checks and release run have not finished.
-- The tile engine streams a load at one word a cycle (bench run `load_rate`: 525, 544 and 624 cycles from first read
-  to visible quad at read latencies 1, 20 and 100, for one to four slices, bound 512 plus the latency plus 40), and
-  `shift` times every register, including those behind clock gates (`runs/r25_load_rate_shift.rst`).
+  zero markers, and in its release run, 31 groups (`runs/r26_tops_signoff.rst`). Its own checks pass on the same
+  netlists and SPEF (`make final-checks-pass`). Hand-off views of the final revision are still release 1.0's.
+- The tile engine change after sign-off (`eco/tile_engine`, `runs/r27_tile_engine.rst`) is carried as patches on
+  copies of the frozen sources, with sign-off configurations `mulberry_ez_tile` and `mulberry_ez_final_tile`. In run
+  B10 a load beside stores streams at one word a cycle (525 and 544 cycles from first read to visible quad at read
+  latencies 1 and 20, bound 512 plus the latency plus 40), and one to four slices loading at latencies drawn from 20
+  to 60 take 584 to 599 cycles (bound 612). Its bench passes 15 of 16 runs in both revisions; `load_rate` misses
+  one round by 6 cycles (listed below). The change is not laid out yet: the delivered tops and their sign-off are
+  T12 and FT7 without it.
 
 Release 1.0 is commit `f6cebba` (tag `release-1.0`), whose four configurations gave SIGNOFF PASS in recorded and
 release runs; `runs/release_1_0.rst` gives the account of its runs. Its RTL and constraints are not those of this
@@ -51,23 +56,26 @@ commit.
 | S6, F5, B8 | both slices signed off; bench, load rate | `a32de42` | `runs/r25_load_rate_shift.rst` |
 | T12 | base top, signed off | `1611cd8` | `runs/r26_tops_signoff.rst` |
 | FT7 | final top, signed off | `ea905b2` | `runs/r26_tops_signoff.rst` |
-| RL2 | release runs of both slices and the base top | `8992a32`, `ea905b2` | `runs/r26_tops_signoff.rst` |
+| B9, T13, FT8 | bench of the first tile engine change; its ECO on both tops, not finished | `c231e91` | `runs/r27_tile_engine.rst` |
+| B10 | bench of the tile engine change, both revisions | this commit | `runs/r27_tile_engine.rst` |
+| RL2 | release runs of all four configurations | `8992a32`, `ea905b2` | `runs/r26_tops_signoff.rst` |
 
 | Target | Limit | Base revision | Run | Final revision | Run |
 |---|---|---|---|---|---|
 | Throughput | 16 samples per clock | 16.0 in the workload (two lanes in phase); 14.8 with four lanes in phase, recorded with no bound (listed below) | B2, B4, T12 | 16.0; 14.8 | F2, F5 |
 | Latency, quad in to visible quad out | at most 12 cycles | 10 | B4 | 10 | F2 |
-| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +8.9 ps SS, hold +6.4 ps FF; flat block met in both modes at SS, TT and FF (own check; func hold +6.4 ps at FF, shift hold +6.4 ps at FF) | S6, T12 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top: setup +11.9 ps SS, hold +8.3 ps FF; flat block: release 1.0's own check | F5, FT7 |
-| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 483.9 to 557.2 ps at SS (364.7 to 425.3 TT, 298.3 to 356.7 FF; inside the design budget of 560 ps), ring_clk 229.8 to 279.7 ps; slice clock pins 253.0 to 256.5 ps; slice alone 237.3 to 281.4 ps from its pin | T12, S6 | release 1.0: flat block core_clk 472.1 to 546.1 ps at SS, ring_clk 266.2 ps; slice alone 239.2 to 279.4 ps from its pin | FT6, F5 |
-| Clock skew | at most 100 ps | flat block core_clk 73.3 ps at SS, 60.6 TT, 58.3 FF; ring_clk 49.9 ps at SS; top port registers 37.1 ps at SS; slice alone 42.0 ps | T12, S6 | top port registers 37.7 ps at SS; flat block (release 1.0) core_clk 74.1 ps at SS, ring_clk 29.5 ps; slice alone 34.9 ps | FT7, FT6, F5 |
+| Core clock | 1.176 ns at SS | slice: setup +25.9 ps SS, hold +15.3 ps FF; top: setup +8.9 ps SS, hold +6.4 ps FF; flat block met in both modes at SS, TT and FF (own check; func hold +6.4 ps at FF, shift hold +6.4 ps at FF) | S6, T12 | slice: setup +22.6 ps SS, hold +10.2 ps FF; top: setup +11.9 ps SS, hold +8.3 ps FF; flat block met in both modes at SS, TT and FF (own check; func setup +11.9 ps at SS, func and shift hold +7.8 ps at FF) | F5, FT7 |
+| Insertion delay, block pin to any flop or SRAM | at most 595 ps | flat block core_clk 483.9 to 557.2 ps at SS (364.7 to 425.3 TT, 298.3 to 356.7 FF; inside the design budget of 560 ps), ring_clk 229.8 to 279.7 ps; slice clock pins 253.0 to 256.5 ps; slice alone 237.3 to 281.4 ps from its pin | T12, S6 | flat block core_clk 483.7 to 556.1 ps at SS (364.7 to 424.8 TT, 298.3 to 352.1 FF), ring_clk 229.8 to 279.7 ps; slice alone 239.2 to 279.4 ps from its pin | FT7, F5 |
+| Clock skew | at most 100 ps | flat block core_clk 73.3 ps at SS, 60.6 TT, 58.3 FF; ring_clk 49.9 ps at SS; top port registers 37.1 ps at SS; slice alone 42.0 ps | T12, S6 | top port registers 37.7 ps at SS; flat block core_clk 72.4 ps at SS, 60.1 TT, 53.8 FF; ring_clk 49.9 ps at SS; slice alone 34.9 ps | FT7, F5 |
 | Clock slew | 60 ps at TT | slice 40.0 ps; top 53.9 ps | S6, T12 | slice 29.4 ps; top 53.9 ps | F5, FT7 |
-| SLVT share | at most 32% of cells | 6.8% over the 193,079 cells of the whole block | T12, S6 | 5.1% over the 200,829 cells of the whole block (release 1.0) | FT6, F4 |
+| SLVT share | at most 32% of cells | 6.8% over the 193,079 cells of the whole block | T12, S6 | 4.9% over the 201,716 cells of the whole block | FT7, F5 |
 | Slice utilization | 50% base, about 54% final | 49.97% at the floorplan | S3 | 54.93% in the base outline | F1 |
-| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them (1,706) | T12 | the same (release 1.0) | FT6 |
+| Channels between slices | at most 12 um, plain | 11.952 um vertical and 11.874 um horizontal, only buffers and inverters in them (1,706) | T12 | the same | FT7 |
 | Static IR drop | 0.75% slice, 2.25% top | slice 0.366%; top 2.003% VDD | S6, T12 | slice 0.366%; top 2.013% VDD | F5, FT7 |
 | Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 38,700; 123,301 logic cells over all levels (sign-off's count); 66 SRAMs | S6, T12 | slice 25,577 synthesized, 27,207 routed less hold and clock buffers | F1 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
 | Bench | every run passes | 16 of 16 at the block | T12 | 16 of 16 | FT7 |
+| Bench with the tile engine change (not laid out) | every run passes | 15 of 16: `load_rate` misses one round (658 cycles against 652); loads beside stores 525 to 599, three slices at drawn latencies 551 to 599 | B10 | the same | B10 |
 | Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,514 scan flops, longest 4,161 | S6, T12 | slice 4 chains of 1,240; whole block 20 chains, all 33,114 scan flops, longest 4,161 | F5, FT7 |
 | Power at TT from the workload | | slice 95.8 mW; block 405.6 mW (SRAMs at 2 mW each) | S6, T12 | slice 96.2 mW; block 407.4 mW | F5, FT7 |
 | Mutants | sign-off bars | met at both levels (slice 93.3% of all, 95.0% of control; block 93.3% and 95.0%) | S6, T12 | met at both levels (slice 93.3% and 95.0%; block 93.3% and 95.0%) | F5, FT7 |
@@ -81,7 +89,7 @@ commit.
 - Clock insertion and skew inside the specification's 595 ps and 100 ps in the flat base block, and inside the
   design budget of 560 ps for insertion.
 - DRC, LVS, routing, antennas, IR drop, power, equivalence, crossings, bench, coverage and mutant bars in the
-  sign-off runs of both levels of both revisions, and the own checks of the base block (scan shift, reset X, clock
+  sign-off runs of both levels of both revisions, and the own checks of both blocks (scan shift, reset X, clock
   tree, flat timing, SLVT share, channels).
 
 ### Open
@@ -94,9 +102,21 @@ commit.
   finite buffer meets every run length. Run B5 (`runs/r18_inphase_depth.rst`) measured 8 to 32 entries: none reaches
   16 at runs of 16, and the top synthesizes to 73,046 cells at 24 entries against the size check's 45,000. The figure
   is recorded with no bound (design review DR-53).
-- The final revision's own checks on FT7 had passed reset X and scan shift, but its clock tree, flat timing, SLVT,
-  channel and bad-input checks and the final top's release run had not finished; the final block's flat figures in the targets table are release 1.0's. The hand-off
-  views of the final revision were not written again.
+- The tile engine change is complete in the RTL and the bench (run B10) but not laid out. Its ECO on T12 and FT7 (`eco/tile_engine/tile.mk`: netlist
+  edits from `eco_cones.py`, `top_change.tcl`, repair, route, finish), its recorded sign-off runs, own checks
+  (`make tile-checks`, `make tile-final-checks`), release runs and hand-off views (`make handoff-tile`) have not run
+  on the mended RTL. `make signoff` and `make release-runs` include them as their last phases. An earlier version of the change was taken
+  through the netlist edits and a first detailed route in runs T13 and FT8, which did not finish.
+- `load_rate` misses one round in both revisions (run B10): a single slice at read latency 100, loaded right after
+  a round at an L2 response turnaround of 10 cycles, at a turnaround of 40 shows its quad 658 cycles after its
+  first read against 652. The engine paces response credits by the measured credit round trip, and the load waits
+  on the old measure until its first credit returns. The same load at a steady turnaround takes 624. Sign-off's
+  coverage and mutant runs of the changed configurations stop on this miss and have not run; all are listed in
+  `signoff/pending`.
+- Where four loads begin with four stores, the loads take every turn and the stores end 1,804 cycles after their end
+  commands, 12 over the 1,792 that a render at d = 3.5 covers (`doc/plan.rst`, Tile swap). The workload's
+  `tile_swap_cycles` is 1,823 and its four-lane in-phase rate 14.642 with the change (1,785 and 14.8 without).
+- The hand-off views of the final revision were not written again from FT7.
 - The budget that holds the top's registers within 30 ps of the slices' mean sink arrival is not met: 1,169 of the
   top's 12,484 sinks at SS lie outside it in T12 (522 in T11, release 1.0), 614 at TT and 9 at FF.
 - Hold buffers: the layout picture of T12 counts 4,641 at the top (`scripts/layout_picture.py`'s classes; T11
@@ -122,11 +142,9 @@ commit.
   (SIGNOFF PASS), but none of the final top.
 - The recorded sign-off runs and the release runs of release 1.0 ran the bench as it stood before run B6, which ran
   only the function groups on the new bench.
-- Tile swap 1,785 cycles against 1,764 in release 1.0 (budget 1,792): the loads now hold their slices' turns for
-  their first 515 cycles or so. Loads whose L2 latency varies at random still fill staging when responses bunch
-  (two slices at latencies 20 to 60 took 756 and 814 cycles in a probe of the engine, 722 and 726 before); the
-  bench does not measure that case. With four slices and a response turnaround of 20 cycles, 16 response credits
-  cannot carry a beat a cycle (762 cycles, before and after).
+- In T12 and FT7, without the tile engine change, three slices loading at latencies drawn from 20 to 60 take 850 to
+  1,002 cycles from first read to visible quad (bound 612), and with request credits returned every 8 to 16 cycles
+  one slice can send up to 252 store beats in a row (run B9, `runs/r27_tile_engine.rst`).
 - Sign-off's own checks passed `shift` with the held-port constraints in release 1.0; the project's flat timing and
   clock tree checks stand in for that case.
 - The model sets a slice's STATUS[0] on stencil register writes in the base revision, where the RTL does not, and
@@ -153,10 +171,13 @@ commit.
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | the run table and the records of runs that decided something |
+| `eco/final/` | the final revision's patches and ECO scripts |
+| `eco/tile_engine/` | the tile engine change: RTL and bench patches, netlist edits and ECO scripts |
 
 Every ECO script of the base top (`flow/scripts/top_eco.tcl` to `top_eco7.tcl`) and of the final top
 (`eco/final/top_eco.tcl`, `top_reroute.tcl`) runs in the flow of this commit; no script of an earlier round is kept
-outside it.
+outside it. The tile engine change's scripts (`eco/tile_engine`) run in the last phases of `make signoff` and have
+not yet run on this commit's patches.
 
 ## Building
 
@@ -165,8 +186,9 @@ Verilator, Icarus Verilog, KLayout, and the sign-off command `signoff`, which ju
 sign-off. Only its SIGNOFF PASS signs a level off.
 
 `make signoff` builds both levels of both revisions to GDS from a clean checkout, ECOs included, runs `signoff run
---record` on each, and then the own checks of both revisions with their bad-input runs. `make release-runs` runs
-`signoff run --release` on the four configurations. The test command is `make ci`.
+--record` on each, and then the own checks of both revisions with their bad-input runs. Its last phases carry the
+tile engine change by ECO on both tops and sign them off with their own checks (configurations `mulberry_ez_tile`
+and `mulberry_ez_final_tile`). `make release-runs` runs `signoff run --release` on the six configurations. The test command is `make ci`.
 
 ### CPU plan
 
@@ -184,6 +206,9 @@ and may be changed (`CPUS_BASE`, `CPUS_FINAL`, `CPUS_WIDE`).
 | 4 | base top's ECO rounds 1 to 6 and final stage on CPUS_WIDE (0-13) | base top's seventh ECO round |
 | 5 | base top GDS and sign-off | final top ECO, GDS and sign-off |
 | 6 | own checks and bad inputs, base | own checks and bad inputs, final |
+| 7 | tile engine ECO on the base top | tile engine ECO on the final top |
+| 8 | sign-off of the changed base top | sign-off of the changed final top |
+| 9 | own checks of the changed base top | own checks of the changed final top |
 
 The whole chain has not yet run to its end in one go. In run RB1 the base slice took 83 minutes, the final slice
 2 h 27 min beside it on four cores, and the base top 66 minutes from synthesis to detailed route. In run T12 the base
