@@ -193,7 +193,12 @@ beat out of turn. Where four loads begin with four stores at latency 20, the loa
 after their first reads and the stores end 1,804 cycles after their end commands (a probe of the bench with that
 case, not kept).
 
-Every other bench run passes at both revisions, the final one built with ``MULBERRY_FINAL``.
+Every other bench run passes at both revisions, the final one built with ``MULBERRY_FINAL``. ``load_rate`` run
+directly with seeds 2, 3 and 4 on the base revision gives the same single miss, and its closest pass in every seed
+is one load at read latency 1 and turnaround 40, one cycle inside its bound (552 against 553).
+
+The changed top synthesizes (``make tile-synth``, on one core) to 40,198 cells outside the slices, against 38,700 for
+T12's top, and sign-off's size group passes on that netlist.
 
 What fails or did not run
 -------------------------
