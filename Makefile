@@ -249,8 +249,9 @@ release-runs:
 	  tail -n 1 build/signoff/release_$$name.log | grep -q '^SIGNOFF PASS' || exit 1; done
 
 # CI
-# The README's test command. Bench, coverage and mutants at both levels, the slice through
-# placement with its floorplan and placement checks, and the early sign-off of both levels.
+# The README's test command. Bench, coverage and mutants at both levels, bench and coverage of the
+# tile engine change in both revisions with load_rate over 16 seeds, the slice through placement
+# with its floorplan and placement checks, and the early sign-off of both levels.
 SIGNOFF_CI := build/signoff
 
 .PHONY: ci ci-function ci-slice ci-views ci-early
@@ -261,11 +262,12 @@ ci-function: tile-sources
 	  top=$$!; \
 	signoff run signoff/mulberry_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ci_mulberry_slice; \
 	  slice=$$?; \
-	signoff run signoff/mulberry_ez_tile.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_mulberry_ez_tile; \
+	signoff run signoff/mulberry_ez_tile.toml --only lock,design,bench,coverage --out $(SIGNOFF_CI)/ci_mulberry_ez_tile; \
 	  tile=$$?; \
-	signoff run signoff/mulberry_ez_final_tile.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_mulberry_ez_final_tile; \
+	signoff run signoff/mulberry_ez_final_tile.toml --only lock,design,bench,coverage --out $(SIGNOFF_CI)/ci_mulberry_ez_final_tile; \
 	  final_tile=$$?; \
-	wait $$top; top=$$?; test $$top -eq 0 -a $$slice -eq 0 -a $$tile -eq 0 -a $$final_tile -eq 0
+	$(MAKE) --no-print-directory load-rate-seeds; seeds=$$?; \
+	wait $$top; top=$$?; test $$top -eq 0 -a $$slice -eq 0 -a $$tile -eq 0 -a $$final_tile -eq 0 -a $$seeds -eq 0
 
 ci-slice: $(SLICE)/place.odb
 	$(SLICE_ENV) CHECK_DB=$(SLICE)/place.odb $(OPENROAD) scripts/check_placed.tcl |& tee $(SLICE)/logs/check_placed.log

@@ -517,8 +517,8 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        beat would reach the unpack register as it empties, one measured credit round trip later, so early beats
        wait in L2.
      - Run B10 (``runs/r27_tile_engine.rst``): ``load_rate`` with one to four slices at drawn latencies, 584 to 599
-       cycles at 20 to 60. Open: one round after a change of L2's response turnaround misses by 6 cycles, and the
-       change is not laid out.
+       cycles at 20 to 60. Run B11 (``runs/r28_tile_engine_staging.rst``): with DR-57's mend, ``load_rate`` passes
+       with seeds 1 to 16 in both revisions. Open: not laid out.
    * - DR-56
      - With the first claim on the link passing to the slice after the one granted, a load beside stores read once
        in six cycles (777 cycles at latency 1 against 553): a store whose pack register filled on the load's turn
@@ -528,3 +528,17 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        waited at its last beat has sent since, which keeps the link-turn rule at any request credit pace.
      - Run B10: one to three slices loading beside stores, 525 and 544 cycles at latencies 1 and 20, and ``tiles``
        with request credits every 4, 8, 12, 16 and 13 cycles, no beat out of turn. Open: not laid out.
+   * - DR-57
+     - With DR-55's pacing, ``load_rate`` run with seeds 1 to 16 missed in every seed. In three seeds three slices at
+       read latencies drawn from 20 to 60 took 824 to 829 cycles against 612: the unpack registers shared one source,
+       so a response could not bypass staging while a staged beat entered another slice's register, and one such
+       meeting staged the next slice's beat in turn, every beat from then on. In every seed one load after a rise of
+       L2's response turnaround waited on the round trip measured before until its first credit returned (658
+       cycles against 652).
+     - high
+     - Each unpack register has a source multiplexer of its own. While a credit's response is out longer than the
+       last measured round trip and at most one slice loads, the measure follows its count. The bench runs six
+       three-slice rounds at each drawn latency range, and with seed 1 it then fails on the shared source.
+     - Run B11 (``runs/r28_tile_engine_staging.rst``): ``make load-rate-seeds``, 16 of 16 seeds pass in both
+       revisions (552 against 553 the closest); ``make load-rate-seeds-bad`` on the shared source, 9 of 16 seeds pass
+       and the target passes. Open: not laid out.

@@ -166,7 +166,9 @@ rows ``2r`` and ``2r + 1`` of each ID macro.
 
 The two staging macros share one address and form a single store of 256 rows of 256 bits. Each slice owns a region
 of 64 beats. A read beat goes straight to its slice's unpack register when that register is free and nothing older of
-the same slice is staged. Otherwise it is staged. A read that refills an unpack register takes the single port first,
+the same slice is staged. Otherwise it is staged. Each unpack register takes its beat from the response register or
+from the staging read by a multiplexer of its own, so a beat bypasses staging also in a cycle in which a staged beat
+enters another slice's register. A read that refills an unpack register takes the single port first,
 and a beat to be written waits meanwhile in a held register of one beat. Only when the held register is full and
 another beat arrives for staging does the write go first. A slice reads only while fewer than 32 of its beats lie
 between grant and unpack, so its region never fills.
@@ -177,7 +179,10 @@ accesses of the single port, and three slices loading at once would need six acc
 of a load use the credits that L2 holds. A later read waits for its credit, which the block returns only when the
 beat would reach its slice's unpack register as that register empties, one credit round trip later. The block
 measures the round trip one credit at a time, from the credit to its response, and gives the first read of each load
-that waits for a credit its credit at once, so that the measure follows a change of L2 between loads. When no granted
+that waits for a credit its credit at once, so that the measure follows a change of L2 between loads. While a
+credit's response is out longer than the last measure and at most one slice loads, the measure follows its count, so
+that a load does not wait on the round trip of the loads before it; one slice's early beats fit the staging port, and
+with several slices loading the measure waits for the response. When no granted
 read waits for a credit, the block returns credits ahead of the reads, as many as the round trip has cycles and only
 while nothing is staged, so that a read latency shorter than the round trip is not lengthened to it. While no load
 runs, every credit goes back.

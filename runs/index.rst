@@ -528,6 +528,17 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - not run
      - not synthesized
      - ``r27_tile_engine.rst``
+   * - B11
+     - bench, coverage and mutants, both tile configurations
+     - unpack registers with sources of their own: every bench run passes, ``load_rate`` with seeds 1 to 16 in both
+       revisions
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not synthesized
+     - ``r28_tile_engine_staging.rst``
    * - RL2
      - both slices
      - ``signoff run --release`` on S6 and F5: SIGNOFF PASS

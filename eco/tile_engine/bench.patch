@@ -237,7 +237,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
    // Skewed lanes around pass changes and ends of two slices at once
    task automatic test_barrier();
      tile_params_t params;
-@@ -1229,54 +1405,102 @@
+@@ -1229,54 +1405,105 @@
      end
    endtask
  
@@ -260,6 +260,9 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 -    int    latencies [3]   = '{1, 20, 100};
 -    int    turnarounds [3] = '{1, 10, 40};
 +    localparam int LOAD_DRAWS = 3;    // rounds for each range and slice count
++    // Three slices loading at drawn latencies give three beats in four cycles, where beats that come
++    // early contend for the single staging port, so they take twice the rounds.
++    localparam int LOAD_DRAWS_THREE = 6;
 +    int    latencies [3]         = '{1, 20, 100};
 +    int    turnarounds [3]       = '{1, 10, 40};
 +    int    ranges [3][2]         = '{'{20, 60}, '{1, 40}, '{10, 14}};
@@ -299,7 +302,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 +    // Drawn latencies on far-plane tiles
 +    foreach (ranges[i]) begin
 +      for (int slices = 1; slices <= 4; slices++) begin
-+        repeat (LOAD_DRAWS) begin
++        repeat (slices == 3 ? LOAD_DRAWS_THREE : LOAD_DRAWS) begin
 +          load_rate_round(round, slices, 0, ranges[i][0], ranges[i][1], 1, 1'b1, misses);
 +          round++;
 +          tiles += slices;
@@ -356,7 +359,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
      int              load_bound;
      int              store_bound;
      longint unsigned load_cycles;
-@@ -1291,12 +1515,14 @@
+@@ -1291,12 +1518,14 @@
        load_tile_x[s] = 8'(s % 2);
        load_tile_y[s] = 8'(2 * round + s / 2);
      end
@@ -373,7 +376,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
      end
      load_first_read     = 0;
      load_first_response = 0;
-@@ -1304,9 +1530,22 @@
+@@ -1304,9 +1533,22 @@
  
      // L2 timings
      u_l2.read_latency        = latency;
@@ -396,7 +399,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
      // Begins, quads, pass changes, ends
      for (int s = 0; s < slices; s++) bench.issue_command(CMD_BEGIN_LOAD, int'(load_tile_x[s]), int'(load_tile_y[s]));
      for (int s = 0; s < slices; s++) begin
-@@ -1324,19 +1563,24 @@
+@@ -1324,19 +1566,24 @@
      load_probing = 1'b0;
  
      // Bounds
@@ -428,7 +431,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
        if (load_probes[s].reads != TILE_BEATS || load_probes[s].responses != TILE_BEATS
            || load_probes[s].writes != 2 * TILE_BEATS || !load_probes[s].shown) begin
          misses.push_back($sformatf("%s: slice %0d made %0d reads, got %0d responses, made %0d writes, visible quad %s",
-@@ -1346,7 +1590,8 @@
+@@ -1346,7 +1593,8 @@
        end
        if (visible_cycles > longint'(load_bound))
          misses.push_back($sformatf("%s: slice %0d visible quad %0d cycles after its first read, bound %0d (%0d + %0d + %0d)",
@@ -438,7 +441,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
        if (load_cycles > longint'(load_bound))
          misses.push_back($sformatf("%s: slice %0d 128th response %0d cycles after its first read, bound %0d",
                                     what, s, load_cycles, load_bound));
-@@ -1354,8 +1599,28 @@
+@@ -1354,8 +1602,28 @@
          misses.push_back($sformatf("%s: slice %0d store ended %0d cycles after its visible quad, bound %0d",
                                     what, s, store_cycles, store_bound));
      end

@@ -23,7 +23,7 @@
    logic                    grant;
    logic [1:0]              grant_slice;
    logic                    grant_store;
-@@ -74,14 +82,23 @@
+@@ -74,23 +82,48 @@
    logic [L2_DATA_BITS-1:0] response_data;
    logic [1:0]              response_slice;
    logic                    bypass;
@@ -48,7 +48,12 @@
    logic [3:0]              reserved;
    logic [7:0]              stage_addr;
    logic [L2_DATA_BITS-1:0] stage_read_data;
-@@ -91,6 +108,22 @@
+-  logic                    unpack_load;
+-  logic [1:0]              unpack_slice;
+-  logic [L2_DATA_BITS-1:0] unpack_source;
++  logic [3:0]              unpack_load;                 // per slice: a beat enters its unpack register
++  logic [3:0]              unpack_bypass;               // from the response register
++  logic [3:0]              unpack_staged;               // from the staging read
    logic [3:0][2:0]         unpack_left;
    logic                    request_data_clk;
  
@@ -176,7 +181,7 @@
        for (int k = 0; k < 4; k++) begin
          load_in_flight[k] <= 6'd0;
        end
-@@ -321,9 +380,11 @@
+@@ -321,12 +380,14 @@
        for (int k = 0; k < 4; k++) begin
          logic granted;
          logic unpacked;
@@ -189,8 +194,12 @@
 +        load_due[k] <= (turn == 2'(k - 1)) & wanted;
  
          granted = read_grant && turn == 2'(k);
-         unpacked = unpack_load && unpack_slice == 2'(k);
-@@ -357,6 +418,79 @@
+-        unpacked = unpack_load && unpack_slice == 2'(k);
++        unpacked = unpack_load[k];
+         if (granted && !unpacked) begin
+           load_in_flight[k] <= load_in_flight[k] + 6'd1;
+         end else if (unpacked && !granted) begin
+@@ -357,6 +418,84 @@
      response_slice <= tag[tag_read_pointer + 7'(response_valid)];
    end
  
@@ -238,7 +247,7 @@
 +        logic entered;
 +
 +        allowed = (spare_used && turn == 2'(k)) || (credit_return && frontier_slice == 2'(k));
-+        entered = unpack_load && unpack_slice == 2'(k);
++        entered = unpack_load[k];
 +        lead[k] <= lead[k] + 6'(allowed) - 6'(entered);
 +      end
 +    end
@@ -246,6 +255,10 @@
 +
 +  // Round trip of one credit at a time, from the credit to its response. The first read of a load
 +  // that waits for a credit gets it at once, so that the estimate follows a change of L2 between loads.
++  // While a response is out longer than the estimate and at most one slice loads, the estimate
++  // follows the count, so that a load does not wait on the round trip of an earlier load until its
++  // first credit returns. Beats that one slice receives early take one staging write and one read in
++  // four cycles, which the port carries; those of several slices would fill it.
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      loop_cycles <= 6'd3;
@@ -264,26 +277,29 @@
 +      loop_cycles <= loop_count;
 +    end else if (loop_count != 6'd63) begin
 +      loop_count <= loop_count + 6'd1;
++      if (loop_count >= loop_cycles && (load_busy & (load_busy - 4'd1)) == 4'b0000) loop_cycles <= loop_count + 6'd1;
 +    end
 +  end
 +
    // RESPONSE REGISTER
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -372,24 +506,35 @@
+@@ -372,38 +511,52 @@
  
    // STAGING DECISIONS
    // A beat goes straight to its slice's unpack register when that register is free and no
 -  // older beat of the slice waits in staging. Otherwise it is written to staging, and the
 -  // write takes the port ahead of any read.
-+  // older beat of the slice waits. Otherwise it is written to staging. A read that refills an
++  // older beat of the slice waits, also in a cycle in which a staged beat enters another slice's
++  // register. Otherwise it is written to staging. A read that refills an
 +  // unpack register takes the port first, and the beat waits in the held register meanwhile.
 +  // Only when the held register is full and another beat arrives does the write go first. A
 +  // held beat already counts as staged, so it is not read before it is written.
    always_comb begin
      bypass = response_valid & (unpack_left[response_slice] <= 3'd1) & (staged_count[response_slice] == 6'd0)
-            & ~reserved[response_slice] & ~stage_arriving;
+-           & ~reserved[response_slice] & ~stage_arriving;
 -    stage_write = response_valid & ~bypass;
++           & ~reserved[response_slice];
 +    write_wanted = response_valid & ~bypass;
  
 -    stage_read = 1'b0;
@@ -313,7 +329,18 @@
      end else begin
        stage_addr = {stage_read_slice, stage_read_pointer[stage_read_slice]};
      end
-@@ -403,7 +548,7 @@
+ 
+-    unpack_load = bypass | stage_arriving;
+-    unpack_slice = stage_arriving ? stage_arriving_slice : response_slice;
+-    unpack_source = stage_arriving ? stage_read_data : response_data;
++    for (int k = 0; k < 4; k++) begin
++      unpack_bypass[k] = bypass & (response_slice == 2'(k));
++      unpack_staged[k] = stage_arriving & (stage_arriving_slice == 2'(k));
++    end
++    unpack_load = unpack_bypass | unpack_staged;
+   end
+ 
+   always_ff @(posedge clk) begin
      if (reset) begin
        stage_arriving <= 1'b0;
        reserved <= 4'b0000;
@@ -322,7 +349,7 @@
        for (int k = 0; k < 4; k++) begin
          stage_write_pointer[k] <= 6'd0;
          stage_read_pointer[k] <= 6'd0;
-@@ -412,16 +557,20 @@
+@@ -412,16 +565,20 @@
      end else begin
        stage_arriving <= stage_read;
        stage_arriving_slice <= stage_read_slice;
@@ -346,7 +373,7 @@
          if (read) begin
            reserved[k] <= 1'b1;
          end else if (stage_arriving && stage_arriving_slice == 2'(k)) begin
-@@ -431,6 +580,18 @@
+@@ -431,6 +588,18 @@
      end
    end
  
@@ -365,7 +392,7 @@
    // STAGING SRAMS
    // Two 128-bit macros side by side make one 256-bit store of 64 beats per slice.
    mulberry_stage_ram u_stage_low (
-@@ -438,7 +599,7 @@
+@@ -438,7 +607,7 @@
      .enable       (stage_write | stage_read),
      .write_enable (stage_write),
      .addr         (stage_addr),
@@ -374,7 +401,7 @@
      .read_data    (stage_read_data[127:0])
    );
  
-@@ -447,7 +608,7 @@
+@@ -447,7 +616,7 @@
      .enable       (stage_write | stage_read),
      .write_enable (stage_write),
      .addr         (stage_addr),
@@ -382,4 +409,43 @@
 +    .write_data   (stage_write_data[255:128]),
      .read_data    (stage_read_data[255:128])
    );
+ 
+@@ -464,20 +633,24 @@
+ 
+         left_next = unpack_left[k];
+         if (unpack_left[k] != 3'd0) left_next = left_next - 3'd1;
+-        if (unpack_load && unpack_slice == 2'(k)) left_next = 3'd4;
++        if (unpack_load[k]) left_next = 3'd4;
+         unpack_left[k] <= left_next;
+         tile_in_valid[k] <= (left_next != 3'd0);
+       end
+     end
+   end
+ 
+-  // The beat shifts down one word a cycle, and word 0 drives the slice's tile_in_data.
++  // The beat shifts down one word a cycle, and word 0 drives the slice's tile_in_data. Each
++  // register takes its beat from the response register or from the staging read, so a staged
++  // beat entering one slice's register does not stop a response from entering another's.
+   for (genvar k = 0; k < 4; k++) begin : g_unpack
+     logic                    unpack_clk;
+     logic                    load;
++    logic [L2_DATA_BITS-1:0] source;
+     logic [L2_DATA_BITS-1:0] value;
+ 
+-    assign load = unpack_load & (unpack_slice == 2'(k));
++    assign load = unpack_load[k];
++    assign source = unpack_staged[k] ? stage_read_data : response_data;
+ 
+     mulberry_clock_gate u_gate (
+       .clk         (clk),
+@@ -488,8 +661,8 @@
+     );
+ 
+     always_ff @(posedge unpack_clk) begin
+-      value[L2_DATA_BITS-1:L2_DATA_BITS-TILE_WORD_BITS] <= unpack_source[L2_DATA_BITS-1:L2_DATA_BITS-TILE_WORD_BITS];
+-      value[L2_DATA_BITS-TILE_WORD_BITS-1:0] <= ({(L2_DATA_BITS-TILE_WORD_BITS){load}} & unpack_source[L2_DATA_BITS-TILE_WORD_BITS-1:0])
++      value[L2_DATA_BITS-1:L2_DATA_BITS-TILE_WORD_BITS] <= source[L2_DATA_BITS-1:L2_DATA_BITS-TILE_WORD_BITS];
++      value[L2_DATA_BITS-TILE_WORD_BITS-1:0] <= ({(L2_DATA_BITS-TILE_WORD_BITS){load}} & source[L2_DATA_BITS-TILE_WORD_BITS-1:0])
+                                              | ({(L2_DATA_BITS-TILE_WORD_BITS){~load}} & value[L2_DATA_BITS-1:TILE_WORD_BITS]);
+     end
  

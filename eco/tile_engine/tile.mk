@@ -26,6 +26,24 @@ $(TILE_FINAL_PATCHED): $(FINAL_PATCHED) $(TILE_PATCHES)
 	patch -p1 -s --no-backup-if-mismatch -d $(TILE_FINAL_SRC) < eco/tile_engine/bench.patch
 	touch $@
 
+# LOAD RATE OVER SEEDS
+# Sign-off runs the bench's load_rate with seed 1. load-rate-seeds runs it with seeds 1 to 16 on
+# both revisions' changed sources (scripts/load_rate_seeds.sh, about a minute each), and
+# load-rate-seeds-bad on a copy of the base sources whose unpack registers share one source again
+# (tests/cases/tile_engine), where it must fail.
+TILE_SEEDS := build/eco/tile/seeds
+.PHONY: load-rate-seeds load-rate-seeds-bad
+load-rate-seeds: $(TILE_PATCHED) $(TILE_FINAL_PATCHED)
+	scripts/load_rate_seeds.sh $(TILE_SRC) $(TILE_SEEDS)/base 1 16
+	scripts/load_rate_seeds.sh $(TILE_FINAL_SRC) $(TILE_SEEDS)/final 1 16 MULBERRY_FINAL
+
+load-rate-seeds-bad: $(TILE_PATCHED)
+	rm -rf $(TILE_SEEDS)/bad_src
+	mkdir -p $(TILE_SEEDS)
+	cp -r $(TILE_SRC) $(TILE_SEEDS)/bad_src
+	patch -p1 -s --no-backup-if-mismatch -d $(TILE_SEEDS)/bad_src < tests/cases/tile_engine/shared_unpack_source.patch
+	! scripts/load_rate_seeds.sh $(TILE_SEEDS)/bad_src $(TILE_SEEDS)/bad 1 16
+
 # SYNTHESIS
 # The top's RTL is the same in both revisions, so one netlist serves both. The top's digest of the
 # changed sources is rewritten only when their content changes, so that a change of the bench alone
