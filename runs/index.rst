@@ -537,7 +537,7 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - not run
      - not routed
      - not run
-     - not synthesized
+     - 41,222 cells synthesized outside the slices
      - ``r28_tile_engine_staging.rst``
    * - RL2
      - both slices

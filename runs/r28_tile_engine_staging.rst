@@ -148,6 +148,12 @@ The workload's figures are B10's: ``bench_tile_swap_cycles`` 1,823 and ``bench_i
 Every other bench run of both revisions also passes in a direct Verilator run of this commit's sources (scratch
 build, not kept), among them ``random`` with seeds 2 and 7 and the final revision's ``stencil_random`` with seed 7.
 
+The changed top synthesizes (``make tile-synth`` on the base slice's views of the ``make signoff`` chain, eight
+threads) to 41,228 cells in Yosys's statistics. ``signoff run signoff/mulberry_ez_tile.toml --only size`` counts
+41,222 outside the slices (``synth_cells``) and passes. B10's version gave 40,198 (``r27_tile_engine.rst``): the
+unpack registers' own source multiplexers and their selects add about a thousand cells. The final configuration's
+size group waits for the final slice's views.
+
 What fails or did not run
 -------------------------
 
