@@ -178,8 +178,9 @@ endef
 # Both revisions at both levels from a clean checkout, in phases that follow the CPU plan. Each
 # slice is finished and its views written in a make of its own, so that its top reads the routed
 # slice's views. The final chain runs beside the base chain, and its make writes its output to
-# build/signoff_final_chain.log. A phase that fails stops the run, and make signoff again resumes
-# it: every stage and recorded run whose inputs are unchanged is kept.
+# build/signoff_final_chain.log. The tops with the tile engine change, which are delivered, come
+# ahead of the sign-off and own checks of the tops without it. A phase that fails stops the run,
+# and make signoff again resumes it: every stage and recorded run whose inputs are unchanged is kept.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
 SIDE_LOG     = build/signoff_final_chain.log
 
@@ -196,11 +197,12 @@ signoff: digests
 	$(call beside,final-slice-gds final-slice-views,slice-handoff slice-gds)
 	$(call beside,slice-signoff final-slice-signoff,top-route)
 	$(SIGNOFF_MAKE) CPUS=$(CPUS_WIDE) top-final
-	$(call beside,final-top-gds final-top-signoff,top-gds top-signoff)
-	$(call beside,final-checks-pass,checks-pass)
+	$(call beside,final-top-gds,top-gds)
 	$(call beside,tile-final-top,tile-top)
 	$(call beside,build/signoff/mulberry_ez_final_tile.pass,build/signoff/mulberry_ez_tile.pass)
 	$(call beside,build/signoff/tile_final_checks.pass,build/signoff/tile_checks.pass)
+	$(call beside,final-top-signoff,top-signoff)
+	$(call beside,final-checks-pass,checks-pass)
 
 # Every digest that the stages read, made ahead of the chains that run side by side.
 digests: $(FLOW_TOOLS) $(SIGNOFF_TOOLS) $(SIGNOFF_SOURCES) $(FINAL_SIGNOFF_SOURCES) \

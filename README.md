@@ -188,10 +188,12 @@ The project needs the machine's EDA tools: OpenROAD with OpenROAD-flow-scripts (
 Verilator, Icarus Verilog, KLayout, and the sign-off command `signoff`, which judges every level and is the project's
 sign-off. Only its SIGNOFF PASS signs a level off.
 
-`make signoff` builds both levels of both revisions to GDS from a clean checkout, ECOs included, runs `signoff run
---record` on each, and then the own checks of both revisions with their bad-input runs. Its last phases carry the
-tile engine change by ECO on both tops and sign them off with their own checks (configurations `mulberry_ez_tile`
-and `mulberry_ez_final_tile`). `make release-runs` runs `signoff run --release` on the six configurations. The test command is `make ci`.
+`make signoff` builds both levels of both revisions to GDS from a clean checkout, ECOs included, and runs `signoff
+run --record` on each and the own checks of both revisions with their bad-input runs. Once the tops without the
+change are built, it carries the tile engine change by ECO on both and signs the changed tops off with their own
+checks (configurations `mulberry_ez_tile` and `mulberry_ez_final_tile`), and then signs off and checks the tops
+without the change. `make release-runs` runs `signoff run --release` on the six configurations. The test command is
+`make ci`.
 
 ### CPU plan
 
@@ -207,11 +209,12 @@ and may be changed (`CPUS_BASE`, `CPUS_FINAL`, `CPUS_WIDE`).
 | 2 | base slice to GDS and views | final slice to GDS and views |
 | 3 | base top to its detailed route | base slice and final slice sign-off |
 | 4 | base top's ECO rounds 1 to 6 and final stage on CPUS_WIDE (0-13) | base top's seventh ECO round |
-| 5 | base top GDS and sign-off | final top ECO, GDS and sign-off |
-| 6 | own checks and bad inputs, base | own checks and bad inputs, final |
-| 7 | tile engine ECO on the base top | tile engine ECO on the final top |
-| 8 | sign-off of the changed base top | sign-off of the changed final top |
-| 9 | own checks of the changed base top | own checks of the changed final top |
+| 5 | base top GDS | final top ECO and GDS |
+| 6 | tile engine ECO on the base top | tile engine ECO on the final top |
+| 7 | sign-off of the changed base top | sign-off of the changed final top |
+| 8 | own checks of the changed base top | own checks of the changed final top |
+| 9 | base top sign-off | final top sign-off |
+| 10 | own checks and bad inputs, base | own checks and bad inputs, final |
 
 The whole chain has not yet run to its end in one go. In run RB1 the base slice took 83 minutes, the final slice
 2 h 27 min beside it on four cores, and the base top 66 minutes from synthesis to detailed route. In run T12 the base
