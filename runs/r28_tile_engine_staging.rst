@@ -151,8 +151,8 @@ build, not kept), among them ``random`` with seeds 2 and 7 and the final revisio
 The changed top synthesizes (``make tile-synth`` on the base slice's views of the ``make signoff`` chain, eight
 threads) to 41,228 cells in Yosys's statistics. ``signoff run signoff/mulberry_ez_tile.toml --only size`` counts
 41,222 outside the slices (``synth_cells``) and passes. B10's version gave 40,198 (``r27_tile_engine.rst``): the
-unpack registers' own source multiplexers and their selects add about a thousand cells. The final configuration's
-size group waits for the final slice's views.
+unpack registers' own source multiplexers and their selects add about a thousand cells. The same on
+``mulberry_ez_final_tile``, with the final slice's views, counts 41,222 and passes.
 
 What fails or did not run
 -------------------------

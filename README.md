@@ -108,7 +108,7 @@ commit.
   (`eco/tile_engine/tile.mk`: netlist edits from `eco_cones.py`, `top_change.tcl`, repair, route, finish), its
   recorded sign-off runs, own checks (`make tile-checks`, `make tile-final-checks`), release runs and hand-off views
   (`make handoff-tile`) have not run on this commit's patches. Its top synthesizes to 41,222 cells outside the slices
-  (sign-off's size group passes, run B11).
+  (sign-off's size group passes in both revisions, run B11).
   `make signoff` and `make release-runs` include them as their last phases. An earlier version of the change was
   taken through the netlist edits and a first detailed route in runs T13 and FT8, which did not finish.
 - One load at read latency 1 and L2 response turnaround 40 shows its quad one cycle inside its bound in every seed
