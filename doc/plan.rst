@@ -1098,8 +1098,9 @@ the store of the previous tile and then the load of the next:
 Below that the slice waits, and its rate falls to d/3.5 quads per clock with load and store, or d/2.5 with clear. A
 swap of all four slices puts 4 x (256 + 128) = 1,536 beats on the link. When four loads begin with four stores at a
 read latency of 20, the loads take every turn first and have their last beat 528 cycles after their first read, and
-the stores end 1,804 cycles after their end commands, 12 over the 1,792 that a render at d = 3.5 covers. The workload run measures
-``tile_swap_cycles`` 1,823 from a tile's end command to its last store beat on L2. The steady state from which d >= 3.5
+the stores end 1,804 cycles after their end commands, 12 over the 1,792 that a render at d = 3.5 covers (run B10's
+engine; not measured again on run B11's, whose change acts only where beats are staged). The workload run measures
+``tile_swap_cycles`` 1,823 from a tile's end command to its last store beat on L2, on both engines. The steady state from which d >= 3.5
 follows is not affected, since there a slice's store and then its load follow each other, and its store keeps at
 least its own slice's turn while the other slices load.
 

@@ -108,16 +108,17 @@ commit.
   (`eco/tile_engine/tile.mk`: netlist edits from `eco_cones.py`, `top_change.tcl`, repair, route, finish), its
   recorded sign-off runs, own checks (`make tile-checks`, `make tile-final-checks`), release runs and hand-off views
   (`make handoff-tile`) have not run on this commit's patches. Its top synthesizes to 41,222 cells outside the slices
-  (sign-off's size group passes in both revisions, run B11).
-  `make signoff` and `make release-runs` include them as their last phases. An earlier version of the change was
+  (sign-off's size group passes in both revisions, run B11). `make signoff` runs them as soon as T12 and FT7 are
+  rebuilt, and `make release-runs` includes them. An earlier version of the change was
   taken through the netlist edits and a first detailed route in runs T13 and FT8, which did not finish.
 - One load at read latency 1 and L2 response turnaround 40 shows its quad one cycle inside its bound in every seed
   (552 against 553, run B11). While several slices load, a credit round trip that grows between loads is learned only
   when the first credit's response returns; the bench runs turnarounds above 10 only with one slice loading, since 16
   credits carry a response a cycle only on a round trip under 16 cycles. In a burst of responses with the held
   register full, staging writes go ahead of the reads that refill unpack registers; no run measures that on its own.
-- Where four loads begin with four stores, the loads take every turn and the stores end 1,804 cycles after their end
-  commands, 12 over the 1,792 that a render at d = 3.5 covers (`doc/plan.rst`, Tile swap). The workload's
+- Where four loads begin with four stores (run B10's engine, not measured again), the loads take every turn and the
+  stores end 1,804 cycles after their end commands, 12 over the 1,792 that a render at d = 3.5 covers
+  (`doc/plan.rst`, Tile swap). The workload's
   `tile_swap_cycles` is 1,823 and its four-lane in-phase rate 14.642 with the change (1,785 and 14.8 without).
 - The hand-off views of the final revision were not written again from FT7.
 - The budget that holds the top's registers within 30 ps of the slices' mean sink arrival is not met: 1,169 of the
