@@ -536,9 +536,27 @@ faults below. Most fixes needed a new layout, which runs S5 and T6 carry.
        L2's response turnaround waited on the round trip measured before until its first credit returned (658
        cycles against 652).
      - high
-     - Each unpack register has a source multiplexer of its own. While a credit's response is out longer than the
-       last measured round trip and at most one slice loads, the measure follows its count. The bench runs six
-       three-slice rounds at each drawn latency range, and with seed 1 it then fails on the shared source.
-     - Run B11 (``runs/r28_tile_engine_staging.rst``): ``make load-rate-seeds``, 16 of 16 seeds pass in both
-       revisions (552 against 553 the closest); ``make load-rate-seeds-bad`` on the shared source, 9 of 16 seeds pass
-       and the target passes. Open: not laid out.
+     - A response that cannot enter its unpack register, because the shared source is taken by a staged beat or
+       the register is not yet free, and is its slice's next beat waits in the held register and enters from there
+       (DR-58). While a credit's response is out longer than the last measured round trip and at most one slice
+       loads, the measure follows its count. The bench runs six three-slice rounds at each drawn latency range.
+     - Run B11 (``runs/r28_tile_engine_staging.rst``): with a source multiplexer for each unpack register,
+       ``make load-rate-seeds``, 16 of 16 seeds pass in both revisions. Run B12
+       (``runs/r29_tile_engine_held_beats.rst``): with DR-58's held entry on one shared source, 16 of 16 seeds pass
+       in both revisions, three slices at drawn latencies 563 to 593 cycles. Open: not laid out.
+   * - DR-58
+     - Where L2 used a returned response credit a fixed 4 to 12 cycles after it came back, loads on two and three
+       slices at read latencies drawn from 20 to 60 took up to 706 cycles against 612, in each of 16 seeds. A beat that
+       came a cycle early found its unpack register still busy and was staged; its write and read then brought it a
+       cycle late, the beats whose credits had gone back before came a cycle early in turn, and the slice held at
+       four words in five cycles.
+     - high
+     - A beat that cannot enter its unpack register and is its slice's next waits in the held register and enters
+       from there as the register frees, without the staging port. A late beat then costs its lateness once, and
+       the credits need no slack. The unpack registers share one source again. The bench's ``load_rate`` runs two
+       rounds each of two and three slices at drawn latencies 20 to 60 with turnarounds 4, 6, 8, 10 and 12.
+     - Run B12 (``runs/r29_tile_engine_held_beats.rst``): ``make load-rate-seeds``, 16 of 16 seeds pass in both
+       revisions, the turnaround rounds at 583 to 601 cycles (at least 11 inside); B11's engine misses them in 16 of
+       16 seeds, and ``make load-rate-seeds-bad`` (no held entry) in 15 of 16. Where L2 draws each credit's
+       turnaround from 4 to 12 (``make load-turnaround-drawn``), every load misses, by up to 95 cycles. Open: that
+       case, and not laid out.

@@ -165,13 +165,16 @@ Row ``r`` of the four depth macros of one buffer is therefore beat ``r`` of the 
 rows ``2r`` and ``2r + 1`` of each ID macro.
 
 The two staging macros share one address and form a single store of 256 rows of 256 bits. Each slice owns a region
-of 64 beats. A read beat goes straight to its slice's unpack register when that register is free and nothing older of
-the same slice is staged. Otherwise it is staged. Each unpack register takes its beat from the response register or
-from the staging read by a multiplexer of its own, so a beat bypasses staging also in a cycle in which a staged beat
-enters another slice's register. A read that refills an unpack register takes the single port first,
-and a beat to be written waits meanwhile in a held register of one beat. Only when the held register is full and
-another beat arrives for staging does the write go first. A slice reads only while fewer than 32 of its beats lie
-between grant and unpack, so its region never fills.
+of 64 beats. The four unpack registers take their beats from one source: the staging read, else a held register of
+one beat, else the response register. A read beat goes straight to its slice's unpack register when that register
+is free, nothing older of the same slice waits and the source is free. A beat that cannot, and is its slice's next,
+waits in the held register and enters from there once the register and the source are free, so a beat that comes a
+few cycles early, or meets a staged beat entering another slice's register, neither takes the staging port nor
+enters late. Any other beat is staged. A read that refills an unpack register takes the single port first, and a
+beat to be written waits meanwhile in the held register. When the held register is taken and another beat arrives,
+a write goes first: the new beat's, when the held beat waits for its register and belongs to another slice, or else
+the held beat's. A slice reads only while fewer than 32 of its beats lie between grant and unpack, so its region
+never fills.
 
 The response credits pace the beats, so that beats that L2 could send early wait in L2 rather than in staging. A
 slice whose beats arrived together would otherwise keep every later beat in staging, each staged beat takes two
@@ -182,10 +185,12 @@ measures the round trip one credit at a time, from the credit to its response, a
 that waits for a credit its credit at once, so that the measure follows a change of L2 between loads. While a
 credit's response is out longer than the last measure and at most one slice loads, the measure follows its count, so
 that a load does not wait on the round trip of the loads before it; one slice's early beats fit the staging port, and
-with several slices loading the measure waits for the response. When no granted
-read waits for a credit, the block returns credits ahead of the reads, as many as the round trip has cycles and only
-while nothing is staged, so that a read latency shorter than the round trip is not lengthened to it. While no load
-runs, every credit goes back.
+with several slices loading the measure waits for the response. A beat that comes late, because its credit waited a
+cycle behind another slice's or the round trip was longer than measured, leaves its slice's register empty for those
+cycles once: the beats whose credits went back before it then come early by as much and wait in the held register,
+so the slice does not lose a cycle on every later beat. When no granted read waits for a credit, the block returns
+credits ahead of the reads, as many as the round trip has cycles and only while nothing is staged, so that a read
+latency shorter than the round trip is not lengthened to it. While no load runs, every credit goes back.
 
 A load reads only in its own slice's turn, which passes to the next slice every cycle, so its reads come at least four
 cycles apart, and in that turn it goes ahead of every store. The other cycles go to the stores, and the first claim
@@ -1098,9 +1103,9 @@ the store of the previous tile and then the load of the next:
 Below that the slice waits, and its rate falls to d/3.5 quads per clock with load and store, or d/2.5 with clear. A
 swap of all four slices puts 4 x (256 + 128) = 1,536 beats on the link. When four loads begin with four stores at a
 read latency of 20, the loads take every turn first and have their last beat 528 cycles after their first read, and
-the stores end 1,804 cycles after their end commands, 12 over the 1,792 that a render at d = 3.5 covers (run B10's
-engine; not measured again on run B11's, whose change acts only where beats are staged). The workload run measures
-``tile_swap_cycles`` 1,823 from a tile's end command to its last store beat on L2, on both engines. The steady state from which d >= 3.5
+the stores end 1,804 cycles after their end commands, 12 over the 1,792 that a render at d = 3.5 covers (a probe of
+the bench, not kept, on the engines of runs B10 and B12). The workload run measures ``tile_swap_cycles`` 1,823 from a
+tile's end command to its last store beat on L2, on both engines. The steady state from which d >= 3.5
 follows is not affected, since there a slice's store and then its load follow each other, and its store keeps at
 least its own slice's turn while the other slices load.
 

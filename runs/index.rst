@@ -539,6 +539,18 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - not run
      - 41,222 cells synthesized outside the slices
      - ``r28_tile_engine_staging.rst``
+   * - B12
+     - bench, coverage and mutants, both tile configurations
+     - held beats enter their unpack registers from the held register: every bench run passes, ``load_rate`` with
+       seeds 1 to 16 in both revisions, also at response turnarounds of 4 to 12; a turnaround drawn for each credit
+       misses
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not run
+     - not synthesized
+     - ``r29_tile_engine_held_beats.rst``
    * - RL2
      - both slices
      - ``signoff run --release`` on S6 and F5: SIGNOFF PASS

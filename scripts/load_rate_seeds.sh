@@ -7,6 +7,9 @@
 # build/eco/tile/src and build/eco/tile/final_src do; DEFINES are passed to Verilator (the final
 # revision's tree needs +define+MULBERRY_FINAL).
 #
+# LOAD_RATE_TEST names another test of the bench that prints load_rate's round lines instead
+# (load_turnaround_drawn).
+#
 # Usage: scripts/load_rate_seeds.sh SRC OUT FIRST LAST [DEFINE...]
 # Writes OUT/seed_N.log for each seed and OUT/summary.txt: per seed the rounds run, the rounds
 # that missed and the smallest margin from visible quad to bound. Fails when the bench does not
@@ -18,6 +21,7 @@ out=${2:?usage: load_rate_seeds.sh SRC OUT FIRST LAST [DEFINE...]}
 first=${3:?usage: load_rate_seeds.sh SRC OUT FIRST LAST [DEFINE...]}
 last=${4:?usage: load_rate_seeds.sh SRC OUT FIRST LAST [DEFINE...]}
 shift 4
+test=${LOAD_RATE_TEST:-load_rate}
 defines=()
 for define in "$@"; do defines+=("-D$define"); done
 
@@ -50,7 +54,7 @@ make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/comp
 
 cd "$out"
 for seed in $(seq "$first" "$last"); do
-  ./obj/bench +verilator+seed+1 +test=load_rate +seed="$seed" +period_ns=1.176 > "seed_$seed.log" 2>&1 || true &
+  ./obj/bench +verilator+seed+1 +test="$test" +seed="$seed" +period_ns=1.176 > "seed_$seed.log" 2>&1 || true &
   while (( $(jobs -r | wc -l) >= 8 )); do sleep 1; done
 done
 wait

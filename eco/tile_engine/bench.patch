@@ -237,7 +237,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
    // Skewed lanes around pass changes and ends of two slices at once
    task automatic test_barrier();
      tile_params_t params;
-@@ -1229,54 +1405,105 @@
+@@ -1229,54 +1405,152 @@
      end
    endtask
  
@@ -254,8 +254,9 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 -  // bound of a load alone.
 +  // in both passes, then stores it, first under fixed L2 timings and then with a latency drawn for each read. A
 +  // load streams 512 words into its slice at one a cycle, and the link carries a beat of four words a cycle, so
-+  // four slices loading together each keep the bound of a load alone. The last rounds load on one to three slices
-+  // while the others store, and hold the loads to the same bound.
++  // four slices loading together each keep the bound of a load alone. Drawn latencies run also on two and three
++  // slices with L2 sending on a returned response credit only 4 to 12 cycles after it comes back. The last rounds
++  // load on one to three slices while the others store, and hold the loads to the same bound.
    task automatic test_load_rate();
 -    int    latencies [3]   = '{1, 20, 100};
 -    int    turnarounds [3] = '{1, 10, 40};
@@ -263,9 +264,13 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 +    // Three slices loading at drawn latencies give three beats in four cycles, where beats that come
 +    // early contend for the single staging port, so they take twice the rounds.
 +    localparam int LOAD_DRAWS_THREE = 6;
++    localparam int LOAD_DRAWS_TURN  = 2;     // rounds for each slow turnaround and slice count
 +    int    latencies [3]         = '{1, 20, 100};
 +    int    turnarounds [3]       = '{1, 10, 40};
 +    int    ranges [3][2]         = '{'{20, 60}, '{1, 40}, '{10, 14}};
++    // L2 may use a returned response credit some cycles after it comes back; 16 credits still carry a response a
++    // cycle up to a round trip of 16 cycles.
++    int    slow_turnarounds [5]  = '{4, 6, 8, 10, 12};
 +    int    beside_latencies [2]  = '{1, 20};
 +    int    beside_ranges [2][2]  = '{'{20, 60}, '{1, 40}};
      int    round;
@@ -310,6 +315,18 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 +      end
 +    end
 +
++    // Drawn latencies on two and three slices, L2 using each returned response credit only a fixed number of cycles
++    // after it comes back, for the whole load
++    foreach (slow_turnarounds[j]) begin
++      for (int slices = 2; slices <= 3; slices++) begin
++        repeat (LOAD_DRAWS_TURN) begin
++          load_rate_round(round, slices, 0, ranges[0][0], ranges[0][1], slow_turnarounds[j], 1'b1, misses);
++          round++;
++          tiles += slices;
++        end
++      end
++    end
++
 +    // Loads beside stores
 +    for (int slices = 1; slices <= 3; slices++) begin
 +      foreach (beside_latencies[i]) begin
@@ -330,9 +347,38 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 +    u_l2.read_latency_max = 0;
 +
 +    report_misses("load rate", misses);
-     min_visible = tiles;
--    min_stores  = tiles;
++    min_visible = tiles;
 +    min_stores  = tiles + stores;
++  endtask
++
++  // Load rate at drawn response turnarounds, not among the sign-off runs: loads on two and three slices at latencies
++  // drawn from 20 to 60, with L2 drawing for each returned response credit the cycles until it may use it, from 4 to
++  // 12, so that the credit round trip varies from one credit to the next. Each load is held to load_rate's bound.
++  task automatic test_load_turnaround_drawn();
++    localparam int DRAWS = 8;    // rounds for each slice count
++    int    round;
++    int    tiles;
++    string misses [$];
++
++    program_surfaces();
++    cycle_limit = 300000;
++    u_l2.prompt_credits = 1'b1;
++    u_l2.response_turnaround_max = 12;
++    round = 0;
++    tiles = 0;
++    for (int slices = 2; slices <= 3; slices++) begin
++      repeat (DRAWS) begin
++        load_rate_round(round, slices, 0, 20, 60, 4, 1'b1, misses);
++        round++;
++        tiles += slices;
++      end
++    end
++    u_l2.read_latency_max = 0;
++    u_l2.response_turnaround_max = 0;
++
++    report_misses("load rate", misses);
+     min_visible = tiles;
+     min_stores  = tiles;
    endtask
  
 -  task automatic load_rate_round(int round, int slices, int latency, int turnaround, ref string misses [$]);
@@ -359,7 +405,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
      int              load_bound;
      int              store_bound;
      longint unsigned load_cycles;
-@@ -1291,12 +1518,14 @@
+@@ -1291,12 +1565,14 @@
        load_tile_x[s] = 8'(s % 2);
        load_tile_y[s] = 8'(2 * round + s / 2);
      end
@@ -376,7 +422,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
      end
      load_first_read     = 0;
      load_first_response = 0;
-@@ -1304,9 +1533,22 @@
+@@ -1304,9 +1580,22 @@
  
      // L2 timings
      u_l2.read_latency        = latency;
@@ -399,7 +445,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
      // Begins, quads, pass changes, ends
      for (int s = 0; s < slices; s++) bench.issue_command(CMD_BEGIN_LOAD, int'(load_tile_x[s]), int'(load_tile_y[s]));
      for (int s = 0; s < slices; s++) begin
-@@ -1324,19 +1566,24 @@
+@@ -1324,19 +1613,25 @@
      load_probing = 1'b0;
  
      // Bounds
@@ -411,6 +457,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 +      what = {what, $sformatf(", read latency %0d to %0d, turnaround %0d", latency, latency_max, turnaround)};
 +    else
 +      what = {what, $sformatf(", read latency %0d, turnaround %0d", latency, turnaround)};
++    if (u_l2.response_turnaround_max > turnaround) what = {what, $sformatf(" to %0d", u_l2.response_turnaround_max)};
      store_bound = STORE_CYCLES + LOAD_PIPELINE;
 -    if (load_first_response - load_first_read != longint'(latency))
 -      misses.push_back($sformatf("%s: L2 answered the first read after %0d cycles", what,
@@ -431,7 +478,7 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
        if (load_probes[s].reads != TILE_BEATS || load_probes[s].responses != TILE_BEATS
            || load_probes[s].writes != 2 * TILE_BEATS || !load_probes[s].shown) begin
          misses.push_back($sformatf("%s: slice %0d made %0d reads, got %0d responses, made %0d writes, visible quad %s",
-@@ -1346,7 +1593,8 @@
+@@ -1346,7 +1641,8 @@
        end
        if (visible_cycles > longint'(load_bound))
          misses.push_back($sformatf("%s: slice %0d visible quad %0d cycles after its first read, bound %0d (%0d + %0d + %0d)",
@@ -441,12 +488,11 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
        if (load_cycles > longint'(load_bound))
          misses.push_back($sformatf("%s: slice %0d 128th response %0d cycles after its first read, bound %0d",
                                     what, s, load_cycles, load_bound));
-@@ -1354,8 +1602,28 @@
+@@ -1354,9 +1650,29 @@
          misses.push_back($sformatf("%s: slice %0d store ended %0d cycles after its visible quad, bound %0d",
                                     what, s, store_cycles, store_bound));
      end
 -    $display("%s bounds %0d and %0d", line, load_bound, store_bound);
--  endtask
 +
 +    // Stores beside the loads
 +    for (int s = slices; s < slices + storing; s++) begin
@@ -458,8 +504,8 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 +                                2 * TILE_BEATS)};
 +    end
 +    $display("%s store bound %0d", line, store_bound);
-+  endtask
-+
+   endtask
+ 
 +  // Far plane in every word, as a cleared surface holds
 +  function automatic void far_plane_tile(int x, int y);
 +    logic [31:0] addr;
@@ -469,9 +515,18 @@ diff -ruN a/tb/mulberry_tb.sv b/tb/mulberry_tb.sv
 +      model.write_image(addr, {8{32'h00FF_FFFF}});
 +    end
 +  endfunction
- 
++
    task automatic test_random();
      tile_params_t params;
+     int           tiles;
+@@ -1488,6 +1804,7 @@
+       "hazard":     test_hazard();
+       "tiles":      test_tiles();
+       "load_rate":  test_load_rate();
++      "load_turnaround_drawn": test_load_turnaround_drawn();
+       "barrier":    test_barrier();
+       "ring":       test_ring();
+       "core_reset": test_core_reset();
 diff -ruN a/tb/mulberry_tb_l2.sv b/tb/mulberry_tb_l2.sv
 --- a/tb/mulberry_tb_l2.sv
 +++ b/tb/mulberry_tb_l2.sv
@@ -491,13 +546,14 @@ diff -ruN a/tb/mulberry_tb_l2.sv b/tb/mulberry_tb_l2.sv
    int               response_credits;    // responses L2 may still send
  
    // KNOBS
-@@ -36,20 +39,26 @@
+@@ -36,20 +39,27 @@
    int               response_hold_max = 0;
    bit               hold_all = 1'b0;            // withhold every credit and response while set
    int               read_latency = 0;           // cycles from a read to its response at the port, 0 for the range above
 +  int               read_latency_max = 0;       // above read_latency, each read draws its own latency up to this
    bit               prompt_credits = 1'b0;      // each request credit on the cycle after its request
    int               response_turnaround = 1;    // cycles from l2_rsp_credit to the response that it allows
++  int               response_turnaround_max = 0;    // above response_turnaround, each credit draws its own up to this
 +  int               credit_period = 0;          // cycles between request credits, at most one each
  
    int               credit_hold_left;
@@ -518,7 +574,7 @@ diff -ruN a/tb/mulberry_tb_l2.sv b/tb/mulberry_tb_l2.sv
      response_credits   = L2_RSP_CREDITS;
      credit_hold_left   = 0;
      response_hold_left = 0;
-@@ -63,6 +72,8 @@
+@@ -63,6 +73,8 @@
    endfunction
  
    always @(posedge core_clk) begin
@@ -527,7 +583,7 @@ diff -ruN a/tb/mulberry_tb_l2.sv b/tb/mulberry_tb_l2.sv
      l2_req_credit <= 1'b0;
      l2_rsp_valid  <= 1'b0;
  
-@@ -74,10 +85,16 @@
+@@ -74,10 +86,16 @@
          writes++;
        end else if (core_rst_n) begin
          // A response is driven on its due edge and taken on the next, so a set latency is due one cycle early
@@ -547,7 +603,20 @@ diff -ruN a/tb/mulberry_tb_l2.sv b/tb/mulberry_tb_l2.sv
          reads++;
        end
        if (core_rst_n) begin
-@@ -115,9 +132,10 @@
+@@ -102,7 +120,11 @@
+       response_credits   = L2_RSP_CREDITS;
+     end else if (checking) begin
+       if (l2_rsp_credit) begin
+-        credits_returning.push_back(core_cycle + longint'(response_turnaround - 1));
++        if (response_turnaround_max > response_turnaround)
++          credits_returning.push_back(core_cycle + longint'(response_turnaround - 1
++                                      + int'($urandom_range(response_turnaround_max - response_turnaround))));
++        else
++          credits_returning.push_back(core_cycle + longint'(response_turnaround - 1));
+         if (response_credits + credits_returning.size() > L2_RSP_CREDITS)
+           report_error($sformatf("l2_rsp_credit returned beyond %0d response slots", L2_RSP_CREDITS));
+       end
+@@ -115,9 +137,10 @@
          credit_hold_left--;
        end else if (credit_hold_percent > 0 && int'($urandom_range(99)) < credit_hold_percent) begin
          credit_hold_left = 1 + int'($urandom_range(credit_hold_max));
@@ -559,7 +628,7 @@ diff -ruN a/tb/mulberry_tb_l2.sv b/tb/mulberry_tb_l2.sv
          l2_req_credit <= 1'b1;
        end
  
-@@ -128,6 +146,7 @@
+@@ -128,6 +151,7 @@
        end else if (!hold_all && responses.size() > 0 && responses[0].due <= core_cycle && response_credits > 0) begin
          l2_rsp_valid  <= 1'b1;
          l2_rsp_data   <= responses[0].data;

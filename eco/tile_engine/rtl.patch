@@ -23,7 +23,7 @@
    logic                    grant;
    logic [1:0]              grant_slice;
    logic                    grant_store;
-@@ -74,23 +82,48 @@
+@@ -74,23 +82,55 @@
    logic [L2_DATA_BITS-1:0] response_data;
    logic [1:0]              response_slice;
    logic                    bypass;
@@ -39,6 +39,13 @@
 +  logic [L2_DATA_BITS-1:0] held_data;
 +  logic                    held_take;
 +  logic                    held_clk;
++  logic                    held_oldest;                 // the held beat is its slice's next
++  logic                    held_enter;                  // it enters its slice's unpack register
++  logic                    held_parked;                 // it waits there for that register
++  logic                    held_free;
++  logic                    new_parkable;                // the arriving beat would be its slice's next
++  logic                    write_new;                   // the arriving beat is written to staging
++  logic                    write_held;                  // the held beat is written to staging
    logic                    stage_arriving;
    logic [1:0]              stage_arriving_slice;
    logic [3:0][5:0]         stage_write_pointer;
@@ -48,12 +55,10 @@
    logic [3:0]              reserved;
    logic [7:0]              stage_addr;
    logic [L2_DATA_BITS-1:0] stage_read_data;
--  logic                    unpack_load;
--  logic [1:0]              unpack_slice;
+   logic                    unpack_load;
+   logic [1:0]              unpack_slice;
 -  logic [L2_DATA_BITS-1:0] unpack_source;
-+  logic [3:0]              unpack_load;                 // per slice: a beat enters its unpack register
-+  logic [3:0]              unpack_bypass;               // from the response register
-+  logic [3:0]              unpack_staged;               // from the staging read
++  logic [L2_DATA_BITS-1:0] unpack_source;               // the staging read, the held beat or the response
    logic [3:0][2:0]         unpack_left;
    logic                    request_data_clk;
  
@@ -76,7 +81,7 @@
    // TILE REQUESTS
    // The port is ready unless both channels are busy, which relies on the slice keeping at most
    // one load and one store in progress.
-@@ -217,29 +250,33 @@
+@@ -217,29 +257,33 @@
    end
  
    // L2 ARBITRATION
@@ -123,7 +128,7 @@
  
      if (grant_store) begin
        grant_base = store_beat[grant_slice][7] ? store_id_addr[grant_slice] : store_depth_addr[grant_slice];
-@@ -252,10 +289,31 @@
+@@ -252,10 +296,31 @@
  
    always_ff @(posedge clk) begin
      if (reset) begin
@@ -155,7 +160,7 @@
        issue_valid <= 1'b0;
        l2_req_valid <= 1'b0;
      end else begin
-@@ -266,6 +324,7 @@
+@@ -266,6 +331,7 @@
        request_credits <= credits_next;
        request_credit_ok <= (credits_next != 5'd0);
        turn <= turn + 2'd1;
@@ -163,7 +168,7 @@
        issue_valid <= grant;
        l2_req_valid <= issue_valid;
      end
-@@ -307,13 +366,13 @@
+@@ -307,13 +373,13 @@
    end
  
    // LOAD WINDOW
@@ -181,7 +186,7 @@
        for (int k = 0; k < 4; k++) begin
          load_in_flight[k] <= 6'd0;
        end
-@@ -321,12 +380,14 @@
+@@ -321,9 +387,11 @@
        for (int k = 0; k < 4; k++) begin
          logic granted;
          logic unpacked;
@@ -194,12 +199,8 @@
 +        load_due[k] <= (turn == 2'(k - 1)) & wanted;
  
          granted = read_grant && turn == 2'(k);
--        unpacked = unpack_load && unpack_slice == 2'(k);
-+        unpacked = unpack_load[k];
-         if (granted && !unpacked) begin
-           load_in_flight[k] <= load_in_flight[k] + 6'd1;
-         end else if (unpacked && !granted) begin
-@@ -357,6 +418,84 @@
+         unpacked = unpack_load && unpack_slice == 2'(k);
+@@ -357,6 +425,87 @@
      response_slice <= tag[tag_read_pointer + 7'(response_valid)];
    end
  
@@ -210,7 +211,10 @@
 +  // beat in staging, which would take a write and a read of the single port each. When no granted
 +  // read waits, credits go back ahead of the reads, as many as the round trip has cycles and only
 +  // while nothing is staged, so that a short read latency is not lengthened to the round trip.
-+  // While no load runs, all go back.
++  // While no load runs, all go back. A beat that a credit waiting behind another's, or a round trip
++  // longer than measured, makes late leaves its slice's register empty for those cycles once: the
++  // beats already allowed then come early by as much and wait in the held register (STAGING
++  // DECISIONS), so the slice does not lose a cycle on every later beat.
 +  always_comb begin
 +    frontier_index = tag_write_pointer - pending_enables[6:0];
 +    frontier_slice = tag[frontier_index];
@@ -247,7 +251,7 @@
 +        logic entered;
 +
 +        allowed = (spare_used && turn == 2'(k)) || (credit_return && frontier_slice == 2'(k));
-+        entered = unpack_load[k];
++        entered = unpack_load && unpack_slice == 2'(k);
 +        lead[k] <= lead[k] + 6'(allowed) - 6'(entered);
 +      end
 +    end
@@ -284,23 +288,35 @@
    // RESPONSE REGISTER
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -372,38 +511,52 @@
+@@ -371,39 +520,73 @@
+   end
  
    // STAGING DECISIONS
-   // A beat goes straight to its slice's unpack register when that register is free and no
+-  // A beat goes straight to its slice's unpack register when that register is free and no
 -  // older beat of the slice waits in staging. Otherwise it is written to staging, and the
 -  // write takes the port ahead of any read.
-+  // older beat of the slice waits, also in a cycle in which a staged beat enters another slice's
-+  // register. Otherwise it is written to staging. A read that refills an
-+  // unpack register takes the port first, and the beat waits in the held register meanwhile.
-+  // Only when the held register is full and another beat arrives does the write go first. A
-+  // held beat already counts as staged, so it is not read before it is written.
++  // The unpack registers take their beats from one source: the staging read, else the held
++  // register, else the response register. A response goes straight to its slice's unpack register
++  // when that register is free, no older beat of the slice waits and the source is not taken. A
++  // response that cannot, and is its slice's next beat, waits in the held register and enters
++  // from there once the register and the source are free, so a beat that comes a few cycles early,
++  // or meets another beat entering, neither takes the staging port nor comes out late. Any other
++  // beat is written to staging. A read that refills an unpack register takes the port first, and a
++  // beat waits in the held register meanwhile; when the held register is taken and another beat
++  // comes, a write goes first: the new beat's, when the held beat waits for its register and is of
++  // another slice, or else the held beat's. A held beat already counts as staged, so it is not read
++  // before it is written.
    always_comb begin
++    held_oldest = (staged_count[held_slice] == 6'd1) & ~reserved[held_slice];
++    held_enter = held_valid & held_oldest & (unpack_left[held_slice] <= 3'd1) & ~stage_arriving;
++    held_parked = held_valid & held_oldest & ~held_enter;
      bypass = response_valid & (unpack_left[response_slice] <= 3'd1) & (staged_count[response_slice] == 6'd0)
 -           & ~reserved[response_slice] & ~stage_arriving;
 -    stage_write = response_valid & ~bypass;
-+           & ~reserved[response_slice];
++           & ~reserved[response_slice] & ~held_enter & ~stage_arriving;
 +    write_wanted = response_valid & ~bypass;
++    new_parkable = (staged_count[response_slice] == 6'(held_enter & (held_slice == response_slice)))
++                 & ~reserved[response_slice];
  
 -    stage_read = 1'b0;
 +    read_due = 1'b0;
@@ -317,11 +333,15 @@
        end
      end
  
-+    stage_read = read_due & ~(held_valid & write_wanted);
-+    stage_write = ~stage_read & (held_valid | write_wanted);
-+    held_take = write_wanted & (stage_read | held_valid);
-+    stage_write_slice = held_valid ? held_slice : response_slice;
-+    stage_write_data = held_valid ? held_data : response_data;
++    held_free = ~held_valid | held_enter;
++    write_new = write_wanted & ((held_free & ~new_parkable & ~read_due)
++                              | (~held_free & held_parked & (response_slice != held_slice)));
++    held_take = write_wanted & ~write_new;
++    write_held = held_valid & ~held_enter & (held_take | (~held_parked & ~read_due));
++    stage_write = write_new | write_held;
++    stage_read = read_due & ~stage_write;
++    stage_write_slice = write_held ? held_slice : response_slice;
++    stage_write_data = write_held ? held_data : response_data;
 +
      if (stage_write) begin
 -      stage_addr = {response_slice, stage_write_pointer[response_slice]};
@@ -333,11 +353,17 @@
 -    unpack_load = bypass | stage_arriving;
 -    unpack_slice = stage_arriving ? stage_arriving_slice : response_slice;
 -    unpack_source = stage_arriving ? stage_read_data : response_data;
-+    for (int k = 0; k < 4; k++) begin
-+      unpack_bypass[k] = bypass & (response_slice == 2'(k));
-+      unpack_staged[k] = stage_arriving & (stage_arriving_slice == 2'(k));
++    unpack_load = stage_arriving | held_enter | bypass;
++    if (stage_arriving) begin
++      unpack_slice = stage_arriving_slice;
++      unpack_source = stage_read_data;
++    end else if (held_enter) begin
++      unpack_slice = held_slice;
++      unpack_source = held_data;
++    end else begin
++      unpack_slice = response_slice;
++      unpack_source = response_data;
 +    end
-+    unpack_load = unpack_bypass | unpack_staged;
    end
  
    always_ff @(posedge clk) begin
@@ -349,12 +375,12 @@
        for (int k = 0; k < 4; k++) begin
          stage_write_pointer[k] <= 6'd0;
          stage_read_pointer[k] <= 6'd0;
-@@ -412,16 +565,20 @@
+@@ -412,16 +595,20 @@
      end else begin
        stage_arriving <= stage_read;
        stage_arriving_slice <= stage_read_slice;
 -      l2_rsp_credit <= response_valid;
-+      held_valid <= held_take | (held_valid & ~stage_write);
++      held_valid <= held_take | (held_valid & ~write_held & ~held_enter);
 +      if (held_take) held_slice <= response_slice;
 +
        for (int k = 0; k < 4; k++) begin
@@ -369,11 +395,11 @@
          if (written) stage_write_pointer[k] <= stage_write_pointer[k] + 6'd1;
          if (read) stage_read_pointer[k] <= stage_read_pointer[k] + 6'd1;
 -        staged_count[k] <= staged_count[k] + 6'(written) - 6'(read);
-+        staged_count[k] <= staged_count[k] + 6'(entered) - 6'(read);
++        staged_count[k] <= staged_count[k] + 6'(entered) - 6'(read) - 6'(held_enter && held_slice == 2'(k));
          if (read) begin
            reserved[k] <= 1'b1;
          end else if (stage_arriving && stage_arriving_slice == 2'(k)) begin
-@@ -431,6 +588,18 @@
+@@ -431,6 +618,18 @@
      end
    end
  
@@ -392,7 +418,7 @@
    // STAGING SRAMS
    // Two 128-bit macros side by side make one 256-bit store of 64 beats per slice.
    mulberry_stage_ram u_stage_low (
-@@ -438,7 +607,7 @@
+@@ -438,7 +637,7 @@
      .enable       (stage_write | stage_read),
      .write_enable (stage_write),
      .addr         (stage_addr),
@@ -401,7 +427,7 @@
      .read_data    (stage_read_data[127:0])
    );
  
-@@ -447,7 +616,7 @@
+@@ -447,7 +646,7 @@
      .enable       (stage_write | stage_read),
      .write_enable (stage_write),
      .addr         (stage_addr),
@@ -409,43 +435,4 @@
 +    .write_data   (stage_write_data[255:128]),
      .read_data    (stage_read_data[255:128])
    );
- 
-@@ -464,20 +633,24 @@
- 
-         left_next = unpack_left[k];
-         if (unpack_left[k] != 3'd0) left_next = left_next - 3'd1;
--        if (unpack_load && unpack_slice == 2'(k)) left_next = 3'd4;
-+        if (unpack_load[k]) left_next = 3'd4;
-         unpack_left[k] <= left_next;
-         tile_in_valid[k] <= (left_next != 3'd0);
-       end
-     end
-   end
- 
--  // The beat shifts down one word a cycle, and word 0 drives the slice's tile_in_data.
-+  // The beat shifts down one word a cycle, and word 0 drives the slice's tile_in_data. Each
-+  // register takes its beat from the response register or from the staging read, so a staged
-+  // beat entering one slice's register does not stop a response from entering another's.
-   for (genvar k = 0; k < 4; k++) begin : g_unpack
-     logic                    unpack_clk;
-     logic                    load;
-+    logic [L2_DATA_BITS-1:0] source;
-     logic [L2_DATA_BITS-1:0] value;
- 
--    assign load = unpack_load & (unpack_slice == 2'(k));
-+    assign load = unpack_load[k];
-+    assign source = unpack_staged[k] ? stage_read_data : response_data;
- 
-     mulberry_clock_gate u_gate (
-       .clk         (clk),
-@@ -488,8 +661,8 @@
-     );
- 
-     always_ff @(posedge unpack_clk) begin
--      value[L2_DATA_BITS-1:L2_DATA_BITS-TILE_WORD_BITS] <= unpack_source[L2_DATA_BITS-1:L2_DATA_BITS-TILE_WORD_BITS];
--      value[L2_DATA_BITS-TILE_WORD_BITS-1:0] <= ({(L2_DATA_BITS-TILE_WORD_BITS){load}} & unpack_source[L2_DATA_BITS-TILE_WORD_BITS-1:0])
-+      value[L2_DATA_BITS-1:L2_DATA_BITS-TILE_WORD_BITS] <= source[L2_DATA_BITS-1:L2_DATA_BITS-TILE_WORD_BITS];
-+      value[L2_DATA_BITS-TILE_WORD_BITS-1:0] <= ({(L2_DATA_BITS-TILE_WORD_BITS){load}} & source[L2_DATA_BITS-TILE_WORD_BITS-1:0])
-                                              | ({(L2_DATA_BITS-TILE_WORD_BITS){~load}} & value[L2_DATA_BITS-1:TILE_WORD_BITS]);
-     end
  

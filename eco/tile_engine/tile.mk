@@ -29,8 +29,8 @@ $(TILE_FINAL_PATCHED): $(FINAL_PATCHED) $(TILE_PATCHES)
 # LOAD RATE OVER SEEDS
 # Sign-off runs the bench's load_rate with seed 1. load-rate-seeds runs it with seeds 1 to 16 on
 # both revisions' changed sources (scripts/load_rate_seeds.sh, about a minute each), and
-# load-rate-seeds-bad on a copy of the base sources whose unpack registers share one source again
-# (tests/cases/tile_engine), where it must fail.
+# load-rate-seeds-bad on a copy of the base sources in which no beat waits in the held register for
+# its unpack register (tests/cases/tile_engine), where it must fail.
 TILE_SEEDS := build/eco/tile/seeds
 .PHONY: load-rate-seeds load-rate-seeds-bad
 load-rate-seeds: $(TILE_PATCHED) $(TILE_FINAL_PATCHED)
@@ -41,8 +41,18 @@ load-rate-seeds-bad: $(TILE_PATCHED)
 	rm -rf $(TILE_SEEDS)/bad_src
 	mkdir -p $(TILE_SEEDS)
 	cp -r $(TILE_SRC) $(TILE_SEEDS)/bad_src
-	patch -p1 -s --no-backup-if-mismatch -d $(TILE_SEEDS)/bad_src < tests/cases/tile_engine/shared_unpack_source.patch
+	patch -p1 -s --no-backup-if-mismatch -d $(TILE_SEEDS)/bad_src < tests/cases/tile_engine/no_held_entry.patch
 	! scripts/load_rate_seeds.sh $(TILE_SEEDS)/bad_src $(TILE_SEEDS)/bad 1 16
+
+# The bench's load_turnaround_drawn, not among the sign-off runs, with seeds 1 to 8 on both
+# revisions: L2 draws for each returned response credit the cycles until it uses it, 4 to 12. Its
+# loads miss their bound (README, Open); the target fails while they do.
+.PHONY: load-turnaround-drawn
+load-turnaround-drawn: $(TILE_PATCHED) $(TILE_FINAL_PATCHED)
+	LOAD_RATE_TEST=load_turnaround_drawn scripts/load_rate_seeds.sh $(TILE_SRC) $(TILE_SEEDS)/drawn_base 1 8; \
+	  base=$$?; \
+	  LOAD_RATE_TEST=load_turnaround_drawn scripts/load_rate_seeds.sh $(TILE_FINAL_SRC) $(TILE_SEEDS)/drawn_final 1 8 \
+	  MULBERRY_FINAL; final=$$?; test $$base -eq 0 -a $$final -eq 0
 
 # SYNTHESIS
 # The top's RTL is the same in both revisions, so one netlist serves both. The top's digest of the

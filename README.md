@@ -14,7 +14,8 @@ is ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
 
 Figures of this text: both slices from runs S6 and F5 (flow of `a32de42`), the base top from run T12 (flow of
 `1611cd8`), the final top and the final block's own checks from run FT7 (flow of `ea905b2`), and the tile engine
-change's bench from run B11 (patches of this commit).
+change's bench from run B12 (patches of this commit). T12 and FT7 are the last finished layouts; the tile engine
+change is in neither.
 
 - Base slice and final slice: SIGNOFF PASS in their recorded runs S6 and F5 and in release runs (run RL2).
 - Base top: SIGNOFF PASS in its recorded run T12, 29 groups (`runs/r26_tops_signoff.rst`). Its own checks pass on
@@ -25,13 +26,15 @@ change's bench from run B11 (patches of this commit).
   zero markers, and in its release run, 31 groups (`runs/r26_tops_signoff.rst`). Its own checks pass on the same
   netlists and SPEF (`make final-checks-pass`). Hand-off views of the final revision are still release 1.0's.
 - The tile engine change after sign-off (`eco/tile_engine`, `runs/r27_tile_engine.rst`,
-  `runs/r28_tile_engine_staging.rst`) is carried as patches on copies of the frozen sources, with sign-off
-  configurations `mulberry_ez_tile` and `mulberry_ez_final_tile`. In run B11 every bench run passes in both
-  revisions, with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`), and `load_rate`
-  passes with seeds 1 to 16 (`make load-rate-seeds`): a load beside stores streams at one word a cycle (525 and 544
-  cycles from first read to visible quad at read latencies 1 and 20, bound 512 plus the latency plus 40), and one to
-  four slices loading at latencies drawn from 20 to 60 take 584 to 603 cycles (bound 612). The change is not laid out
-  yet: the delivered tops and their sign-off are T12 and FT7 without it.
+  `runs/r28_tile_engine_staging.rst`, `runs/r29_tile_engine_held_beats.rst`) is carried as patches on copies of the
+  frozen sources, with sign-off configurations `mulberry_ez_tile` and `mulberry_ez_final_tile`. In run B12 every
+  bench run passes in both revisions, with coverage and mutants (`signoff run --only
+  lock,design,bench,coverage,mutants`), and `load_rate` passes with seeds 1 to 16 (`make load-rate-seeds`): a load
+  beside stores streams at one word a cycle (525 and 544 cycles from first read to visible quad at read latencies 1
+  and 20, bound 512 plus the latency plus 40), one to four slices loading at latencies drawn from 20 to 60 take 583
+  to 598 cycles (bound 612), and two or three slices there with L2 using each returned response credit 4 to 12
+  cycles late take 583 to 601. Where L2 draws that delay for each credit, loads miss (Open). The change is not laid
+  out: the delivered tops and their sign-off are T12 and FT7 without it.
 
 Release 1.0 is commit `f6cebba` (tag `release-1.0`), whose four configurations gave SIGNOFF PASS in recorded and
 release runs; `runs/release_1_0.rst` gives the account of its runs. Its RTL and constraints are not those of this
@@ -59,7 +62,8 @@ commit.
 | FT7 | final top, signed off | `ea905b2` | `runs/r26_tops_signoff.rst` |
 | B9, T13, FT8 | bench of the first tile engine change; its ECO on both tops, not finished | `c231e91` | `runs/r27_tile_engine.rst` |
 | B10 | bench of the tile engine change, both revisions | `c7c9f61` | `runs/r27_tile_engine.rst` |
-| B11 | bench, coverage and mutants of the tile engine change; `load_rate` over 16 seeds | this commit | `runs/r28_tile_engine_staging.rst` |
+| B11 | bench, coverage and mutants of the tile engine change; `load_rate` over 16 seeds | `2177b64` | `runs/r28_tile_engine_staging.rst` |
+| B12 | the tile engine change with held beats: bench, coverage and mutants; `load_rate` with slow response turnarounds over 16 seeds | this commit | `runs/r29_tile_engine_held_beats.rst` |
 | RL2 | release runs of all four configurations | `8992a32`, `ea905b2` | `runs/r26_tops_signoff.rst` |
 
 | Target | Limit | Base revision | Run | Final revision | Run |
@@ -77,7 +81,7 @@ commit.
 | Cells | slice 25,000 (27,000 final), top 15,000, block about 115,000 (estimates) | synthesized: slice 23,922, top 38,700; 123,301 logic cells over all levels (sign-off's count); 66 SRAMs | S6, T12 | slice 25,577 synthesized, 27,207 routed less hold and clock buffers | F1 |
 | Outlines at RTL freeze | | slice 83.808 x 162.27 um (13,599.5 um2), top 241.758 x 383.778 um (92,781.4 um2) | S3, T1 | the base outlines | F1 |
 | Bench | every run passes | 16 of 16 at the block | T12 | 16 of 16 | FT7 |
-| Bench with the tile engine change (not laid out) | every run passes | 16 of 16, `load_rate` also with seeds 1 to 16 (closest round 552 cycles against 553); loads beside stores 525 to 602, three slices at drawn latencies 544 to 603; coverage 100% lines and branches; mutants 93.3% of all, 95.0% of control | B11 | 16 of 16, the same `load_rate` figures; coverage 100% lines, 99.7% branches; mutants 93.3% and 95.0% | B11 |
+| Bench with the tile engine change (not laid out) | every run passes | 16 of 16, `load_rate` also with seeds 1 to 16 (closest round 552 cycles against 553); loads beside stores 525 to 597, three slices at drawn latencies 538 to 593, two and three slices at turnarounds 4 to 12 583 to 601; coverage 100% lines and branches; mutants 93.3% of all, 95.0% of control | B12 | 16 of 16, the same `load_rate` figures; coverage 100% lines, 99.7% branches; mutants 93.3% and 95.0% | B12 |
 | Scan shift | every chain | slice 4 chains of 1,140; whole block 20 chains, all 31,514 scan flops, longest 4,161 | S6, T12 | slice 4 chains of 1,240; whole block 20 chains, all 33,114 scan flops, longest 4,161 | F5, FT7 |
 | Power at TT from the workload | | slice 95.8 mW; block 405.6 mW (SRAMs at 2 mW each) | S6, T12 | slice 96.2 mW; block 407.4 mW | F5, FT7 |
 | Mutants | sign-off bars | met at both levels (slice 93.3% of all, 95.0% of control; block 93.3% and 95.0%) | S6, T12 | met at both levels (slice 93.3% and 95.0%; block 93.3% and 95.0%) | F5, FT7 |
@@ -104,20 +108,28 @@ commit.
   finite buffer meets every run length. Run B5 (`runs/r18_inphase_depth.rst`) measured 8 to 32 entries: none reaches
   16 at runs of 16, and the top synthesizes to 73,046 cells at 24 entries against the size check's 45,000. The figure
   is recorded with no bound (design review DR-53).
-- The tile engine change is complete in the RTL and the bench (run B11) but not laid out. Its ECO on T12 and FT7
+- The tile engine change is complete in the RTL and the bench (run B12) but not laid out: the last finished layouts
+  are T12 (flow of `1611cd8`) and FT7 (flow of `ea905b2`), without it. Its ECO on T12 and FT7
   (`eco/tile_engine/tile.mk`: netlist edits from `eco_cones.py`, `top_change.tcl`, repair, route, finish), its
   recorded sign-off runs, own checks (`make tile-checks`, `make tile-final-checks`), release runs and hand-off views
-  (`make handoff-tile`) have not run on this commit's patches. Its top synthesizes to 41,222 cells outside the slices
-  (sign-off's size group passes in both revisions, run B11). `make signoff` runs them as soon as T12 and FT7 are
-  rebuilt, and `make release-runs` includes them. An earlier version of the change was
-  taken through the netlist edits and a first detailed route in runs T13 and FT8, which did not finish.
+  of both revisions (`make handoff-tile`) have not run on this commit's patches, and the changed top has not been
+  synthesized with them (B11's version gave 41,222 cells outside the slices). `make signoff` runs them as soon as
+  T12 and FT7 are rebuilt, and `make release-runs` includes them. An earlier version of the change was taken
+  through the netlist edits and a first detailed route in runs T13 and FT8, which did not finish.
+- Where L2 draws for each returned response credit the cycles until it uses it, from 4 to 12, loads on two and three
+  slices at latencies drawn from 20 to 60 miss their bound in every round, by up to 95 cycles (637 to 707 cycles for
+  two slices, 621 to 691 for three; `make load-turnaround-drawn`, which fails, run B12). The engine paces response
+  credits by the round trip measured last, one credit at a time, and a beat whose round trip is longer comes late.
+  The sign-off runs hold the turnaround steady through a load.
+- Two hand mutants of the tile engine's held entry survive the bench (run B12): `held_oldest` without its
+  `~reserved` term and `new_parkable` without its staged-count term. Each changes only where a beat waits, not what
+  enters an unpack register, and costs `load_rate` cycles inside every bound; no bench check measures them.
 - One load at read latency 1 and L2 response turnaround 40 shows its quad one cycle inside its bound in every seed
-  (552 against 553, run B11). While several slices load, a credit round trip that grows between loads is learned only
-  when the first credit's response returns; the bench runs turnarounds above 10 only with one slice loading, since 16
-  credits carry a response a cycle only on a round trip under 16 cycles. In a burst of responses with the held
-  register full, staging writes go ahead of the reads that refill unpack registers; no run measures that on its own.
-- Where four loads begin with four stores (run B10's engine, not measured again), the loads take every turn and the
-  stores end 1,804 cycles after their end commands, 12 over the 1,792 that a render at d = 3.5 covers
+  (552 against 553, run B12). While several slices load, a credit round trip that grows between loads is learned only
+  when the first credit's response returns. In a burst of responses with the held register taken, staging writes go
+  ahead of the reads that refill unpack registers; no run measures that on its own.
+- Where four loads begin with four stores (runs B10 and B12, a probe of the bench not kept), the loads take every
+  turn and the stores end 1,804 cycles after their end commands, 12 over the 1,792 that a render at d = 3.5 covers
   (`doc/plan.rst`, Tile swap). The workload's
   `tile_swap_cycles` is 1,823 and its four-lane in-phase rate 14.642 with the change (1,785 and 14.8 without).
 - The hand-off views of the final revision were not written again from FT7.
@@ -242,7 +254,7 @@ that a digest stays and lists the stages after it. Remove a stamp to run its sig
 | `make ci` | the test command: bench, coverage and mutants at both levels, bench and coverage of the tile engine change in both revisions with `load_rate` over 16 seeds, the slice through placement with its checks, and the early sign-off of both levels |
 | `make place` | both levels through placement |
 | `make signoff` | both levels of both revisions to GDS, the recorded sign-off runs and the own checks (hours, in phases that resume) |
-| `make release-runs` | `signoff run --release` on the four configurations |
+| `make release-runs` | `signoff run --release` on the six configurations |
 | `make slice-signoff`, `make top-signoff` | the base slice and base top to GDS and their recorded sign-off (runs S5, T11) |
 | `make final-slice-signoff`, `make final-top-signoff` | the final slice from the patched RTL and the final top from the base top's database, with their recorded sign-off (runs F4, FT6) |
 | `make top-eco` to `make top-eco7`, `make top-final` | the base top's seven ECO rounds on its routed database and its final stage (runs T6 to T12) |
@@ -253,7 +265,8 @@ that a digest stays and lists the stages after it. Remove a stamp to run its sig
 | `make pictures` | the layout pictures in `runs/` from the final databases |
 | `make mutant-tests`, `make mutant-proofs` | run B7: copies of the RTL with the surviving mutants, each failing the bench, and the sby proofs that two of them show at no port |
 | `make hold-buffers` | run H1: the hold buffers of the final databases by the path that they fix |
-| `make load-rate-seeds`, `make load-rate-seeds-bad` | run B11: the bench's `load_rate` with seeds 1 to 16 on both revisions' tile engine change, and on a copy whose unpack registers share one source, where it must fail |
+| `make load-rate-seeds`, `make load-rate-seeds-bad` | runs B11 and B12: the bench's `load_rate` with seeds 1 to 16 on both revisions' tile engine change, and on a copy in which no beat waits in the held register for its unpack register, where it must fail |
+| `make load-turnaround-drawn` | run B12: the bench's `load_turnaround_drawn` with seeds 1 to 8 on both revisions' tile engine change; fails while its loads miss (Open) |
 | `make inphase-sweep` | run B5: the in-phase rate and the top's synthesized size for 8 to 32 lane buffer entries and two match orders, on copies of the RTL |
 
 The locked `cells` settings (50,000 and 30,000) are the planned synthesized counts that sign-off's size check reads,
