@@ -180,9 +180,10 @@ next. Both revisions::
 
 Two slices take 637 to 707 cycles and three 621 to 691, every load over its bound, by up to 95 cycles. The engine paces
 credits by the round trip measured last, one credit at a time, so a beat whose round trip is longer than that comes
-late. A scratch copy that paces by a fixed round trip of 14 cycles, about the longest here, comes within 4 cycles of
-the bounds in ten such rounds of one seed; none of the measures tried above reaches that. The target fails while the
-loads miss, and the README lists it as open.
+late. Pacing by a fixed round trip of 14 cycles, about the longest here (a scratch copy, with 40 such rounds a seed
+at seeds 1 to 16), still misses 360 of 640 rounds, by up to 52 cycles: the beats that then come early are more than
+the one held register and the single staging port carry. The measures tried above miss 502 to 640 of them. The
+target fails while the loads miss, and the README lists it as open.
 
 What fails or did not run
 -------------------------
