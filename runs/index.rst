@@ -549,7 +549,7 @@ ideal clocks and placement parasitics. Records of the runs are in the files name
      - not run
      - not routed
      - not run
-     - not synthesized
+     - 40,874 cells synthesized outside the slices
      - ``r29_tile_engine_held_beats.rst``
    * - RL2
      - both slices

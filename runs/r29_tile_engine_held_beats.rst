@@ -168,6 +168,11 @@ held entry is blocked by the shared source in the only cycle in which that term 
 its staged-count term (a beat behind staged beats passes through the held register before its staging write). Their
 ``load_rate`` rounds at seed 1 take 80 and 36 cycles more in all than the design's, every round inside its bound.
 
+The changed top synthesizes (``make tile-synth`` on the base slice's views of the ``make signoff`` chain) to 40,880
+cells in Yosys's statistics. ``signoff run signoff/mulberry_ez_tile.toml --only size`` counts 40,874 outside the slices
+(``synth_cells``) and passes. B11's version gave 41,222 and B10's 40,198: the shared unpack source takes back B11's
+four source multiplexers, and the held entry's select adds to the shared one.
+
 Drawn turnaround
 ----------------
 
@@ -190,7 +195,7 @@ What fails or did not run
 
 - Nothing of the change is laid out. The ECO on T12 and FT7 (``eco/tile_engine/tile.mk``), its recorded sign-off,
   own checks, release runs and hand-off views wait for T12 and FT7, which ``make signoff`` is rebuilding in an empty
-  build folder. The changed top has not been synthesized with this commit's patches.
+  build folder.
 - ``load_turnaround_drawn``: every load misses (above).
 - Two hand mutants of the held entry survive the bench (above); no bench check measures the cycles that they cost.
 - One load at read latency 1 and turnaround 40 is one cycle inside its bound in every seed (552 against 553), as in

@@ -112,10 +112,10 @@ commit.
   are T12 (flow of `1611cd8`) and FT7 (flow of `ea905b2`), without it. Its ECO on T12 and FT7
   (`eco/tile_engine/tile.mk`: netlist edits from `eco_cones.py`, `top_change.tcl`, repair, route, finish), its
   recorded sign-off runs, own checks (`make tile-checks`, `make tile-final-checks`), release runs and hand-off views
-  of both revisions (`make handoff-tile`) have not run on this commit's patches, and the changed top has not been
-  synthesized with them (B11's version gave 41,222 cells outside the slices). `make signoff` runs them as soon as
-  T12 and FT7 are rebuilt, and `make release-runs` includes them. An earlier version of the change was taken
-  through the netlist edits and a first detailed route in runs T13 and FT8, which did not finish.
+  of both revisions (`make handoff-tile`) have not run on this commit's patches. The changed top synthesizes to
+  40,874 cells outside the slices (B11's version 41,222), and sign-off's size group passes (run B12). `make signoff`
+  runs them as soon as T12 and FT7 are rebuilt, and `make release-runs` includes them. An earlier version of the
+  change was taken through the netlist edits and a first detailed route in runs T13 and FT8, which did not finish.
 - Where L2 draws for each returned response credit the cycles until it uses it, from 4 to 12, loads on two and three
   slices at latencies drawn from 20 to 60 miss their bound in every round, by up to 95 cycles (637 to 707 cycles for
   two slices, 621 to 691 for three; `make load-turnaround-drawn`, which fails, run B12). The engine paces response
