@@ -171,7 +171,9 @@ its staged-count term (a beat behind staged beats passes through the held regist
 The changed top synthesizes (``make tile-synth`` on the base slice's views of the ``make signoff`` chain) to 40,880
 cells in Yosys's statistics. ``signoff run signoff/mulberry_ez_tile.toml --only size`` counts 40,874 outside the slices
 (``synth_cells``) and passes. B11's version gave 41,222 and B10's 40,198: the shared unpack source takes back B11's
-four source multiplexers, and the held entry's select adds to the shared one.
+four source multiplexers, and the held entry's select adds to the shared one. The same on ``mulberry_ez_final_tile``,
+with the final slice's views, counts 40,874 and passes (a first run there, started while the chain was still writing
+those views, stopped on the missing fast view; the run after it passed).
 
 Drawn turnaround
 ----------------

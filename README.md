@@ -113,8 +113,8 @@ commit.
   (`eco/tile_engine/tile.mk`: netlist edits from `eco_cones.py`, `top_change.tcl`, repair, route, finish), its
   recorded sign-off runs, own checks (`make tile-checks`, `make tile-final-checks`), release runs and hand-off views
   of both revisions (`make handoff-tile`) have not run on this commit's patches. The changed top synthesizes to
-  40,874 cells outside the slices (B11's version 41,222), and sign-off's size group passes on the base
-  configuration (run B12; the final one waits for the final slice's views). `make signoff`
+  40,874 cells outside the slices (B11's version 41,222), and sign-off's size group passes in both revisions (run
+  B12). `make signoff`
   runs them as soon as T12 and FT7 are rebuilt, and `make release-runs` includes them. An earlier version of the
   change was taken through the netlist edits and a first detailed route in runs T13 and FT8, which did not finish.
 - Where L2 draws for each returned response credit the cycles until it uses it, from 4 to 12, loads on two and three
