@@ -45,13 +45,13 @@ Cause
 
 B11's engine returns a granted read's credit when the beat would reach its slice's unpack register as that register
 shows its last word, one measured round trip later, and a beat can bypass staging only in that one cycle. A trace of
-the worst round (two slices, turnaround 4, 701 cycles; scratch instrumentation, not kept) shows the lock that follows
+one round (two slices, turnaround 4, 701 cycles, seed 4; scratch instrumentation, not kept) shows the lock that follows
 one late or early beat: a beat that comes a cycle early finds its register with two words left and is written to
 staging; its staging read can come only in the next cycle, so it enters a cycle late and the register stands empty for
 a cycle. The credits of the following beats went back on the old timing, so each of them comes a cycle early in turn,
 is staged and enters a cycle late. From the first such beat to the end of the load the slice held four words in five
-cycles (slice 0 of that round: 99 empty cycles). A longer turnaround makes more credits late behind one another, since
-at most one credit goes back a cycle and in the order of the reads.
+cycles (slice 0 of that round: 99 empty cycles). At most one credit goes back a cycle, in the order of the reads, so a
+credit that waits behind another's starts such a lock as well as a beat early by a cycle.
 
 Change
 ------
